@@ -1,0 +1,432 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst   Specification of the issue scheduler
+.. ----------------------------------------------------------------------------
+
+=======================================
+Sandakan-IQ Issue Scheduler: Datasheet
+=======================================
+
+1 Design
+========
+
+The issue scheduler takes up to four renamed micro-ops per cycle from a
+credit-based dispatch link, predicts the cycle in which each op's sources will
+be ready, and steers the op into one of six in-order issue queues or into a
+wakeup-select window. Six issue ports take a ready queue head first and
+otherwise a window pick. An op with ready sources that enters an empty queue
+is on its issue port six cycles after it is on the dispatch port.
+
+The block is one flat level, ``issue_scheduler``, on ASAP7 at 900 MHz
+(1.111 ns). It holds about 48,000 cells and twelve ``fakeregfile_32x46``
+two-port macros, two per queue. A flat level is used because the one-cycle
+steering loop and the result-tag broadcast reach every unit, so a partition
+edge would cut the tightest paths.
+
+The ports, fields and register map are given in the Interface Specification.
+This document gives the behaviour cycle by cycle, which the reference model in
+``model/`` follows exactly.
+
+2 Units
+=======
+
+The units are listed below in the order of the data flow. Each is one module
+in one file of ``rtl/``.
+
+=====================  =========================================================
+Unit                   Contents
+=====================  =========================================================
+``dispatch_buffer``    port register, 16-entry op buffer, credit count and return
+``ready_time``         128 predicted ready stamps and producing queues, reads,
+                       forwarding, latency sums and the masked maximum
+``steering``           six tail stamps and finished flags, 24 compares, queue
+                       allocation, stall decision, tail update
+``scoreboard``         128 ready bits, set by result tags, cleared at steering
+``issue_queue``        pointers, two ``queue_sram`` banks, head register, head
+                       check, flush drain (six instances)
+``queue_sram``         wrapper around one ``fakeregfile_32x46`` (twelve)
+``issue_window``       ``WINDOW_ENTRIES`` entries, tag wakeup, age matrix, pick
+                       of two
+``issue_select``       six port multiplexers and issue registers
+``config_ring``        ring chain, shadow and handshake on ``ring_clk``
+``config_regs``        active configuration on ``clk``
+``clock_gate``         wrapper around the integrated clock gate cell
+``sync_cell``          wrapper around a two-flop synchroniser
+=====================  =========================================================
+
+3 Pipeline
+==========
+
+A group is the set of up to four ops that advance together from the buffer.
+The stages are shown below for an op that is on the dispatch port in cycle 0.
+Each stage ends at the clock edge that starts the next cycle.
+
+=====  ======  =================================================================
+Cycle  Stage   Work
+=====  ======  =================================================================
+0      port    op on ``disp_uop_N``, captured into the port register
+1      R1      group taken from buffer and port register, table and
+               scoreboard reads, dependences inside the group, latency sums
+2      R2      forwarding from the groups in S and W, masked maximum, stamps
+3      S       steering, tail update, table write, scoreboard clear
+4      W       queue write or head bypass, window insert
+5      H       head check against scoreboard and pin tags, window pick, port
+               select
+6      issue   op on ``iss_uop_N``
+=====  ======  =================================================================
+
+Stages R1, R2 and S advance together. When S stalls, the groups in R2 and S
+hold, no group is taken from the buffer, and W receives an empty group. W and H
+never stall. So the latency of 6 cycles is two cycles inside the limit of 8.
+
+4 Time stamps
+=============
+
+A free-running 11-bit cycle counter ``now`` is cleared by a core reset and
+counts every cycle. Stamps are compared modulo 2048: a stamp ``a`` is no later
+than ``b`` when ``(b - a) mod 2048 < 1024``, and ``wmax`` is the later of two
+stamps by this rule. With at most 64 ops in flight and latencies of at most 15
+cycles, no prediction lies more than 960 cycles from ``now``, so the
+comparison holds.
+
+5 Dispatch buffer and credits
+=============================
+
+The port register captures the four slots at every edge outside reset. A group
+of up to four ops is taken in R1, oldest first, from the buffer and then from
+the port register, in every cycle in which the pipeline advances. Ops of the
+port register that are not taken enter the buffer at the same edge. The buffer
+and port register together never hold more than 16 ops, because each op on
+the link spends one credit.
+
+An op's credit is freed in the cycle in which the op leaves the buffer or port
+register, either into R2 or by a flush. Freed credits join a pending count, and
+the return register takes the smaller of 7 and the pending count at each edge:
+
+::
+
+   returned = min(7, pending + freed)
+   pending' = pending + freed - returned
+
+A core reset sets the pending count to 16 and holds the return at zero for 16
+cycles after the reset ends. The credits are therefore on ``cred_return`` as 7,
+7 and 2 in cycles 16, 17 and 18 after the reset ends, and the dispatcher must be
+out of reset and counting by cycle 16. This margin covers a dispatcher whose own
+reset synchroniser releases it up to 16 cycles after the block.
+
+The credit loop is three cycles: an op on the port in cycle 0 frees its credit
+in cycle 1, the credit is on ``cred_return`` in cycle 2, and the dispatcher may
+spend it in cycle 3. Sixteen credits over a three-cycle loop sustain four ops
+per cycle with one group of slack. A dispatcher that spends a credit one cycle
+later still sustains four ops per cycle.
+
+6 Ready-time prediction
+=======================
+
+6.1 Table
+---------
+
+The ready-time table holds, for each of the 128 physical registers, an 11-bit
+predicted ready stamp and a 3-bit producing queue (0 to 5, or 7 for the window
+or no queue). A core reset clears every stamp to 0 and every queue to 7.
+
+6.2 Source times
+----------------
+
+For a group taken in R1 in cycle ``c``, the base stamp is ``base = now + 2``,
+the cycle in which the group reaches S without a stall. The table and the
+scoreboard are read as they stand at the start of cycle ``c``. The time of a
+valid source ``s`` of op ``i`` is chosen by the first rule that applies:
+
+1. An older op ``k`` of the same group has a valid destination equal to ``s``:
+   the time is ``dest(k)`` of the youngest such ``k``. The source has no
+   producing queue.
+2. An op of the group in S has a valid destination equal to ``s`` (the
+   youngest such slot): the time is that op's ``dest``. Its producing queue is
+   the queue that S chooses for it, which is taken from the W registers when
+   this group reaches S.
+3. An op of the group in W has a valid destination equal to ``s`` (the
+   youngest such slot): the time is that op's ``dest`` and the producing queue
+   the one it was given.
+4. The scoreboard bit of ``s`` was set: the time is ``base``, and the source
+   is ready, with no producing queue.
+5. Otherwise the time and producing queue are the table's.
+
+Rules 2 and 3 are applied in R2, where the groups in S and W are the two
+groups that had not yet written the table when this group read it. While a
+stall holds a group in R2, the forwarded values are written back into its R2
+registers at the end of each cycle, so they survive the older group leaving W.
+Likewise a producing queue taken from W under rule 2 is written back into the S
+registers while the consumer is held in S.
+
+6.3 Op stamps
+-------------
+
+::
+
+   ready(i) = wmax(base, time(src1), time(src2))      over valid sources
+   dest(i)  = ready(i) + latency(class(i))            modulo 2048
+
+The latency is the active configuration's latency for the op's class, read in
+R1. The definition is sequential over the group, and the RTL computes it as
+latency sums along the dependences inside the group (R1) and one masked
+maximum per op (R2).
+
+6.4 Preferred queue
+-------------------
+
+The critical source of an op is the valid source with the later time, src1 on a
+tie, among the sources that are not ready by rule 4. Its producing queue (0 to
+5) is the op's preferred queue. An op with no such source, or whose critical
+source has producing queue 7 or comes from its own group, has no preferred
+queue.
+
+6.5 Table write
+---------------
+
+At the end of a cycle in which S steers its group, each op with a valid
+destination writes ``dest(i)`` and its chosen queue (7 for the window) into the
+table entry of its destination. Where two ops of a group name the same
+destination, the younger wins.
+
+7 Steering
+==========
+
+7.1 Tails
+---------
+
+Each queue ``q`` has a tail stamp and a finished flag. A queue is eligible for
+op ``i`` when it is available and its finished flag is set, or its tail is no
+later than ``ready(i)``. A queue is available when it is enabled, holds fewer
+than 64 ops (counting an op in W bound for it), and is not draining after a
+flush (section 10). The finished flag is set at the end of any cycle in which
+the tail is no later than ``now``, and cleared when an op is appended. A
+finished tail reads as ``now``, so a queue that has idled for more than 1024
+cycles is never taken for a busy one.
+
+7.2 Allocation
+--------------
+
+S allocates the valid ops of its group in slot order. Each op takes:
+
+1. its preferred queue, if eligible and not taken by an older op of the group;
+2. otherwise the lowest-numbered eligible queue not taken by an older op;
+3. otherwise the window.
+
+So each queue takes at most one append per cycle, and an op that loses its
+queues to older ops of the group goes to the window.
+
+7.3 Stall
+---------
+
+The window is enabled when its configuration bit is set or every queue is
+disabled. The group stalls, with no effect at all in that cycle, when:
+
+* the number of its ops bound for the window exceeds the free window entries
+  (``WINDOW_ENTRIES`` less the valid entries less the window-bound ops in W);
+* an op is bound for the window and the window is disabled;
+* a registered flush is present (section 10).
+
+Otherwise, at the end of the cycle, the ops move to W with their choices, each
+chosen queue's tail becomes the op's ``dest`` and its finished flag is cleared,
+the table is written, and the scoreboard bits of the valid destinations are
+cleared.
+
+8 Scoreboard
+============
+
+The scoreboard holds one ready bit for each physical register. A core reset
+sets every bit, because the registers mapped at reset hold architectural values
+that no op in flight will produce. At the end of each cycle the bit of every
+valid result tag on the pins is set, and the bits of the destinations steered
+in S are cleared. When both name one register, the clear wins, because a tag
+for a register that is being allocated again belongs to an older producer.
+
+9 Issue queues and memories
+===========================
+
+9.1 Behaviour
+-------------
+
+Each queue is an in-order list of up to 64 ops. An op steered to queue ``q`` is
+appended at the end of W. The head is the oldest op. In each cycle the head is
+issued, dropped by a flush drain, or kept. The behaviour is exactly that of one
+64-entry memory per queue, and the reference model keeps each queue as a plain
+list.
+
+9.2 Banking
+-----------
+
+Entry ``n`` of the circular queue lies in bank ``n mod 2`` (even or odd) at
+address ``(n div 2) mod 32``, and the read and write pointers are 7 bits wide.
+The head register holds the oldest entry. The head that follows an issue in
+cycle ``t`` is entry ``read + 1``; since whether the head issues is known only
+late in cycle ``t``, both candidates, entries ``read + 1`` and ``read + 2``, lie
+in opposite banks and both banks are read in cycle ``t - 1``. In cycle ``t``
+the bank multiplexer, selected by a register, passes the right word into the
+head register. A word written at the edge at which it is read is taken from a
+write bypass register, since the macro's read data is undefined then. An op
+appended to a queue that is empty, or that empties in the same cycle, is loaded
+straight into the head register from W.
+
+9.3 Head check
+--------------
+
+In cycle ``t`` the head is ready when each valid source has its scoreboard bit
+set or matches a valid result tag on the pins in cycle ``t``. A ready head is
+issued unless a registered flush is present and the head is younger than the
+flush's ROB id. So an op whose last source tag is on ``res_tag_N`` in cycle
+``t`` is on its issue port in cycle ``t + 1``.
+
+10 Flush
+========
+
+10.1 Ages
+---------
+
+The ROB id is 7 bits. Op A is younger than B when ``(A - B) mod 128`` lies in
+1 to 63.
+
+10.2 Squash
+-----------
+
+``flush_id`` is registered at the pin. In the next cycle, the flush cycle, every
+op younger than its id is squashed in the port register, the buffer, R2, S and
+W, and every such window entry is cleared at the end of the cycle. Window
+entries younger than the id are not picked, and queue heads younger than the id
+are not issued, in the flush cycle. S stalls in the flush cycle, so R1 takes no
+group. Credits of ops squashed in the port register or buffer are freed in the
+flush cycle. From the second cycle after the flush is on its pin, no younger op
+is on an issue port.
+
+10.3 Queue drain
+----------------
+
+At the end of the flush cycle each queue that holds ops records its write
+pointer, after any surviving append from W, as its boundary, and the flush id,
+and starts draining. While draining it takes no appends. In each cycle its
+head, while before the boundary, is handled as follows:
+
+* if the drop state is set, or the head is younger than the stored id, the head
+  is removed without issue and the drop state is set;
+* otherwise the head is a surviving op and is checked and issued as usual.
+
+Draining ends when the read pointer reaches the boundary. A flush that arrives
+while a queue drains keeps the older of the two ids when the drop state is
+clear, and changes nothing once it is set. The ids are compared only while a
+surviving op is at the head: that op is still in the reorder buffer, so every
+live id lies within 64 of it and the comparison holds. Once the first younger
+op has reached the head, every later entry up to the boundary is younger, since
+each queue is in program order, so all of them are dropped.
+
+11 Issue window
+===============
+
+The window has ``WINDOW_ENTRIES`` entries, each with a valid bit, the 46-bit
+payload and one ready bit per source. An op inserted at the end of W takes a
+ready bit for each source that is invalid, has its scoreboard bit set, or
+matches a result tag on the pins in that cycle. At the end of every cycle each
+source that matches a valid pin tag sets its ready bit. Ops inserted in one
+cycle are older in slot order, and all are younger than the entries already
+held.
+
+An entry is pickable when it is valid, both ready bits are set, and, in the
+flush cycle, it is not younger than the flush id. The pick takes the oldest and
+the second oldest pickable entries by the age matrix. A tag therefore wakes a
+window op one cycle later than a queue head.
+
+12 Issue select
+===============
+
+Port ``p`` issues the head of queue ``p`` when that head issues (section 9.3).
+The ports that issue no head are free. The oldest window pick goes to the
+lowest-numbered free port and the second to the next one. A pick without a
+free port stays in the window. A picked op that is issued leaves the window at
+the end of the cycle. The issue register of each port holds ``{1, payload}``
+for an issued op and zero otherwise.
+
+13 Configuration
+================
+
+13.1 Ring
+---------
+
+The ring is a 39-bit chain on ``ring_clk``. On each edge with ``ring_shift``
+high the chain shifts towards ``ring_so``: ``chain = {ring_si, chain[38:1]}``,
+and ``ring_so`` shows ``chain[0]``. An edge with ``ring_load`` high and
+``ring_shift`` low copies the chain into the shadow register and raises the
+request, unless the ring is busy, in which case the load is dropped whole. The
+ring is busy while the request or the synchronised acknowledge is high.
+
+While ``ring_shift`` is low, ``ring_so`` shows a register loaded at each edge
+with ``busy | ring_si``. On a daisy chain the first instance's ``ring_si`` is
+held low, so the master sees busy until every instance has finished, one
+``ring_clk`` cycle per instance after the last one.
+
+13.2 Handshake
+--------------
+
+The core synchronises the request in two flops. When it sees the request and
+its acknowledge is low, it copies the shadow into the active configuration and
+raises the acknowledge. The ring synchronises the acknowledge and then drops
+the request, and the core drops the acknowledge when it sees the request low.
+The shadow changes only on an accepted load, so it is stable for the whole
+handshake. The shadow has no reset, so that an update in flight completes
+whole across a ring reset.
+
+13.3 Fields and defaults
+------------------------
+
+Chain bits 4c+3 to 4c hold the latency of class ``c`` (0 to 7), bits 37 to 32
+the enables of queues 0 to 5, and bit 38 the window enable. A core reset loads
+the default: latencies 1, 1, 2, 3, 4, 6, 8, 12 for classes 0 to 7, and every
+enable set. A latency is used from the next group to reach R1, and the enables
+from the next group to reach S. A disabled queue takes no appends, issues what
+it holds, and stops its clock once empty.
+
+14 Clocks, resets and modes
+===========================
+
+14.1 Clocks and modes
+---------------------
+
+``clk`` runs the core at 1.111 ns, and ``ring_clk`` the ring at 10 ns,
+asynchronous to ``clk`` in function. In ``func`` mode ``scan_en`` is 0. In
+``shift`` mode ``scan_en`` is 1, and ``clk`` and ``ring_clk`` both run at 10 ns
+from the tester, in phase.
+
+14.2 Core reset
+---------------
+
+``rst_n`` passes through a two-flop synchroniser on ``clk``, and every core
+register resets synchronously while the synchronised reset is active. The
+reset ends in the first cycle after the second flop has sampled ``rst_n``
+high. A core reset clears the port register, buffer, pipeline, queues, window
+and table, sets the scoreboard, clears ``now``, loads the default
+configuration, clears the core side of the ring handshake, and drives no issue
+and no credit while it lasts. Tags and flushes on the pins during the reset are
+ignored. The ring keeps its chain and shadow, and a request that is pending
+when the core leaves reset is then taken.
+
+14.3 Ring reset
+---------------
+
+``ring_rst_n`` passes through a two-flop synchroniser on ``ring_clk``. A ring
+reset clears the chain, the request, the acknowledge synchroniser and the busy
+register. The core keeps its active configuration, and an update in flight
+either completes or is dropped whole. The ring accepts ``ring_shift`` and
+``ring_load`` from the fourth ``ring_clk`` edge after ``ring_rst_n`` rises. If
+``ring_rst_n`` rises just before edge 1, the synchroniser passes it at edge 2 or
+edge 3 depending on its first flop, and the ring registers first act at edge 3
+or edge 4, so edge 4 covers both outcomes.
+
+15 Sizing
+=========
+
+``WINDOW_ENTRIES`` is a parameter in the range 16 to 32. Its age matrix grows
+with its square, so it moves the cell count most. It is set from the first
+synthesis to come nearest 48,000 cells.
+
+The buffer holds 16 ops, the product of four ops per cycle and the four-cycle
+loop of a dispatcher that registers the returned credits. Stamps are 11 bits
+because 64 ops in flight at up to 15 cycles each span at most 960 cycles, under
+half of 2048.

@@ -1,0 +1,130 @@
+.. ----------------------------------------------------------------------------
+.. verification.rst   Test plan and vector format
+.. ----------------------------------------------------------------------------
+
+======================================================
+Sandakan-IQ Issue Scheduler: Verification Plan
+======================================================
+
+1 Method
+========
+
+A Python model in ``model/`` is the executable form of the Datasheet. It
+models the single-memory queues, the dispatcher, the execution units that
+return result tags, and the reorder buffer's limit of 64 ops. For each bench
+run it writes a vector file into ``tests/cases/`` that holds, cycle by cycle,
+the inputs and the expected outputs. The generator is ``model/gen_cases.py``
+and the files are generated, not edited.
+
+The self-checking testbench in ``tb/`` replays a vector file against the RTL
+under Verilator, compares the outputs in every checked cycle, and checks the
+credit protocol and the ring on its own. A run ends with ``BENCH PASS`` only
+when every comparison and check held.
+
+2 Runs
+======
+
+The bench runs are listed below. Each is selected by ``+test=NAME``.
+
+===============  ==============================================================
+Run              Contents
+===============  ==============================================================
+``workload``     20,000-cycle sustained workload at four dispatches per cycle:
+                 chains, independent ops, every class, window traffic; figures
+``deps``         producers and consumers in one group and one and two groups
+                 apart; tag to issue in one cycle; a first op after reset that
+                 reads a register never written
+``idle``         an idle gap of over 2,048 cycles, then full-rate dispatch; a
+                 queue disabled over the ring, left idle, and enabled again
+``flush``        flush during a stall with a full buffer; flush with an older
+                 and a younger op in W bound for a queue and for the window;
+                 a second flush while a queue drains old ids; credits counted
+``reset_core``   core reset in mid-traffic, first group in the first cycle the
+                 credits allow; a dispatcher released late
+``reset_ring``   ring reset in mid-traffic with both synchroniser outcomes, then
+                 a load from the fourth edge
+``ring``         loads while the core is in reset, back-to-back loads, the busy
+                 flag, and busy passed along a daisy chain
+``window``       window full and credit exhaustion; stalls in S
+``random``       random mixes with flushes and tags
+===============  ==============================================================
+
+3 Vector format
+===============
+
+A vector file is plain text, one record per line. Fields are separated by one
+space, and numbers are hexadecimal without a prefix. A line that starts with
+``#`` is a comment. Records are read in order, and each ``C`` record is one
+cycle of ``clk``.
+
+3.1 Cycle record
+----------------
+
+::
+
+   C rst_n d0 d1 d2 d3 t0 t1 t2 t3 t4 t5 flush chk cred i0 i1 i2 i3 i4 i5
+
+The fields are given in the table below.
+
+=========  ======  ============================================================
+Field      Digits  Meaning
+=========  ======  ============================================================
+rst_n      1       value of ``rst_n`` in this cycle
+d0 to d3   13      ``disp_uop_0`` to ``disp_uop_3``
+t0 to t5   2       ``res_tag_0`` to ``res_tag_5``
+flush      2       ``flush_id``
+chk        1       1 when the outputs below are compared in this cycle
+cred       1       expected ``cred_return``
+i0 to i5   12      expected ``iss_uop_0`` to ``iss_uop_5``
+=========  ======  ============================================================
+
+Inputs are applied after the rising edge that starts the cycle, and outputs are
+compared just before the rising edge that ends it. The first cycles of a run,
+before the reset synchroniser has acted, have ``chk`` 0.
+
+3.2 Ring records
+----------------
+
+Ring records start ring actions at the time of the next cycle record. The ring
+runs on its own 10 ns clock, so the model never depends on the cycle in which a
+ring action completes: every load is followed by idle core cycles, at least
+500, before the next op is dispatched.
+
+=====================  ========================================================
+Record                 Action
+=====================  ========================================================
+``R LOAD word``        shift the 39-bit word in, bit 0 first, then one load edge
+``R RESET n early``    hold ``ring_rst_n`` low for ``n`` ring cycles and release
+                       it 1 ns before a ``ring_clk`` edge E1
+``R RESET n late``     as above, but release it 1 ns after edge E1
+``R IDLE``             the ring driver must be idle and ``ring_so`` low
+``R BUSY v``           ``ring_so``, with ``ring_shift`` low, must equal ``v``
+``R SI v``             drive ``ring_si`` with ``v`` while not shifting
+=====================  ========================================================
+
+After ``R RESET``, the next ``R LOAD`` starts shifting at edge E4 in both cases,
+which is the first edge that the Datasheet allows in the late outcome.
+
+3.3 Marker record
+-----------------
+
+``M LAT id`` marks the op with ROB id ``id`` in the next dispatched group. The
+model dispatches it with ready sources into an empty queue with no contention,
+and the bench measures its latency from the dispatch port to the issue port.
+
+4 Figures
+=========
+
+Each run prints the figures below before its verdict.
+
+=======================  ======================================================
+Figure                   Definition
+=======================  ======================================================
+``FIGURE cycles``        cycle records simulated
+``FIGURE dispatch_rate`` ops offered over the cycles from the first offered group
+                         to the last, both included
+``FIGURE issue_peak``    most issue ports valid in one cycle
+``FIGURE latency_cycles`` largest latency of a marked op, dispatch port to issue
+                         port
+``FIGURE mismatches``    checked cycles in which any output differed
+=======================  ======================================================
