@@ -1,0 +1,676 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# gen_cases.py   Vector files for every bench run
+# ------------------------------------------------------------------------------
+
+import argparse
+import collections
+import os
+import pickle
+import random
+import sys
+import time
+
+from harness import Harness, ARCH_REGS, LOAD_IDLE
+from scheduler import NO_QUEUE, NUM_QUEUES, GROUP_SIZE, config_word, younger
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, 'tests', 'cases')
+
+
+# ==============================================================================
+# Op mix
+# ==============================================================================
+
+class Mix:
+    """Chooses ops for the dispatcher from the state of the core."""
+
+    def __init__(self, harness, seed, class_weights, chain_share, deadline=None):
+        self.harness = harness
+        self.rng = random.Random(seed)
+        self.class_weights = class_weights
+        self.chain_share = chain_share
+        self.deadline = deadline
+        self.recent = []
+
+    def latency(self, cls):
+        return self.harness.latencies[cls]
+
+    def ready_sources(self, count):
+        rename = self.harness.rename
+        ready = self.harness.preg_ready
+        chosen = []
+        for _ in range(count):
+            arch = self.rng.randrange(ARCH_REGS)
+            if ready[rename.map[arch]]:
+                chosen.append(arch)
+        return chosen
+
+    def producers(self):
+        rename = self.harness.rename
+        self.recent = [entry for entry in self.recent[-24:]
+                       if entry.squashed is None and entry.done is None
+                       and rename.map[entry.arch] == entry.dest]
+        return self.recent
+
+    def fits(self, cls, start):
+        if self.deadline is None:
+            return True
+        now = self.harness.cycle
+        return max(start, now + 6) + self.latency(cls) <= now + self.deadline
+
+    def pick_class(self, start, weights):
+        weights = self.class_weights if weights is None else weights
+        classes = [cls for cls in range(8) if weights[cls] and self.fits(cls, start)]
+        if not classes:
+            return None
+        return self.rng.choices(classes, [weights[cls] for cls in classes])[0]
+
+    def independent(self, weights=None):
+        cls = self.pick_class(0, weights)
+        if cls is None:
+            cls = 0
+        write = self.rng.random() < 0.9
+        entry = self.harness.make_op(cls, write, self.ready_sources(self.rng.randrange(3)))
+        entry.estimate = self.harness.cycle + 6 + self.latency(cls)
+        if write:
+            self.recent.append(entry)
+        return entry
+
+    def chained(self, weights=None):
+        producers = [entry for entry in self.producers()
+                     if self.pick_class(entry.estimate + 1, weights) is not None]
+        if not producers:
+            return self.independent(weights)
+        producer = self.rng.choice(producers[-8:])
+        start = producer.estimate + 1
+        cls = self.pick_class(start, weights)
+        sources = [producer.arch] + self.ready_sources(self.rng.randrange(2))
+        self.rng.shuffle(sources)
+        entry = self.harness.make_op(cls, True, sources, chain=True)
+        entry.estimate = max(start, self.harness.cycle + 6) + self.latency(cls)
+        self.recent.append(entry)
+        return entry
+
+    def next(self, weights=None):
+        if self.rng.random() < self.chain_share:
+            return self.chained(weights)
+        return self.independent(weights)
+
+
+def traffic(harness, mix, cycles, size=GROUP_SIZE, weights=None):
+    """Offer groups whenever credits and the ROB allow."""
+    for _ in range(cycles):
+        count = min(size, harness.can_offer())
+        harness.tick([mix.next(weights) for _ in range(count)])
+
+
+def wait_for_offer(harness, count=GROUP_SIZE, limit=200):
+    for _ in range(limit):
+        if harness.can_offer() >= count:
+            return
+        harness.tick()
+    raise AssertionError('%s: no credits after %d cycles' % (harness.name, limit))
+
+
+# ==============================================================================
+# Runs
+# ==============================================================================
+
+# Class 7 at its default 12 cycles cannot retire within 16 cycles of dispatch,
+# which a 64-entry ROB needs at four ops per cycle, so the workload loads
+# shorter latencies over the ring first.
+WORKLOAD_LATENCIES = (1, 1, 2, 2, 3, 3, 4, 5)
+
+
+# ------------------------------------------------------------------------------
+# workload
+# ------------------------------------------------------------------------------
+
+def snapshot(harness, mix):
+    lines = harness.lines
+    harness.lines = None
+    state = pickle.dumps((harness, mix), protocol=pickle.HIGHEST_PROTOCOL)
+    harness.lines = lines
+    return harness.cycle, len(lines), state
+
+
+def restore(point, lines):
+    harness, mix = pickle.loads(point[2])
+    harness.lines = lines[:point[1]]
+    return harness, mix
+
+
+def run_workload(cycles=20000, seed=1, weights=(20, 20, 20, 20, 10, 5, 3, 2), chain_share=0.25,
+                 deadline=11, rob_pressure=48):
+    harness = Harness('workload')
+    mix = Mix(harness, seed, list(weights), chain_share, deadline=deadline)
+    short = [1, 1, 0, 0, 0, 0, 0, 0]
+    spread = [0, 0, 1, 1, 0, 0, 0, 0]
+    harness.reset()
+    harness.ring_load(config_word(WORKLOAD_LATENCIES))
+    while harness.can_offer() < 4:
+        harness.tick()
+
+    first = harness.make_op(0, True, [3, 5])
+    first.estimate = harness.cycle + 7
+    harness.mark_latency(first.rob)
+    group = [first]
+    for _ in range(3):
+        group.append(mix.independent(short))
+    harness.tick(group)
+
+    # The dispatcher must never miss a cycle. When the ROB fills, the run is
+    # taken back to a checkpoint and replayed with a lean mix up to that point.
+    points = collections.deque(maxlen=8)
+    lean_until = 0
+    retries = 0
+    attempt = 0
+    failed = 0
+    while harness.cycle < harness.first_offer + cycles:
+        if harness.cycle % 16 == 0 and (not points or points[-1][0] != harness.cycle):
+            points.append(snapshot(harness, mix))
+        if harness.can_offer() < 4:
+            retries += 1
+            assert retries < 500, 'workload cannot hold four ops per cycle'
+            attempt = attempt + 1 if harness.cycle <= failed + 16 else 0
+            failed = harness.cycle
+            for _ in range(min(len(points), 2 + attempt) - 1):
+                points.pop()
+            harness, mix = restore(points[-1], harness.lines)
+            lean_until = failed + 4
+            continue
+
+        model = harness.model
+        rich = min(1.0, max(0.0, (rob_pressure - len(harness.rob)) / 12))
+        late = sum(1 for entry in harness.rob
+                   if entry.issued is None and entry.dispatched + 6 < harness.cycle)
+        backlog = max(len(queue.ops) for queue in model.queues)
+        if late > 2 or backlog > 2 or harness.cycle < lean_until:
+            rich = 0.0
+        lean = short if model.window_free() < 8 else spread
+        group = []
+        for _ in range(4):
+            if mix.rng.random() >= rich:
+                group.append(mix.independent(lean))
+            elif mix.rng.random() < mix.chain_share:
+                group.append(mix.chained())
+            else:
+                group.append(mix.independent())
+        harness.tick(group)
+    harness.drain()
+    harness.retries = retries
+    return harness
+
+
+# ------------------------------------------------------------------------------
+# deps
+# ------------------------------------------------------------------------------
+
+def run_deps():
+    harness = Harness('deps')
+    mix = Mix(harness, 2, [4, 4, 3, 3, 2, 2, 1, 1], 0.5)
+    harness.reset()
+    wait_for_offer(harness)
+
+    # First op after reset reads registers that were never written
+    first = harness.make_op(0, True, [1, 6], arch=0)
+    harness.mark_latency(first.rob)
+    harness.tick([first])
+    harness.idle(12)
+    assert first.issued == first.dispatched + 6
+
+    # Producer and consumer in one group and one to four groups apart
+    for producer_class in (0, 3, 7):
+        for gap in range(5):
+            wait_for_offer(harness)
+            producer = harness.make_op(producer_class, True, [2], arch=1)
+            if gap == 0:
+                consumer = harness.make_op(0, True, [producer], arch=2)
+                harness.tick([producer, consumer])
+            else:
+                harness.tick([producer])
+                harness.idle(gap - 1)
+                consumer = harness.make_op(1, True, [3, producer], arch=2)
+                harness.tick([consumer])
+            harness.idle(24)
+            if harness.queue_of(consumer) != NO_QUEUE and producer_class == 7:
+                assert consumer.issued == producer.done + 1, 'tag to issue in one cycle'
+
+    # Two producers in flight, the later one is critical
+    for first_class, second_class in ((7, 2), (2, 7), (5, 5)):
+        wait_for_offer(harness)
+        early = harness.make_op(first_class, True, [], arch=3)
+        late = harness.make_op(second_class, True, [], arch=4)
+        harness.tick([early, late])
+        consumer = harness.make_op(0, True, [early, late], arch=5)
+        harness.tick([consumer])
+        follower = harness.make_op(1, True, [consumer, early], arch=6)
+        harness.tick([follower])
+        harness.idle(30)
+
+    # Chains inside one group and preferred queues taken by older ops
+    for pattern in range(6):
+        wait_for_offer(harness)
+        producer = harness.make_op(6, True, [], arch=1)
+        harness.tick([producer])
+        group = []
+        previous = producer
+        for slot in range(4):
+            source = previous if pattern % 2 == 0 else producer
+            cls = (pattern + slot) % 8
+            entry = harness.make_op(cls, True, [source], arch=2 + slot)
+            group.append(entry)
+            previous = entry
+        wait_for_offer(harness)
+        harness.tick(group)
+        harness.idle(pattern)
+    harness.idle(40)
+
+    traffic(harness, mix, 900)
+    harness.drain()
+    return harness
+
+
+# ------------------------------------------------------------------------------
+# flush
+# ------------------------------------------------------------------------------
+
+def flush_stalled_full_buffer(harness):
+    """Fill the window behind a slow producer until S stalls and the buffer is full."""
+    harness.drain()
+    wait_for_offer(harness)
+    producer = harness.make_op(7, True, [], arch=1)
+    harness.tick([producer])
+    blocker = harness.make_op(7, True, [producer], arch=2)
+    harness.tick([blocker] + [harness.make_op(7, True, [], arch=3 + slot) for slot in range(3)])
+    harness.tick([harness.make_op(7, True, [], arch=6 + slot) for slot in range(2)])
+    consumers = []
+    for _ in range(60):
+        count = harness.can_offer()
+        group = [harness.make_op(0, True, [producer]) for _ in range(count)]
+        consumers += group
+        harness.tick(group)
+        if harness.model.stalled and harness.model.buffer.occupancy() == 16:
+            break
+    else:
+        raise AssertionError('flush: no stall with a full buffer')
+    harness.tick(flush=consumers[8].rob)
+    harness.drain()
+
+
+def flush_in_write_stage(harness, mix, strong):
+    """Replay one cycle with a flush so that the flush cycle sees a mixed W group."""
+    for _ in range(3000):
+        point = snapshot(harness, mix)
+        traffic(harness, mix, 1)
+        entries = [entry for entry in harness.model.w if entry is not None]
+        for cut in range(1, len(entries)):
+            older = set(entry.queue == NO_QUEUE for entry in entries[:cut])
+            newer = set(entry.queue == NO_QUEUE for entry in entries[cut:])
+            if (strong and len(older) == 2 and len(newer) == 2) or \
+                    (not strong and older != newer and len(older | newer) == 2):
+                flush_id = entries[cut - 1].op.rob
+                harness, mix = restore(point, harness.lines)
+                count = min(GROUP_SIZE, harness.can_offer())
+                harness.tick([mix.next() for _ in range(count)], flush=flush_id)
+                return harness, mix
+    raise AssertionError('flush: no mixed W group found')
+
+
+def flush_drain_older_id(harness):
+    """A survivor waits at a queue head while three flushes arrive."""
+    wait_for_offer(harness)
+    producer = harness.make_op(7, True, [], arch=1)
+    harness.tick([producer])
+    survivor = harness.make_op(0, True, [producer], arch=2)
+    harness.tick([survivor])
+    chain = []
+    previous = survivor
+    for _ in range(6):
+        previous = harness.make_op(0, True, [previous], arch=3)
+        chain.append(previous)
+        harness.tick([previous])
+    harness.idle(5)
+    queue = harness.model.queues[harness.queue_of(survivor)]
+    assert len(queue.ops) == 7 and survivor.issued is None
+
+    harness.tick(flush=chain[2].rob)
+    harness.tick()
+    harness.tick(flush=chain[0].rob)
+    replacement = harness.make_op(0, True, [4], arch=4)
+    harness.tick([replacement])
+    harness.tick(flush=replacement.rob)
+    harness.tick()
+    assert queue.draining() and not queue.dropping and queue.drain_id == chain[0].rob
+    harness.drain()
+    assert chain[0].issued is not None and chain[1].issued is None
+
+
+def flush_drain_wrapped(harness, mix):
+    """A second flush whose id is 64 or more past the first one's, while stale ids drain."""
+    wait_for_offer(harness)
+    first = harness.make_op(7, True, [], arch=1)
+    harness.tick([first])
+    second = harness.make_op(7, True, [first], arch=2)
+    harness.tick([second])
+    survivor = harness.make_op(0, True, [second], arch=3)
+    harness.tick([survivor])
+    previous = survivor
+    while harness.cycle < survivor.dispatched + 26:
+        previous = harness.make_op(0, True, [previous], arch=4)
+        harness.tick([previous])
+    queue = harness.model.queues[harness.queue_of(survivor)]
+    assert survivor.issued is None and len(queue.ops) > 20
+
+    first_id = survivor.rob
+    harness.tick(flush=first_id)
+    while (harness.next_rob - first_id) % 128 < 72:
+        traffic(harness, mix, 1, weights=[1, 0, 0, 0, 0, 0, 0, 0])
+    second_id = (harness.next_rob - 1) % 128
+    assert queue.draining() and queue.dropping and not younger(second_id, first_id)
+    stale = len(queue.ops)
+    harness.tick(flush=second_id)
+    assert len(queue.ops) == stale - 1 and queue.drain_id == first_id
+    harness.drain()
+
+
+def run_flush():
+    harness = Harness('flush')
+    mix = Mix(harness, 3, [3, 3, 4, 4, 3, 2, 1, 1], 0.3)
+    harness.reset()
+    traffic(harness, mix, 60)
+    harness.drain()
+
+    flush_stalled_full_buffer(harness)
+    for strong in (True, False, False):
+        traffic(harness, mix, 40, weights=[1, 1, 4, 4, 3, 2, 1, 1])
+        harness, mix = flush_in_write_stage(harness, mix, strong)
+        traffic(harness, mix, 30)
+    harness.drain()
+    flush_drain_older_id(harness)
+    flush_drain_wrapped(harness, mix)
+
+    rng = random.Random(33)
+    for _ in range(24):
+        traffic(harness, mix, rng.randrange(8, 40))
+        live = [entry for entry in harness.rob]
+        if live:
+            harness.tick(flush=rng.choice(live).rob)
+    harness.drain()
+    return harness
+
+
+# ------------------------------------------------------------------------------
+# idle
+# ------------------------------------------------------------------------------
+
+def run_idle():
+    harness = Harness('idle')
+    mix = Mix(harness, 4, [4, 4, 3, 3, 2, 2, 1, 1], 0.3)
+    harness.reset()
+    traffic(harness, mix, 300)
+    harness.drain()
+    harness.idle(2100)
+    traffic(harness, mix, 300)
+    harness.drain()
+
+    disabled = 2
+    harness.ring_load(config_word(queue_enables=0x3F & ~(1 << disabled)))
+    harness.idle(LOAD_IDLE)
+    before = harness.queue_share[disabled]
+    traffic(harness, mix, 400)
+    harness.drain()
+    assert harness.queue_share[disabled] == before, 'disabled queue took an op'
+    harness.ring_load(config_word())
+    harness.idle(LOAD_IDLE)
+    harness.record('R IDLE')
+    traffic(harness, mix, 300)
+    harness.drain()
+    return harness
+
+
+# ------------------------------------------------------------------------------
+# reset_core
+# ------------------------------------------------------------------------------
+
+def core_reset(harness, cycles, rng):
+    """Core reset with junk on the tag and flush pins while it is active."""
+    for _ in range(cycles):
+        junk = None
+        if harness.model.sync[1] == 0:
+            junk = [0x80 | rng.randrange(128) if rng.random() < 0.5 else 0 for _ in range(6)]
+        flush = rng.randrange(128) if junk and rng.random() < 0.3 else None
+        harness.tick(rst_n=0, extra_tags=junk, junk_flush=flush)
+    while not harness.model.running():
+        harness.tick()
+
+
+def run_reset_core():
+    harness = Harness('reset_core')
+    mix = Mix(harness, 5, [4, 4, 3, 3, 2, 2, 1, 1], 0.3)
+    rng = random.Random(55)
+    harness.reset()
+    traffic(harness, mix, 400)
+
+    for delay in (0, 16, 7):
+        harness.dispatcher_delay = delay
+        core_reset(harness, 6 + delay, rng)
+        wait_for_offer(harness)
+        assert harness.model.age == 17, 'first group not at cycle 17 after the reset'
+        traffic(harness, mix, 300 + rng.randrange(50))
+    harness.drain()
+    return harness
+
+
+# ------------------------------------------------------------------------------
+# reset_ring
+# ------------------------------------------------------------------------------
+
+def run_reset_ring():
+    harness = Harness('reset_ring')
+    mix = Mix(harness, 6, [4, 4, 3, 3, 2, 2, 1, 1], 0.3)
+    harness.reset()
+    traffic(harness, mix, 300)
+    harness.ring_reset(3, 'early')
+    traffic(harness, mix, 200)
+    harness.ring_reset(5, 'late')
+    traffic(harness, mix, 200)
+    harness.record('R IDLE')
+
+    words = [config_word((2, 1, 3, 2, 5, 4, 7, 9), 0x3F, 1), config_word()]
+    for cycles, outcome, word in ((2, 'early', words[0]), (4, 'late', words[1])):
+        harness.drain()
+        extra = harness.ring_reset(cycles, outcome)
+        harness.ring_load(word, idle=LOAD_IDLE + extra)
+        harness.idle(LOAD_IDLE + extra)
+        harness.record('R IDLE')
+        traffic(harness, mix, 300)
+    harness.drain()
+    return harness
+
+
+# ------------------------------------------------------------------------------
+# ring
+# ------------------------------------------------------------------------------
+
+def run_ring():
+    harness = Harness('ring')
+    mix = Mix(harness, 7, [4, 4, 3, 3, 2, 2, 1, 1], 0.3)
+    loaded = config_word((1, 2, 2, 4, 4, 6, 7, 10), 0x3F, 1)
+    dropped = config_word((3, 3, 3, 3, 3, 3, 3, 3), 0x01, 0)
+
+    # Loads while the core is in reset: the first is taken when the reset
+    # ends, and the second meets a busy ring and is dropped
+    harness.tick(rst_n=0)
+    harness.ring_load(loaded)
+    harness.ring_load(dropped, applied=False)
+    while harness.cycle < 1200:
+        harness.tick(rst_n=0)
+    harness.record('R BUSY 1')
+    while harness.cycle < 1500:
+        harness.tick(rst_n=0)
+    while not harness.model.running():
+        harness.tick()
+    harness.idle(150)
+    harness.record('R BUSY 0')
+    traffic(harness, mix, 300)
+    harness.drain()
+
+    # Back-to-back loads, both taken
+    harness.ring_load(config_word(queue_enables=0x2A), applied=False)
+    harness.ring_load(config_word((1, 1, 3, 3, 5, 5, 8, 12), 0x37, 1), idle=2 * LOAD_IDLE)
+    harness.idle(2 * LOAD_IDLE)
+    harness.record('R IDLE')
+    traffic(harness, mix, 300)
+    harness.drain()
+
+    # Busy passed along a daisy chain
+    harness.record('R SI 1')
+    harness.idle(40)
+    harness.record('R BUSY 1')
+    harness.idle(10)
+    harness.record('R SI 0')
+    harness.idle(40)
+    harness.record('R BUSY 0')
+
+    # Window disabled, then every queue disabled with and without the window
+    for word in (config_word(queue_enables=0x3F, window_enable=0),
+                 config_word(queue_enables=0x00, window_enable=0),
+                 config_word(queue_enables=0x00, window_enable=1),
+                 config_word()):
+        harness.ring_load(word)
+        harness.idle(LOAD_IDLE)
+        harness.record('R IDLE')
+        traffic(harness, mix, 250)
+        harness.drain()
+    return harness
+
+
+# ------------------------------------------------------------------------------
+# window
+# ------------------------------------------------------------------------------
+
+def fill_window(harness, consumers_class, write, count_limit=80):
+    """Queue tails later than the consumers' ready stamp send them to the window."""
+    harness.drain()
+    wait_for_offer(harness)
+    producer = harness.make_op(7, True, [], arch=1)
+    harness.tick([producer])
+    blocker = harness.make_op(7, True, [producer], arch=2)
+    harness.tick([blocker] + [harness.make_op(7, True, [], arch=3 + slot) for slot in range(3)])
+    harness.tick([harness.make_op(7, True, [], arch=6 + slot) for slot in range(2)])
+    stalled = 0
+    exhausted = 0
+    for _ in range(count_limit):
+        count = harness.can_offer()
+        harness.tick([harness.make_op(consumers_class, write, [producer]) for _ in range(count)])
+        stalled += harness.model.stalled
+        exhausted += harness.credits == 0
+        if producer.done is not None:
+            break
+    assert stalled > 0 and exhausted > 0, 'window: no stall with the credits used up'
+    harness.drain()
+
+
+def run_window():
+    harness = Harness('window')
+    mix = Mix(harness, 8, [1, 1, 4, 4, 4, 3, 2, 2], 0.2)
+    harness.reset()
+    for consumers_class, write in ((0, True), (3, True), (1, False)):
+        fill_window(harness, consumers_class, write)
+        traffic(harness, mix, 200)
+    harness.drain()
+    traffic(harness, mix, 600, weights=[0, 0, 2, 2, 4, 4, 2, 2])
+    harness.drain()
+    return harness
+
+
+# ------------------------------------------------------------------------------
+# random
+# ------------------------------------------------------------------------------
+
+def run_random():
+    harness = Harness('random')
+    rng = random.Random(9)
+    mix = Mix(harness, 9, [3, 3, 3, 3, 2, 2, 1, 1], 0.4)
+    harness.reset()
+    while harness.cycle < 6000:
+        mix.chain_share = rng.choice((0.0, 0.2, 0.5, 0.8))
+        weights = [rng.randrange(5) for _ in range(8)]
+        weights[rng.randrange(8)] += 1
+        size = rng.choice((1, 2, 3, 4, 4, 4))
+        for _ in range(rng.randrange(20, 120)):
+            count = min(size, harness.can_offer())
+            if rng.random() < 0.1:
+                count = 0
+            group = [mix.next(weights) for _ in range(count)]
+            flush = None
+            if harness.rob and rng.random() < 0.02:
+                flush = rng.choice(list(harness.rob)).rob
+            harness.tick(group, flush=flush, duplicate_tags=rng.random() < 0.05)
+        if rng.random() < 0.3:
+            harness.drain()
+    harness.drain()
+    return harness
+
+
+RUNS = {
+    'workload': run_workload,
+    'deps': run_deps,
+    'flush': run_flush,
+    'idle': run_idle,
+    'reset_core': run_reset_core,
+    'reset_ring': run_reset_ring,
+    'ring': run_ring,
+    'window': run_window,
+    'random': run_random,
+}
+
+
+# ==============================================================================
+# Files
+# ==============================================================================
+
+def summary(harness):
+    figures = harness.figures()
+    total = sum(harness.class_count)
+    queued = sum(harness.queue_share[:NUM_QUEUES])
+    lines = [
+        'run %s' % harness.name,
+        'cycles %d, ops %d, dispatch rate %.4f, issue peak %d, latency %d' % (
+            figures['cycles'], harness.offered, figures['dispatch_rate'],
+            figures['issue_peak'], figures['latency_cycles']),
+        'class mix ' + ' '.join('%d:%d' % (cls, count)
+                                for cls, count in enumerate(harness.class_count)),
+        'chained %d, independent %d' % (harness.chain_count, total - harness.chain_count),
+        'queues %d (%s), window %d' % (queued, ' '.join(str(count) for count in
+                                                       harness.queue_share[:NUM_QUEUES]),
+                                       harness.queue_share[NO_QUEUE]),
+        'stall cycles %d, flushes %d' % (harness.stall_cycles, harness.flushes),
+    ]
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('runs', nargs='*', default=sorted(RUNS))
+    parser.add_argument('--out', default=CASES)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for name in args.runs:
+        start = time.time()
+        harness = RUNS[name]()
+        lines = summary(harness)
+        harness.write(os.path.join(args.out, name + '.vec'), lines)
+        for line in lines:
+            print(line)
+        if harness.retries:
+            print('replays from checkpoints %d' % harness.retries)
+        print('generated in %.1f s' % (time.time() - start))
+        print()
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
