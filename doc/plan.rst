@@ -201,7 +201,11 @@ than 64 ops (counting an op in W bound for it), and is not draining after a
 flush (section 10). The finished flag is set at the end of any cycle in which
 the tail is no later than ``now``, and cleared when an op is appended. A
 finished tail reads as ``now``, so a queue that has idled for more than 1024
-cycles is never taken for a busy one.
+cycles is never taken for a busy one. The flag is set by a core reset, and when
+an append and the setting condition fall in one cycle the append wins.
+
+Queue occupancy and the valid window entries are taken as they stand at the
+start of the cycle, so an op issued or picked in the same cycle still counts.
 
 7.2 Allocation
 --------------
@@ -224,7 +228,8 @@ disabled. The group stalls, with no effect at all in that cycle, when:
 * the number of its ops bound for the window exceeds the free window entries
   (``WINDOW_ENTRIES`` less the valid entries less the window-bound ops in W);
 * an op is bound for the window and the window is disabled;
-* a registered flush is present (section 10).
+* a registered flush is present (section 10), even with S empty, so R1 takes
+  no group in the flush cycle.
 
 Otherwise, at the end of the cycle, the ops move to W with their choices, each
 chosen queue's tail becomes the op's ``dest`` and its finished flag is cleared,
@@ -301,8 +306,8 @@ is on an issue port.
 10.3 Queue drain
 ----------------
 
-At the end of the flush cycle each queue that holds ops records its write
-pointer, after any surviving append from W, as its boundary, and the flush id,
+At the end of the flush cycle each queue that still holds ops, after that
+cycle's issue or drop and W append, records its write pointer, after any surviving append from W, as its boundary, and the flush id,
 and starts draining. While draining it takes no appends. In each cycle its
 head, while before the boundary, is handled as follows:
 
@@ -323,8 +328,8 @@ each queue is in program order, so all of them are dropped.
 
 The window has ``WINDOW_ENTRIES`` entries, each with a valid bit, the 46-bit
 payload and one ready bit per source. An op inserted at the end of W takes a
-ready bit for each source that is invalid, has its scoreboard bit set, or
-matches a result tag on the pins in that cycle. At the end of every cycle each
+ready bit for each source that is invalid, has its scoreboard bit set at the
+start of the W cycle, or matches a result tag on the pins in that cycle. At the end of every cycle each
 source that matches a valid pin tag sets its ready bit. Ops inserted in one
 cycle are older in slot order, and all are younger than the entries already
 held.
@@ -340,7 +345,8 @@ window op one cycle later than a queue head.
 Port ``p`` issues the head of queue ``p`` when that head issues (section 9.3).
 The ports that issue no head are free. The oldest window pick goes to the
 lowest-numbered free port and the second to the next one. A pick without a
-free port stays in the window. A picked op that is issued leaves the window at
+free port stays in the window. A head dropped by a drain issues nothing, so its
+port is free. A picked op that is issued leaves the window at
 the end of the cycle. The issue register of each port holds ``{1, payload}``
 for an issued op and zero otherwise.
 
@@ -399,8 +405,10 @@ from the tester, in phase.
 
 ``rst_n`` passes through a two-flop synchroniser on ``clk``, and every core
 register resets synchronously while the synchronised reset is active. The
-reset ends in the first cycle after the second flop has sampled ``rst_n``
-high. A core reset clears the port register, buffer, pipeline, queues, window
+synchroniser is two plain flops, so the assertion of the reset is also delayed
+by two cycles. Core registers reset at the end of every cycle in which the
+second flop holds 0. The reset ends in the first cycle in which the second flop
+holds 1, which is cycle 0 after the reset, with ``now`` at 0. A core reset clears the port register, buffer, pipeline, queues, window
 and table, sets the scoreboard, clears ``now``, loads the default
 configuration, clears the core side of the ring handshake, and drives no issue
 and no credit while it lasts. Tags and flushes on the pins during the reset are

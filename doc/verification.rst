@@ -49,6 +49,14 @@ Run              Contents
 ``random``       random mixes with flushes and tags
 ===============  ==============================================================
 
+The reorder buffer holds 64 ops, so at four ops per cycle each op must retire
+within 16 cycles of its dispatch. An op on the issue port six cycles after
+dispatch can then have a latency of at most about 9 cycles, and the default
+latency of class 7 (12 cycles) cannot be sustained at full rate by any
+scheduler. The ``workload`` run therefore loads the latencies 1, 1, 2, 2, 3, 3,
+4 and 5 over the ring before it starts, and keeps every class in its mix. The
+other runs use the defaults.
+
 3 Vector format
 ===============
 
