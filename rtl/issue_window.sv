@@ -1,0 +1,261 @@
+// ----------------------------------------------------------------------------
+// issue_window.sv   Wakeup-select window with age matrix
+// ----------------------------------------------------------------------------
+
+module issue_window #(
+  parameter int WINDOW_ENTRIES = 24
+) (
+  input  logic            clk,
+  input  logic            reset,
+  input  logic            scan_en,
+  input  logic            flush_valid,
+  input  logic [6:0]      flush_rob,
+  input  logic [127:0]    ready_bits,
+  input  logic [5:0][7:0] res_tag,
+  input  logic [3:0]      insert_valid,
+  input  logic [3:0][45:0] insert_payload,
+  input  logic            take_first,
+  input  logic            take_second,
+  output logic            first_valid,
+  output logic [45:0]     first_payload,
+  output logic            second_valid,
+  output logic [45:0]     second_payload,
+  output logic [5:0]      free_entries
+);
+
+  localparam int N     = WINDOW_ENTRIES;
+  localparam int PAIRS = N * (N - 1) / 2;
+
+  function automatic logic younger(input logic [6:0] a, input logic [6:0] b);
+    logic [6:0] distance;
+    distance = a - b;
+    return distance != 7'd0 && !distance[6];
+  endfunction
+
+  // Scoreboard bit, decoded in two halves
+  function automatic logic ready_lookup(input logic [127:0] bits, input logic [6:0] register);
+    logic [15:0] low;
+    logic [7:0]  high;
+    low          = 16'd1 << register[3:0];
+    high         = 8'd1 << register[6:4];
+    ready_lookup = 1'b0;
+    for (int h = 0; h < 8; h++) begin
+      ready_lookup = ready_lookup | (|(bits[16 * h +: 16] & low) & high[h]);
+    end
+  endfunction
+
+  function automatic logic tag_hit(input logic [5:0][7:0] tags, input logic [6:0] register);
+    tag_hit = 1'b0;
+    for (int p = 0; p < 6; p++) begin
+      if (tags[p][7] && tags[p][6:0] == register) begin
+        tag_hit = 1'b1;
+      end
+    end
+  endfunction
+
+  // Age bit of entries i < j: set when i is older
+  function automatic int pair(input int i, input int j);
+    return i * (2 * N - i - 1) / 2 + (j - i - 1);
+  endfunction
+
+  // ==========================================================================
+  // Entry state
+  // ==========================================================================
+
+  logic [N-1:0]         valid_q;
+  logic [N-1:0][1:0]    ready_q;
+  logic [N-1:0][45:0]   payload_q;
+  logic [PAIRS-1:0]     older_q;
+
+  // ==========================================================================
+  // Insert into the lowest free entries in slot order
+  // ==========================================================================
+
+  logic [3:0][N-1:0]    slot_entry;
+  logic [N-1:0]         remaining;
+  logic [N-1:0]         insert;
+
+  always_comb begin
+    remaining = ~valid_q;
+    for (int s = 0; s < 4; s++) begin
+      slot_entry[s] = '0;
+      if (insert_valid[s]) begin
+        slot_entry[s] = remaining & (~remaining + 1'b1);
+      end
+      remaining = remaining & ~slot_entry[s];
+    end
+  end
+
+  logic [3:0][1:0]      insert_ready;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      insert_ready[s][0] = !insert_payload[s][30] || ready_lookup(ready_bits, insert_payload[s][37:31])
+                           || tag_hit(res_tag, insert_payload[s][37:31]);
+      insert_ready[s][1] = !insert_payload[s][22] || ready_lookup(ready_bits, insert_payload[s][29:23])
+                           || tag_hit(res_tag, insert_payload[s][29:23]);
+    end
+  end
+
+  logic [N-1:0][1:0]    entry_ready;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      insert[e]      = 1'b0;
+      entry_ready[e] = '0;
+      for (int s = 0; s < 4; s++) begin
+        if (slot_entry[s][e]) begin
+          insert[e]      = 1'b1;
+          entry_ready[e] = insert_ready[s];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Pick of the two oldest ready entries
+  // ==========================================================================
+
+  logic [N-1:0]         pickable;
+  logic [N-1:0]         first;
+  logic [N-1:0]         second;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      pickable[e] = valid_q[e] && ready_q[e][0] && ready_q[e][1]
+                    && !(flush_valid && younger(payload_q[e][21:15], flush_rob));
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      first[e] = pickable[e];
+      for (int j = 0; j < N; j++) begin
+        if (j < e && pickable[j] && older_q[pair(j, e)]) begin
+          first[e] = 1'b0;
+        end
+        if (j > e && pickable[j] && !older_q[pair(e, j)]) begin
+          first[e] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      second[e] = pickable[e] && !first[e];
+      for (int j = 0; j < N; j++) begin
+        if (j < e && pickable[j] && !first[j] && older_q[pair(j, e)]) begin
+          second[e] = 1'b0;
+        end
+        if (j > e && pickable[j] && !first[j] && !older_q[pair(e, j)]) begin
+          second[e] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    first_payload  = '0;
+    second_payload = '0;
+    for (int e = 0; e < N; e++) begin
+      first_payload  = first_payload | (payload_q[e] & {46{first[e]}});
+      second_payload = second_payload | (payload_q[e] & {46{second[e]}});
+    end
+  end
+
+  assign first_valid  = |first;
+  assign second_valid = |second;
+
+  // ==========================================================================
+  // Valid and ready bits, age matrix
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_q <= '0;
+      ready_q <= '0;
+    end else begin
+      for (int e = 0; e < N; e++) begin
+        if (insert[e]) begin
+          valid_q[e] <= 1'b1;
+          ready_q[e] <= entry_ready[e];
+        end else begin
+          if ((take_first && first[e]) || (take_second && second[e])
+              || (flush_valid && younger(payload_q[e][21:15], flush_rob))) begin
+            valid_q[e] <= 1'b0;
+          end
+          if (tag_hit(res_tag, payload_q[e][37:31])) begin
+            ready_q[e][0] <= 1'b1;
+          end
+          if (tag_hit(res_tag, payload_q[e][29:23])) begin
+            ready_q[e][1] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // New entries are younger than those held, and older in slot order
+  // among themselves, which is entry order
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      older_q <= '0;
+    end else begin
+      for (int i = 0; i < N; i++) begin
+        for (int j = i + 1; j < N; j++) begin
+          if (insert[j]) begin
+            older_q[pair(i, j)] <= 1'b1;
+          end else if (insert[i]) begin
+            older_q[pair(i, j)] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Payload, clock gated by entry
+  // ==========================================================================
+
+  // The gate opens only for an insert or reset, so an entry holds without
+  // a feedback multiplexer
+  for (genvar e = 0; e < N; e++) begin : g_entry
+    logic        entry_clk;
+    logic [45:0] entry_payload_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reset || insert[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (reset) begin
+        entry_payload_q <= '0;
+      end else begin
+        entry_payload_q <= '0;
+        for (int s = 0; s < 4; s++) begin
+          if (slot_entry[s][e]) begin
+            entry_payload_q <= insert_payload[s];
+          end
+        end
+      end
+    end
+
+    assign payload_q[e] = entry_payload_q;
+  end
+
+  // ==========================================================================
+  // Free entries
+  // ==========================================================================
+
+  always_comb begin
+    free_entries = 6'(N);
+    for (int e = 0; e < N; e++) begin
+      free_entries = free_entries - 6'(valid_q[e]);
+    end
+  end
+
+endmodule

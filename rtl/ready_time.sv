@@ -1,0 +1,460 @@
+// ----------------------------------------------------------------------------
+// ready_time.sv   Ready-time table, source times and op stamps
+// ----------------------------------------------------------------------------
+
+module ready_time (
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  scan_en,
+  input  logic [10:0]           now,
+  input  logic                  advance,
+  input  logic                  flush_valid,
+  input  logic [6:0]            flush_rob,
+  input  logic [7:0][3:0]       latency,
+  input  logic [127:0]          ready_bits,
+
+  // Group taken in R1
+  input  logic [3:0]            group_valid,
+  input  logic [3:0][48:0]      group_uop,
+
+  // Destinations of the groups in S and W
+  input  logic [3:0]            s_valid,
+  input  logic [3:0]            s_dest_valid,
+  input  logic [3:0][6:0]       s_dest_reg,
+  input  logic [3:0][10:0]      s_dest_time,
+  input  logic [3:0]            w_valid,
+  input  logic [3:0]            w_dest_valid,
+  input  logic [3:0][6:0]       w_dest_reg,
+  input  logic [3:0][10:0]      w_dest_time,
+  input  logic [3:0][2:0]       w_queue,
+
+  // Table write at the end of S
+  input  logic [3:0]            write_enable,
+  input  logic [3:0][6:0]       write_reg,
+  input  logic [3:0][10:0]      write_time,
+  input  logic [3:0][2:0]       write_queue,
+
+  // Group in R2 after forwarding
+  output logic [3:0]            r2_valid,
+  output logic [3:0][45:0]      r2_payload,
+  output logic [3:0][10:0]      r2_ready,
+  output logic [3:0][10:0]      r2_dest,
+  output logic [3:0][1:0]       r2_src_critical,
+  output logic [3:0][1:0]       r2_src_own,
+  output logic [3:0][1:0][1:0]  r2_src_producer,
+  output logic [3:0][1:0][10:0] r2_src_time,
+  output logic [3:0][1:0][2:0]  r2_src_queue,
+  output logic [3:0][1:0]       r2_src_in_s,
+  output logic [3:0][1:0][1:0]  r2_src_slot
+);
+
+  function automatic logic younger(input logic [6:0] a, input logic [6:0] b);
+    logic [6:0] distance;
+    distance = a - b;
+    return distance != 7'd0 && !distance[6];
+  endfunction
+
+  // Stamp a is no later than stamp b
+  function automatic logic no_later(input logic [10:0] a, input logic [10:0] b);
+    logic [10:0] distance;
+    distance = b - a;
+    return distance < 11'd1024;
+  endfunction
+
+  // Producer j and consumer i of one group, j <= i, share one index
+  function automatic int pair(input int i, input int j);
+    return i * (i + 1) / 2 + j;
+  endfunction
+
+  // ==========================================================================
+  // Table
+  // ==========================================================================
+
+  // Each row has its own clock gate, opened by a write or by reset, so a
+  // row holds without a feedback multiplexer
+  logic [127:0][10:0] table_stamp;
+  logic [127:0][2:0]  table_queue;
+
+  for (genvar r = 0; r < 128; r++) begin : g_row
+    logic [3:0]  writer;
+    logic        row_clk;
+    logic [10:0] stamp_q;
+    logic [2:0]  queue_q;
+
+    // Younger slots are later in the loop and win
+    always_comb begin
+      writer = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (write_enable[k] && write_reg[k] == 7'(r)) begin
+          writer = 4'(1 << k);
+        end
+      end
+    end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reset || writer != '0),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (reset) begin
+        stamp_q <= '0;
+        queue_q <= 3'd7;
+      end else begin
+        stamp_q <= '0;
+        queue_q <= '0;
+        for (int k = 0; k < 4; k++) begin
+          if (writer[k]) begin
+            stamp_q <= write_time[k];
+            queue_q <= write_queue[k];
+          end
+        end
+      end
+    end
+
+    assign table_stamp[r] = stamp_q;
+    assign table_queue[r] = queue_q;
+  end
+
+  // ==========================================================================
+  // R1: fields, reads, dependences inside the group
+  // ==========================================================================
+
+  logic [3:0][45:0]      group_payload;
+  logic [3:0]            dest_valid;
+  logic [3:0][6:0]       dest_reg;
+  logic [3:0][1:0]       src_valid;
+  logic [3:0][1:0][6:0]  src_reg;
+  logic [3:0][3:0]       op_latency;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      group_payload[i] = group_uop[i][45:0];
+      dest_reg[i]      = group_uop[i][45:39];
+      dest_valid[i]    = group_uop[i][38];
+      src_reg[i][0]    = group_uop[i][37:31];
+      src_valid[i][0]  = group_uop[i][30];
+      src_reg[i][1]    = group_uop[i][29:23];
+      src_valid[i][1]  = group_uop[i][22];
+      op_latency[i]    = latency[group_uop[i][48:46]];
+    end
+  end
+
+  // Reads decode the register number in two halves, shared by the table
+  // and the scoreboard
+  logic [3:0][1:0][15:0]  read_low;
+  logic [3:0][1:0][7:0]   read_high;
+  logic [3:0][1:0]        read_set;
+  logic [3:0][1:0][10:0]  read_stamp;
+  logic [3:0][1:0][2:0]   read_queue;
+  logic                   group_set;
+  logic [10:0]            group_stamp;
+  logic [2:0]             group_queue;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int s = 0; s < 2; s++) begin
+        read_low[i][s]   = 16'd1 << src_reg[i][s][3:0];
+        read_high[i][s]  = 8'd1 << src_reg[i][s][6:4];
+        read_set[i][s]   = 1'b0;
+        read_stamp[i][s] = '0;
+        read_queue[i][s] = '0;
+        for (int h = 0; h < 8; h++) begin
+          group_set   = 1'b0;
+          group_stamp = '0;
+          group_queue = '0;
+          for (int r = 0; r < 16; r++) begin
+            group_set   = group_set | (ready_bits[16 * h + r] & read_low[i][s][r]);
+            group_stamp = group_stamp | (table_stamp[16 * h + r] & {11{read_low[i][s][r]}});
+            group_queue = group_queue | (table_queue[16 * h + r] & {3{read_low[i][s][r]}});
+          end
+          read_set[i][s]   = read_set[i][s] | (group_set & read_high[i][s][h]);
+          read_stamp[i][s] = read_stamp[i][s] | (group_stamp & {11{read_high[i][s][h]}});
+          read_queue[i][s] = read_queue[i][s] | (group_queue & {3{read_high[i][s][h]}});
+        end
+      end
+    end
+  end
+
+  // Youngest older producer in the group
+  logic [3:0][1:0]       own;
+  logic [3:0][1:0][1:0]  producer;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int s = 0; s < 2; s++) begin
+        own[i][s]      = 1'b0;
+        producer[i][s] = 2'd0;
+        for (int k = 0; k < i; k++) begin
+          if (group_valid[k] && dest_valid[k] && src_valid[i][s] && dest_reg[k] == src_reg[i][s]) begin
+            own[i][s]      = 1'b1;
+            producer[i][s] = 2'(k);
+          end
+        end
+      end
+    end
+  end
+
+  // Longest latency sum from each op j to each later op i along the
+  // dependences inside the group
+  logic [9:0]            cone;
+  logic [9:0][5:0]       path;
+  logic [9:0][5:0]       path_dest;
+  logic [3:0][5:0]       top;
+  logic [3:0][5:0]       top_dest;
+  logic [5:0]            step;
+
+  always_comb begin
+    cone = '0;
+    path = '0;
+    step = '0;
+    for (int i = 0; i < 4; i++) begin
+      cone[pair(i, i)] = 1'b1;
+      for (int s = 0; s < 2; s++) begin
+        for (int k = 0; k < i; k++) begin
+          if (own[i][s] && producer[i][s] == 2'(k)) begin
+            for (int j = 0; j <= k; j++) begin
+              if (cone[pair(k, j)]) begin
+                step = path[pair(k, j)] + 6'(op_latency[k]);
+                if (!cone[pair(i, j)] || step > path[pair(i, j)]) begin
+                  path[pair(i, j)] = step;
+                end
+                cone[pair(i, j)] = 1'b1;
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      top[i] = '0;
+      for (int j = 0; j <= i; j++) begin
+        path_dest[pair(i, j)] = path[pair(i, j)] + 6'(op_latency[i]);
+        if (path[pair(i, j)] > top[i]) begin
+          top[i] = path[pair(i, j)];
+        end
+      end
+      top_dest[i] = top[i] + 6'(op_latency[i]);
+    end
+  end
+
+  // ==========================================================================
+  // R2 registers
+  // ==========================================================================
+
+  logic [3:0]            r2_valid_q;
+  logic [3:0][45:0]      r2_payload_q;
+  logic [10:0]           r2_base_q;
+  logic [9:0]            r2_cone_q;
+  logic [9:0][5:0]       r2_path_q;
+  logic [9:0][5:0]       r2_path_dest_q;
+  logic [3:0][5:0]       r2_top_q;
+  logic [3:0][5:0]       r2_top_dest_q;
+  logic [3:0][1:0]       r2_own_q;
+  logic [3:0][1:0][1:0]  r2_producer_q;
+  logic [3:0][1:0]       r2_set_q;
+  logic [3:0][1:0]       r2_forward_q;
+  logic [3:0][1:0][10:0] r2_time_q;
+  logic [3:0][1:0][2:0]  r2_queue_q;
+  logic [3:0][1:0]       r2_in_s_q;
+  logic [3:0][1:0][1:0]  r2_slot_q;
+
+  logic [3:0][1:0]       src_forward;
+  logic [3:0][1:0][10:0] src_time;
+  logic [3:0][1:0][2:0]  src_queue;
+  logic [3:0][1:0]       src_in_s;
+  logic [3:0][1:0][1:0]  src_slot;
+
+  // A held group keeps what it forwarded, since W empties behind a stall
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      r2_valid_q     <= '0;
+      r2_payload_q   <= '0;
+      r2_base_q      <= '0;
+      r2_cone_q      <= '0;
+      r2_path_q      <= '0;
+      r2_path_dest_q <= '0;
+      r2_top_q       <= '0;
+      r2_top_dest_q  <= '0;
+      r2_own_q       <= '0;
+      r2_producer_q  <= '0;
+      r2_set_q       <= '0;
+      r2_forward_q   <= '0;
+      r2_time_q      <= '0;
+      r2_queue_q     <= '0;
+      r2_in_s_q      <= '0;
+      r2_slot_q      <= '0;
+    end else if (advance) begin
+      r2_valid_q     <= group_valid;
+      r2_payload_q   <= group_payload;
+      r2_base_q      <= now + 11'd2;
+      r2_cone_q      <= cone;
+      r2_path_q      <= path;
+      r2_path_dest_q <= path_dest;
+      r2_top_q       <= top;
+      r2_top_dest_q  <= top_dest;
+      r2_own_q       <= own;
+      r2_producer_q  <= producer;
+      r2_set_q       <= read_set;
+      r2_forward_q   <= '0;
+      r2_time_q      <= read_stamp;
+      r2_queue_q     <= read_queue;
+      r2_in_s_q      <= '0;
+      r2_slot_q      <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (flush_valid && younger(r2_payload_q[i][21:15], flush_rob)) begin
+          r2_valid_q[i] <= 1'b0;
+        end
+      end
+      r2_forward_q <= src_forward;
+      r2_time_q    <= src_time;
+      r2_queue_q   <= src_queue;
+      r2_in_s_q    <= src_in_s;
+      r2_slot_q    <= src_slot;
+    end
+  end
+
+  // ==========================================================================
+  // R2: forwarding from S and W
+  // ==========================================================================
+
+  logic [3:0][1:0]       r2_src_valid;
+  logic [3:0][1:0][6:0]  r2_src_reg;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      r2_src_reg[i][0]   = r2_payload_q[i][37:31];
+      r2_src_valid[i][0] = r2_payload_q[i][30];
+      r2_src_reg[i][1]   = r2_payload_q[i][29:23];
+      r2_src_valid[i][1] = r2_payload_q[i][22];
+    end
+  end
+
+  logic                  hit_s;
+  logic                  hit_w;
+  logic [1:0]            slot_s;
+  logic [1:0]            slot_w;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int s = 0; s < 2; s++) begin
+        hit_s  = 1'b0;
+        hit_w  = 1'b0;
+        slot_s = '0;
+        slot_w = '0;
+        for (int j = 0; j < 4; j++) begin
+          if (s_valid[j] && s_dest_valid[j] && s_dest_reg[j] == r2_src_reg[i][s]) begin
+            hit_s  = 1'b1;
+            slot_s = 2'(j);
+          end
+          if (w_valid[j] && w_dest_valid[j] && w_dest_reg[j] == r2_src_reg[i][s]) begin
+            hit_w  = 1'b1;
+            slot_w = 2'(j);
+          end
+        end
+
+        src_forward[i][s] = r2_forward_q[i][s];
+        src_time[i][s]    = r2_time_q[i][s];
+        src_queue[i][s]   = r2_queue_q[i][s];
+        src_in_s[i][s]    = r2_in_s_q[i][s];
+        src_slot[i][s]    = r2_slot_q[i][s];
+        if (hit_s) begin
+          src_forward[i][s] = 1'b1;
+          src_time[i][s]    = s_dest_time[slot_s];
+          src_in_s[i][s]    = 1'b1;
+          src_slot[i][s]    = slot_s;
+        end else if (hit_w) begin
+          src_forward[i][s] = 1'b1;
+          src_time[i][s]    = w_dest_time[slot_w];
+          src_queue[i][s]   = w_queue[slot_w];
+          src_in_s[i][s]    = 1'b0;
+          src_slot[i][s]    = slot_w;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // R2: masked maximum
+  // ==========================================================================
+
+  // Term 0 is the base plus the longest sum into the op. The others are
+  // the source times of each op of its cone plus the sum from that op,
+  // for the sources that are neither inside the group nor ready.
+  for (genvar i = 0; i < 4; i++) begin : g_stamp
+    localparam int TERMS = 2 * i + 3;
+
+    logic [TERMS-1:0]       active;
+    logic [TERMS-1:0][10:0] term;
+    logic [TERMS-1:0][10:0] term_dest;
+    logic [TERMS-1:0]       win;
+
+    always_comb begin
+      active[0]    = 1'b1;
+      term[0]      = r2_base_q + 11'(r2_top_q[i]);
+      term_dest[0] = r2_base_q + 11'(r2_top_dest_q[i]);
+      for (int j = 0; j <= i; j++) begin
+        for (int s = 0; s < 2; s++) begin
+          active[1 + 2 * j + s]    = r2_cone_q[pair(i, j)] && r2_src_valid[j][s] && !r2_own_q[j][s]
+                                     && (src_forward[j][s] || !r2_set_q[j][s]);
+          term[1 + 2 * j + s]      = src_time[j][s] + 11'(r2_path_q[pair(i, j)]);
+          term_dest[1 + 2 * j + s] = src_time[j][s] + 11'(r2_path_dest_q[pair(i, j)]);
+        end
+      end
+    end
+
+    // The winner is later than every active term before it and no
+    // earlier than every one after it
+    always_comb begin
+      for (int t = 0; t < TERMS; t++) begin
+        win[t] = active[t];
+        for (int u = 0; u < TERMS; u++) begin
+          if (u < t && active[u] && no_later(term[t], term[u])) begin
+            win[t] = 1'b0;
+          end
+          if (u > t && active[u] && !no_later(term[u], term[t])) begin
+            win[t] = 1'b0;
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      r2_ready[i] = '0;
+      r2_dest[i]  = '0;
+      for (int t = 0; t < TERMS; t++) begin
+        r2_ready[i] = r2_ready[i] | (term[t] & {11{win[t]}});
+        r2_dest[i]  = r2_dest[i] | (term_dest[t] & {11{win[t]}});
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Outputs to S
+  // ==========================================================================
+
+  assign r2_valid        = r2_valid_q;
+  assign r2_payload      = r2_payload_q;
+  assign r2_src_own      = r2_own_q;
+  assign r2_src_producer = r2_producer_q;
+  assign r2_src_time     = src_time;
+  assign r2_src_queue    = src_queue;
+  assign r2_src_in_s     = src_in_s;
+  assign r2_src_slot     = src_slot;
+
+  // Sources that are not ready by the scoreboard rule
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int s = 0; s < 2; s++) begin
+        r2_src_critical[i][s] = r2_src_valid[i][s] && (r2_own_q[i][s] || src_forward[i][s] || !r2_set_q[i][s]);
+      end
+    end
+  end
+
+endmodule

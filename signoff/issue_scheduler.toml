@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------
+# issue_scheduler.toml   Sign-off configuration of the issue scheduler
+# ----------------------------------------------------------------------
+
+include = "signoff/issue_scheduler.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/issue_scheduler/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/issue_scheduler/base/6_final.odb"
+gds   = "build/flow/results/asap7/issue_scheduler/base/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/issue_scheduler_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/issue_scheduler_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset pin, released through its two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+modes  = ["func"]
+reason = "ring reset pin, released through its two-flop synchroniser"
+
+# ----------------------------------------------------------------------
+# Scan, added by the flow
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"

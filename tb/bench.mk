@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------------
+# bench.mk   Verilator build and runs of the testbench
+# ----------------------------------------------------------------------------
+
+BENCH_DIR    ?= build/tb
+BENCH_TOP    := issue_scheduler_tb
+BENCH_RTL    ?= -f rtl/files.f
+BENCH_FILES  := tb/models/fakeregfile_32x46.sv tb/issue_scheduler_tb.sv
+BENCH_BIN    := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+BENCH_TESTS  := workload deps idle flush reset_core reset_ring ring window random
+TEST         ?= workload
+PERIOD_NS    ?= 1.111
+
+BENCH_FLAGS  := --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style \
+                --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj
+
+.PHONY: bench bench-all bench-build
+
+# ============================================================================
+# Build
+# ============================================================================
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(BENCH_FILES) $(wildcard rtl/*.sv rtl/*.f)
+	@mkdir -p $(BENCH_DIR)
+	verilator $(BENCH_FLAGS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+bench: $(BENCH_BIN)
+	$(BENCH_BIN) +test=$(TEST) +period_ns=$(PERIOD_NS) | tee $(BENCH_DIR)/$(TEST).log
+	@grep -v '^- ' $(BENCH_DIR)/$(TEST).log | tail -1 | grep -qx 'BENCH PASS'
+
+# Every run, with its verdict and wall time
+bench-all: $(BENCH_BIN)
+	@status=0; for test in $(BENCH_TESTS); do \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BIN) +test=$$test +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$test.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep -v '^- ' $(BENCH_DIR)/$$test.log | tail -1); \
+	  [ "$$verdict" = "BENCH PASS" ] || { verdict="BENCH FAIL"; status=1; }; \
+	  printf '%-12s %-11s %6.2f s\n' $$test "$$verdict" $$(echo "$$end - $$start" | bc); \
+	done; exit $$status
