@@ -38,10 +38,10 @@ bench: $(BENCH_BIN)
 # Every run, with its verdict and wall time
 bench-all: $(BENCH_BIN)
 	@status=0; for test in $(BENCH_TESTS); do \
-	  start=$$(date +%s.%N); \
+	  start=$$(date +%s%N); \
 	  $(BENCH_BIN) +test=$$test +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$test.log 2>&1; \
-	  end=$$(date +%s.%N); \
+	  end=$$(date +%s%N); \
 	  verdict=$$(grep -v '^- ' $(BENCH_DIR)/$$test.log | tail -1); \
 	  [ "$$verdict" = "BENCH PASS" ] || { verdict="BENCH FAIL"; status=1; }; \
-	  printf '%-12s %-11s %6.2f s\n' $$test "$$verdict" $$(echo "$$end - $$start" | bc); \
+	  printf '%-12s %-11s %6d ms\n' $$test "$$verdict" $$(( (end - start) / 1000000 )); \
 	done; exit $$status

@@ -300,7 +300,8 @@ module issue_scheduler_tb;
   initial begin : watchdog
     longint limit_ps;
     #1ps;
-    limit_ps = longint'(total_cycles + PREROLL_CYCLES + 100) * period_ps + longint'(ring_records) * 1000000 + 200000;
+    limit_ps = longint'(total_cycles) + 64'(PREROLL_CYCLES) + 100;
+    limit_ps = limit_ps * period_ps + longint'(ring_records) * 1000000 + 200000;
     #(limit_ps * 1ps);
     if (!finished) begin
       error($sformatf("watchdog expired at %0t, ring queue %0d, ring active %0d",
@@ -354,13 +355,13 @@ module issue_scheduler_tb;
     issue_peak   = 0;
     latency_max  = 0;
     for (int id = 0; id < 128; id++) begin
-      live[id]           = 0;
-      live_payload[id]   = 0;
-      dead_from[id]      = NEVER;
-      dispatch_cycle[id] = 0;
-      marked[id]         = 0;
-      stale[id]          = 0;
-      stale_payload[id]  = 0;
+      live[id]            = 0;
+      live_payload[id]    = 0;
+      dead_from[id]       = NEVER;
+      dispatch_cycle[id]  = 0;
+      marked[id]          = 0;
+      stale[id]           = 0;
+      stale_payload[id]   = 0;
       stale_dead_from[id] = NEVER;
     end
 
@@ -474,7 +475,7 @@ module issue_scheduler_tb;
         assert (valid_slots <= credits)
           else error($sformatf("line %0d: %0d ops offered with %0d credits", number, valid_slots, credits));
         credits -= valid_slots;
-        ops_offered += valid_slots;
+        ops_offered += longint'(valid_slots);
         if (first_offer < 0) first_offer = cycle;
         last_offer = cycle;
       end
@@ -561,7 +562,7 @@ module issue_scheduler_tb;
 
       // Credits returned now may be spent from the next cycle
       if (rec_rst_n && rst_n_d1 && rst_n_d2 && rst_n_d3 && reset_acted) begin
-        credits += cred_return;
+        credits += int'(cred_return);
         assert (credits <= CREDITS) else error($sformatf("dispatcher holds %0d credits", credits));
       end
 
