@@ -15,26 +15,26 @@ before the next edge, both counted from the mean clock arrival at the
 registers. Every port is driven by a ``BUFx2_ASAP7_75t_L`` and loaded with
 4 fF.
 
-======================  ===  =====  =====  ==========  ==========================
-Port                    Dir  Width  Edge   Clock       Budget
-======================  ===  =====  =====  ==========  ==========================
-``clk``                 in   1      north  core        1.111 ns, 10 ns in shift
-``rst_n``               in   1      north  none        asynchronous, synchronised
-``disp_uop_0`` to _3    in   50     south  ``clk``     555 ps input
-``cred_return``         out  3      south  ``clk``     445 ps output
-``iss_uop_0`` to _5     out  47     south  ``clk``     500 ps output
-``res_tag_0`` to _5     in   8      south  ``clk``     610 ps input
-``flush_id``            in   8      south  ``clk``     555 ps input
-``ring_clk``            in   1      west   ring        10 ns, asynchronous
-``ring_rst_n``          in   1      west   none        asynchronous, synchronised
-``ring_si``             in   1      west   ``ring_clk``  40% of 10 ns
-``ring_shift``          in   1      west   ``ring_clk``  40% of 10 ns
-``ring_load``           in   1      west   ``ring_clk``  40% of 10 ns
-``ring_so``             out  1      west   ``ring_clk``  40% of 10 ns
-``scan_en``             in   1      west   ``clk``     40% of the mode's period
-``scan_in``             in   16     west   ``clk``     40% of the mode's period
-``scan_out``            out  16     west   ``clk``     40% of the mode's period
-======================  ===  =====  =====  ==========  ==========================
+====================  ===  =====  =====  ============  ==========================
+Port                  Dir  Width  Edge   Clock         Budget
+====================  ===  =====  =====  ============  ==========================
+``clk``               in   1      north  core          1.111 ns, 10 ns in shift
+``rst_n``             in   1      north  none          asynchronous, synchronised
+``disp_uop_0`` to _3  in   50     south  ``clk``       555 ps input
+``cred_return``       out  3      south  ``clk``       445 ps output
+``iss_uop_0`` to _5   out  47     south  ``clk``       500 ps output
+``res_tag_0`` to _5   in   8      south  ``clk``       610 ps input
+``flush_id``          in   8      south  ``clk``       555 ps input
+``ring_clk``          in   1      west   ring          10 ns, asynchronous
+``ring_rst_n``        in   1      west   none          asynchronous, synchronised
+``ring_si``           in   1      west   ``ring_clk``  40% of 10 ns
+``ring_shift``        in   1      west   ``ring_clk``  40% of 10 ns
+``ring_load``         in   1      west   ``ring_clk``  40% of 10 ns
+``ring_so``           out  1      west   ``ring_clk``  40% of 10 ns
+``scan_en``           in   1      west   ``clk``       40% of the mode's period
+``scan_in``           in   16     west   ``clk``       40% of the mode's period
+``scan_out``          out  16     west   ``clk``       40% of the mode's period
+====================  ===  =====  =====  ============  ==========================
 
 2 Fields
 ========

@@ -125,14 +125,14 @@ and the bench measures its latency from the dispatch port to the issue port.
 
 Each run prints the figures below before its verdict.
 
-=======================  ======================================================
-Figure                   Definition
-=======================  ======================================================
-``FIGURE cycles``        cycle records simulated
-``FIGURE dispatch_rate`` ops offered over the cycles from the first offered group
-                         to the last, both included
-``FIGURE issue_peak``    most issue ports valid in one cycle
-``FIGURE latency_cycles`` largest latency of a marked op, dispatch port to issue
-                         port
-``FIGURE mismatches``    checked cycles in which any output differed
-=======================  ======================================================
+==========================  ===================================================
+Figure                      Definition
+==========================  ===================================================
+``FIGURE cycles``           cycle records simulated
+``FIGURE dispatch_rate``    ops offered over the cycles from the first offered group
+                            to the last, both included
+``FIGURE issue_peak``       most issue ports valid in one cycle
+``FIGURE latency_cycles``   largest latency of a marked op, dispatch port to issue
+                            port
+``FIGURE mismatches``       checked cycles in which any output differed
+==========================  ===================================================
