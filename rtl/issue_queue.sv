@@ -14,7 +14,8 @@ module issue_queue (
   input  logic [45:0]     append_payload,
   output logic            head_issue,
   output logic [45:0]     head_payload,
-  output logic [6:0]      occupancy,
+  output logic            last_room,
+  output logic            full,
   output logic            draining
 );
 
@@ -46,7 +47,7 @@ module issue_queue (
   endfunction
 
   // ==========================================================================
-  // Pointers and drain state
+  // Registers
   // ==========================================================================
 
   logic [6:0]  read_q;
@@ -56,11 +57,14 @@ module issue_queue (
   logic [6:0]  drain_rob_q;
   logic        dropping_q;
 
-  logic [6:0]  count;
+  // The count and its room flags are registers of their own, since
+  // steering reads them early in the cycle
+  logic [6:0]  count_q;
+  logic        last_room_q;
+  logic        full_q;
   logic        head_valid;
 
-  assign count      = write_q - read_q;
-  assign head_valid = count != 7'd0;
+  assign head_valid = count_q != 7'd0;
 
   // ==========================================================================
   // Banks
@@ -163,51 +167,83 @@ module issue_queue (
   // Head register
   // ==========================================================================
 
-  logic [6:0]  read_next;
-  logic [6:0]  write_next;
-  logic        load_append;
-  logic        load_bank;
+  // The pop follows the pins, so each value that depends on it is formed
+  // for both outcomes, reset included, and the pop selects last
+  logic [45:0] kept_word;
+  logic [45:0] popped_word;
 
-  assign read_next   = read_q + 7'(pop);
-  assign write_next  = write_q + 7'(append_valid);
-  assign load_append = append_valid && (count == 7'd0 || (count == 7'd1 && pop));
-  assign load_bank   = pop && count > 7'd1;
+  always_comb begin
+    if (reset) begin
+      kept_word   = '0;
+      popped_word = '0;
+    end else begin
+      kept_word   = (append_valid && count_q == 7'd0) ? append_payload : head_q;
+      popped_word = count_q > 7'd1 ? next_word : (append_valid ? append_payload : head_q);
+    end
+  end
 
   always_ff @(posedge queue_clk) begin
-    if (reset) begin
-      head_q <= '0;
-    end else if (load_append) begin
-      head_q <= append_payload;
-    end else if (load_bank) begin
-      head_q <= next_word;
-    end
+    head_q <= pop ? popped_word : kept_word;
   end
 
   // ==========================================================================
   // Pointers and flush drain
   // ==========================================================================
 
+  logic [6:0]  write_next;
+  logic [6:0]  count_kept;
+  logic [6:0]  count_popped;
+  logic [6:0]  read_kept;
+  logic [6:0]  read_popped;
+  logic        drain_kept;
+  logic        drain_popped;
+  logic        starts_drain;
+
+  assign write_next   = write_q + 7'(append_valid);
+  assign starts_drain = flush_valid && !drain_q;
+
   // No append reaches a draining queue, so its boundary is its write pointer
+  always_comb begin
+    if (reset) begin
+      count_kept   = '0;
+      count_popped = '0;
+      read_kept    = '0;
+      read_popped  = '0;
+      drain_kept   = 1'b0;
+      drain_popped = 1'b0;
+    end else begin
+      count_kept   = count_q + 7'(append_valid);
+      count_popped = count_q + 7'(append_valid) - 7'd1;
+      read_kept    = read_q;
+      read_popped  = read_q + 7'd1;
+      drain_kept   = drain_q ? read_kept != boundary_q : starts_drain && count_kept != 7'd0;
+      drain_popped = drain_q ? read_popped != boundary_q : starts_drain && count_popped != 7'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_q     <= pop ? count_popped : count_kept;
+    read_q      <= pop ? read_popped : read_kept;
+    drain_q     <= pop ? drain_popped : drain_kept;
+    last_room_q <= pop ? count_kept == 7'd64 : count_kept == 7'd63;
+    full_q      <= !pop && count_kept == 7'd64;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_q      <= '0;
       write_q     <= '0;
-      drain_q     <= 1'b0;
       boundary_q  <= '0;
       drain_rob_q <= '0;
       dropping_q  <= 1'b0;
     end else begin
-      read_q  <= read_next;
       write_q <= write_next;
       if (drain_q) begin
-        drain_q    <= read_next != boundary_q;
         dropping_q <= dropping_q || drop;
         // A second flush keeps the older id until the first drop
         if (flush_valid && !dropping_q && !younger(flush_rob, drain_rob_q)) begin
           drain_rob_q <= flush_rob;
         end
       end else if (flush_valid) begin
-        drain_q     <= write_next != read_next;
         boundary_q  <= write_next;
         drain_rob_q <= flush_rob;
         dropping_q  <= 1'b0;
@@ -216,7 +252,8 @@ module issue_queue (
   end
 
   assign head_payload = head_q;
-  assign occupancy    = count;
+  assign last_room    = last_room_q;
+  assign full         = full_q;
   assign draining     = drain_q;
 
 endmodule

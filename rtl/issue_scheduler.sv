@@ -139,18 +139,19 @@ module issue_scheduler #(
   // ==========================================================================
 
   logic [127:0]          ready_bits;
-  logic [3:0]            write_enable;
+  logic [3:0]            write_request;
   logic [3:0][6:0]       write_reg;
   logic [3:0][10:0]      write_time;
   logic [3:0][2:0]       write_queue;
 
   scoreboard u_scoreboard (
-    .clk          (clk),
-    .reset        (reset),
-    .res_tag      (res_tag),
-    .clear_enable (write_enable),
-    .clear_reg    (write_reg),
-    .ready_bits   (ready_bits)
+    .clk           (clk),
+    .reset         (reset),
+    .res_tag       (res_tag),
+    .advance       (advance),
+    .clear_request (write_request),
+    .clear_reg     (write_reg),
+    .ready_bits    (ready_bits)
   );
 
   // ==========================================================================
@@ -167,27 +168,14 @@ module issue_scheduler #(
   logic [3:0][10:0]      w_dest_time;
   logic [3:0][2:0]       w_queue;
 
-  logic [3:0]            w_dest_valid;
-  logic [3:0][6:0]       w_dest_reg;
-
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      w_dest_valid[j] = w_payload[j][38];
-      w_dest_reg[j]   = w_payload[j][45:39];
-    end
-  end
-
   logic [3:0]            r2_valid;
   logic [3:0][45:0]      r2_payload;
   logic [3:0][10:0]      r2_ready;
   logic [3:0][10:0]      r2_dest;
-  logic [3:0][1:0]       r2_src_critical;
-  logic [3:0][1:0]       r2_src_own;
-  logic [3:0][1:0][1:0]  r2_src_producer;
-  logic [3:0][1:0][10:0] r2_src_time;
-  logic [3:0][1:0][2:0]  r2_src_queue;
-  logic [3:0][1:0]       r2_src_in_s;
-  logic [3:0][1:0][1:0]  r2_src_slot;
+  logic [3:0]            r2_prefer_valid;
+  logic [3:0][2:0]       r2_prefer_queue;
+  logic [3:0]            r2_prefer_in_s;
+  logic [3:0][1:0]       r2_prefer_slot;
 
   ready_time u_ready_time (
     .clk             (clk),
@@ -206,11 +194,9 @@ module issue_scheduler #(
     .s_dest_reg      (s_dest_reg),
     .s_dest_time     (s_dest_time),
     .w_valid         (w_valid),
-    .w_dest_valid    (w_dest_valid),
-    .w_dest_reg      (w_dest_reg),
     .w_dest_time     (w_dest_time),
     .w_queue         (w_queue),
-    .write_enable    (write_enable),
+    .write_request   (write_request),
     .write_reg       (write_reg),
     .write_time      (write_time),
     .write_queue     (write_queue),
@@ -218,20 +204,18 @@ module issue_scheduler #(
     .r2_payload      (r2_payload),
     .r2_ready        (r2_ready),
     .r2_dest         (r2_dest),
-    .r2_src_critical (r2_src_critical),
-    .r2_src_own      (r2_src_own),
-    .r2_src_producer (r2_src_producer),
-    .r2_src_time     (r2_src_time),
-    .r2_src_queue    (r2_src_queue),
-    .r2_src_in_s     (r2_src_in_s),
-    .r2_src_slot     (r2_src_slot)
+    .r2_prefer_valid (r2_prefer_valid),
+    .r2_prefer_queue (r2_prefer_queue),
+    .r2_prefer_in_s  (r2_prefer_in_s),
+    .r2_prefer_slot  (r2_prefer_slot)
   );
 
   // ==========================================================================
   // Steering, stages S and W
   // ==========================================================================
 
-  logic [5:0][6:0]       queue_occupancy;
+  logic [5:0]            queue_last_room;
+  logic [5:0]            queue_full;
   logic [5:0]            queue_draining;
   logic [5:0]            window_free;
 
@@ -243,20 +227,18 @@ module issue_scheduler #(
     .flush_rob       (flush_rob),
     .queue_enable    (queue_enable),
     .window_enable   (window_enable),
-    .queue_occupancy (queue_occupancy),
+    .queue_last_room (queue_last_room),
+    .queue_full      (queue_full),
     .queue_draining  (queue_draining),
     .window_free     (window_free),
     .r2_valid        (r2_valid),
     .r2_payload      (r2_payload),
     .r2_ready        (r2_ready),
     .r2_dest         (r2_dest),
-    .r2_src_critical (r2_src_critical),
-    .r2_src_own      (r2_src_own),
-    .r2_src_producer (r2_src_producer),
-    .r2_src_time     (r2_src_time),
-    .r2_src_queue    (r2_src_queue),
-    .r2_src_in_s     (r2_src_in_s),
-    .r2_src_slot     (r2_src_slot),
+    .r2_prefer_valid (r2_prefer_valid),
+    .r2_prefer_queue (r2_prefer_queue),
+    .r2_prefer_in_s  (r2_prefer_in_s),
+    .r2_prefer_slot  (r2_prefer_slot),
     .advance         (advance),
     .s_valid         (s_valid),
     .s_dest_valid    (s_dest_valid),
@@ -267,7 +249,7 @@ module issue_scheduler #(
     .w_payload       (w_payload),
     .w_dest_time     (w_dest_time),
     .w_queue         (w_queue),
-    .write_enable    (write_enable),
+    .write_request   (write_request),
     .write_reg       (write_reg),
     .write_time      (write_time),
     .write_queue     (write_queue)
@@ -307,7 +289,8 @@ module issue_scheduler #(
     .append_payload (append_payload[0]),
     .head_issue     (head_issue[0]),
     .head_payload   (head_payload[0]),
-    .occupancy      (queue_occupancy[0]),
+    .last_room      (queue_last_room[0]),
+    .full           (queue_full[0]),
     .draining       (queue_draining[0])
   );
 
@@ -323,7 +306,8 @@ module issue_scheduler #(
     .append_payload (append_payload[1]),
     .head_issue     (head_issue[1]),
     .head_payload   (head_payload[1]),
-    .occupancy      (queue_occupancy[1]),
+    .last_room      (queue_last_room[1]),
+    .full           (queue_full[1]),
     .draining       (queue_draining[1])
   );
 
@@ -339,7 +323,8 @@ module issue_scheduler #(
     .append_payload (append_payload[2]),
     .head_issue     (head_issue[2]),
     .head_payload   (head_payload[2]),
-    .occupancy      (queue_occupancy[2]),
+    .last_room      (queue_last_room[2]),
+    .full           (queue_full[2]),
     .draining       (queue_draining[2])
   );
 
@@ -355,7 +340,8 @@ module issue_scheduler #(
     .append_payload (append_payload[3]),
     .head_issue     (head_issue[3]),
     .head_payload   (head_payload[3]),
-    .occupancy      (queue_occupancy[3]),
+    .last_room      (queue_last_room[3]),
+    .full           (queue_full[3]),
     .draining       (queue_draining[3])
   );
 
@@ -371,7 +357,8 @@ module issue_scheduler #(
     .append_payload (append_payload[4]),
     .head_issue     (head_issue[4]),
     .head_payload   (head_payload[4]),
-    .occupancy      (queue_occupancy[4]),
+    .last_room      (queue_last_room[4]),
+    .full           (queue_full[4]),
     .draining       (queue_draining[4])
   );
 
@@ -387,7 +374,8 @@ module issue_scheduler #(
     .append_payload (append_payload[5]),
     .head_issue     (head_issue[5]),
     .head_payload   (head_payload[5]),
-    .occupancy      (queue_occupancy[5]),
+    .last_room      (queue_last_room[5]),
+    .full           (queue_full[5]),
     .draining       (queue_draining[5])
   );
 

@@ -17,59 +17,65 @@ module issue_select (
 );
 
   // ==========================================================================
-  // Window picks to free ports
+  // Free ports
   // ==========================================================================
 
+  // The head issues follow the result tags on the pins, so the free ports
+  // below each port are counted as a sum of products, not with an adder
   logic [5:0] free;
-  logic [5:0] to_first;
-  logic [5:0] to_second;
-  logic [5:0] free_below_none;
-  logic [5:0] free_below_one;
-  logic [2:0] free_below;
+  logic [6:0] free_below_none;
+  logic [6:0] free_below_one;
+  logic       only;
 
   assign free = ~head_issue;
 
   always_comb begin
-    for (int p = 0; p < 6; p++) begin
-      free_below = '0;
+    for (int p = 0; p <= 6; p++) begin
+      free_below_none[p] = 1'b1;
+      free_below_one[p]  = 1'b0;
       for (int q = 0; q < p; q++) begin
-        free_below = free_below + 3'(free[q]);
+        only = free[q];
+        for (int r = 0; r < p; r++) begin
+          if (r != q) begin
+            only = only && !free[r];
+          end
+        end
+        free_below_none[p] = free_below_none[p] && !free[q];
+        free_below_one[p]  = free_below_one[p] || only;
       end
-      free_below_none[p] = free_below == 3'd0;
-      free_below_one[p]  = free_below == 3'd1;
     end
   end
 
-  always_comb begin
-    for (int p = 0; p < 6; p++) begin
-      to_first[p]  = first_valid && free[p] && free_below_none[p];
-      to_second[p] = second_valid && free[p] && free_below_one[p];
-    end
-  end
-
-  assign take_first  = |to_first;
-  assign take_second = |to_second;
+  assign take_first  = first_valid && !free_below_none[6];
+  assign take_second = second_valid && !free_below_none[6] && !free_below_one[6];
 
   // ==========================================================================
   // Issue registers
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      issue_uop <= '0;
-    end else begin
-      for (int p = 0; p < 6; p++) begin
-        if (head_issue[p]) begin
-          issue_uop[p] <= {1'b1, head_payload[p]};
-        end else if (to_first[p]) begin
-          issue_uop[p] <= {1'b1, first_payload};
-        end else if (to_second[p]) begin
-          issue_uop[p] <= {1'b1, second_payload};
-        end else begin
-          issue_uop[p] <= '0;
-        end
-      end
+  // Reset is applied to every word ahead of the port multiplexer, so the
+  // head issue selects last
+  logic [46:0]      first_word;
+  logic [46:0]      second_word;
+  logic [5:0][46:0] head_word;
+  logic [5:0]       to_first;
+  logic [5:0]       to_second;
+  logic [5:0][46:0] issue_next;
+
+  always_comb begin
+    first_word  = reset ? '0 : {first_valid, first_payload};
+    second_word = reset ? '0 : {second_valid, second_payload};
+    for (int p = 0; p < 6; p++) begin
+      head_word[p]  = reset ? '0 : {1'b1, head_payload[p]};
+      to_first[p]   = free[p] && free_below_none[p];
+      to_second[p]  = free[p] && free_below_one[p];
+      issue_next[p] = (head_word[p] & {47{head_issue[p]}}) | (first_word & {47{to_first[p]}})
+                      | (second_word & {47{to_second[p]}});
     end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_uop <= issue_next;
   end
 
 endmodule

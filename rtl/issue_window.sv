@@ -5,22 +5,22 @@
 module issue_window #(
   parameter int WINDOW_ENTRIES = 24
 ) (
-  input  logic            clk,
-  input  logic            reset,
-  input  logic            scan_en,
-  input  logic            flush_valid,
-  input  logic [6:0]      flush_rob,
-  input  logic [127:0]    ready_bits,
-  input  logic [5:0][7:0] res_tag,
-  input  logic [3:0]      insert_valid,
-  input  logic [3:0][45:0] insert_payload,
-  input  logic            take_first,
-  input  logic            take_second,
-  output logic            first_valid,
-  output logic [45:0]     first_payload,
-  output logic            second_valid,
-  output logic [45:0]     second_payload,
-  output logic [5:0]      free_entries
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  scan_en,
+  input  logic                  flush_valid,
+  input  logic [6:0]            flush_rob,
+  input  logic [127:0]          ready_bits,
+  input  logic [5:0][7:0]       res_tag,
+  input  logic [3:0]            insert_valid,
+  input  logic [3:0][45:0]      insert_payload,
+  input  logic                  take_first,
+  input  logic                  take_second,
+  output logic                  first_valid,
+  output logic [45:0]           first_payload,
+  output logic                  second_valid,
+  output logic [45:0]           second_payload,
+  output logic [5:0]            free_entries
 );
 
   localparam int N     = WINDOW_ENTRIES;
@@ -53,7 +53,7 @@ module issue_window #(
     end
   endfunction
 
-  // Age bit of entries i < j: set when i is older
+  // Age bit of entries i < j, set when i is older
   function automatic int pair(input int i, input int j);
     return i * (2 * N - i - 1) / 2 + (j - i - 1);
   endfunction
@@ -66,6 +66,31 @@ module issue_window #(
   logic [N-1:0][1:0]    ready_q;
   logic [N-1:0][45:0]   payload_q;
   logic [PAIRS-1:0]     older_q;
+
+  // ==========================================================================
+  // Wakeup
+  // ==========================================================================
+
+  // The tags are registered and compared in the next cycle, the first in
+  // which a woken entry can be picked, so the pins drive only the compares
+  // of the queue heads. The stored bits lag by that cycle.
+  logic [5:0][7:0]      tag_q;
+  logic [N-1:0][1:0]    ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tag_q <= '0;
+    end else begin
+      tag_q <= res_tag;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      ready[e][0] = ready_q[e][0] || tag_hit(tag_q, payload_q[e][37:31]);
+      ready[e][1] = ready_q[e][1] || tag_hit(tag_q, payload_q[e][29:23]);
+    end
+  end
 
   // ==========================================================================
   // Insert into the lowest free entries in slot order
@@ -86,14 +111,14 @@ module issue_window #(
     end
   end
 
+  // A tag on the pins at the insert is matched in the next cycle from the
+  // tag register, like every other wakeup
   logic [3:0][1:0]      insert_ready;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      insert_ready[s][0] = !insert_payload[s][30] || ready_lookup(ready_bits, insert_payload[s][37:31])
-                           || tag_hit(res_tag, insert_payload[s][37:31]);
-      insert_ready[s][1] = !insert_payload[s][22] || ready_lookup(ready_bits, insert_payload[s][29:23])
-                           || tag_hit(res_tag, insert_payload[s][29:23]);
+      insert_ready[s][0] = !insert_payload[s][30] || ready_lookup(ready_bits, insert_payload[s][37:31]);
+      insert_ready[s][1] = !insert_payload[s][22] || ready_lookup(ready_bits, insert_payload[s][29:23]);
     end
   end
 
@@ -122,7 +147,7 @@ module issue_window #(
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      pickable[e] = valid_q[e] && ready_q[e][0] && ready_q[e][1]
+      pickable[e] = valid_q[e] && ready[e][0] && ready[e][1]
                     && !(flush_valid && younger(payload_q[e][21:15], flush_rob));
     end
   end
@@ -171,27 +196,29 @@ module issue_window #(
   // Valid and ready bits, age matrix
   // ==========================================================================
 
+  // A pick leaves at the edge once the issue select has found it a port,
+  // which is late, so the take clears the valid bit last
+  logic [N-1:0]         valid_kept;
+  logic [N-1:0]         taken;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      valid_kept[e] = !reset
+                      && (insert[e] || (valid_q[e] && !(flush_valid && younger(payload_q[e][21:15], flush_rob))));
+      taken[e]      = (take_first && first[e]) || (take_second && second[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    valid_q <= valid_kept & ~taken;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      valid_q <= '0;
       ready_q <= '0;
     end else begin
       for (int e = 0; e < N; e++) begin
-        if (insert[e]) begin
-          valid_q[e] <= 1'b1;
-          ready_q[e] <= entry_ready[e];
-        end else begin
-          if ((take_first && first[e]) || (take_second && second[e])
-              || (flush_valid && younger(payload_q[e][21:15], flush_rob))) begin
-            valid_q[e] <= 1'b0;
-          end
-          if (tag_hit(res_tag, payload_q[e][37:31])) begin
-            ready_q[e][0] <= 1'b1;
-          end
-          if (tag_hit(res_tag, payload_q[e][29:23])) begin
-            ready_q[e][1] <= 1'b1;
-          end
-        end
+        ready_q[e] <= insert[e] ? entry_ready[e] : ready[e];
       end
     end
   end

@@ -23,13 +23,11 @@ module ready_time (
   input  logic [3:0][6:0]       s_dest_reg,
   input  logic [3:0][10:0]      s_dest_time,
   input  logic [3:0]            w_valid,
-  input  logic [3:0]            w_dest_valid,
-  input  logic [3:0][6:0]       w_dest_reg,
   input  logic [3:0][10:0]      w_dest_time,
   input  logic [3:0][2:0]       w_queue,
 
-  // Table write at the end of S
-  input  logic [3:0]            write_enable,
+  // Table write at the end of S, when the group advances
+  input  logic [3:0]            write_request,
   input  logic [3:0][6:0]       write_reg,
   input  logic [3:0][10:0]      write_time,
   input  logic [3:0][2:0]       write_queue,
@@ -39,13 +37,10 @@ module ready_time (
   output logic [3:0][45:0]      r2_payload,
   output logic [3:0][10:0]      r2_ready,
   output logic [3:0][10:0]      r2_dest,
-  output logic [3:0][1:0]       r2_src_critical,
-  output logic [3:0][1:0]       r2_src_own,
-  output logic [3:0][1:0][1:0]  r2_src_producer,
-  output logic [3:0][1:0][10:0] r2_src_time,
-  output logic [3:0][1:0][2:0]  r2_src_queue,
-  output logic [3:0][1:0]       r2_src_in_s,
-  output logic [3:0][1:0][1:0]  r2_src_slot
+  output logic [3:0]            r2_prefer_valid,
+  output logic [3:0][2:0]       r2_prefer_queue,
+  output logic [3:0]            r2_prefer_in_s,
+  output logic [3:0][1:0]       r2_prefer_slot
 );
 
   function automatic logic younger(input logic [6:0] a, input logic [6:0] b);
@@ -54,16 +49,50 @@ module ready_time (
     return distance != 7'd0 && !distance[6];
   endfunction
 
-  // Stamp a is no later than stamp b
+  // Stamp a is no later than stamp b when bit 10 of b - a is clear. The
+  // borrow into bit 10 is formed by a tree, as a rippled subtract would
+  // not fit the cycle.
   function automatic logic no_later(input logic [10:0] a, input logic [10:0] b);
-    logic [10:0] distance;
-    distance = b - a;
-    return distance < 11'd1024;
+    logic [15:0] less;
+    logic [15:0] equal;
+    less       = '0;
+    equal      = '1;
+    less[9:0]  = ~b[9:0] & a[9:0];
+    equal[9:0] = ~(a[9:0] ^ b[9:0]);
+    for (int width = 16; width > 1; width = width / 2) begin
+      for (int k = 0; k < width / 2; k++) begin
+        less[k]  = less[2 * k + 1] | (equal[2 * k + 1] & less[2 * k]);
+        equal[k] = equal[2 * k + 1] & equal[2 * k];
+      end
+    end
+    return !(a[10] ^ b[10] ^ less[0]);
+  endfunction
+
+  // Stamp plus a latency sum, with a parallel-prefix carry
+  function automatic logic [10:0] stamp_add(input logic [10:0] a, input logic [5:0] b);
+    logic [10:0] generated;
+    logic [10:0] propagated;
+    logic [10:0] half_sum;
+    half_sum   = a ^ 11'(b);
+    generated  = a & 11'(b);
+    propagated = half_sum;
+    for (int distance = 1; distance < 11; distance = distance * 2) begin
+      for (int bit_index = 10; bit_index >= distance; bit_index--) begin
+        generated[bit_index]  = generated[bit_index] | (propagated[bit_index] & generated[bit_index - distance]);
+        propagated[bit_index] = propagated[bit_index] & propagated[bit_index - distance];
+      end
+    end
+    return half_sum ^ {generated[9:0], 1'b0};
   endfunction
 
   // Producer j and consumer i of one group, j <= i, share one index
   function automatic int pair(input int i, input int j);
     return i * (i + 1) / 2 + j;
+  endfunction
+
+  // Older op k and younger op i, k < i
+  function automatic int edge_index(input int i, input int k);
+    return i * (i - 1) / 2 + k;
   endfunction
 
   // ==========================================================================
@@ -81,11 +110,12 @@ module ready_time (
     logic [10:0] stamp_q;
     logic [2:0]  queue_q;
 
-    // Younger slots are later in the loop and win
+    // Younger slots are later in the loop and win. The writer is known
+    // early, and only the gate waits for the advance.
     always_comb begin
       writer = '0;
       for (int k = 0; k < 4; k++) begin
-        if (write_enable[k] && write_reg[k] == 7'(r)) begin
+        if (write_request[k] && write_reg[k] == 7'(r)) begin
           writer = 4'(1 << k);
         end
       end
@@ -93,7 +123,7 @@ module ready_time (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (reset || writer != '0),
+      .enable      (reset || (advance && writer != '0)),
       .test_enable (scan_en),
       .gated_clk   (row_clk)
     );
@@ -197,49 +227,123 @@ module ready_time (
     end
   end
 
-  // Longest latency sum from each op j to each later op i along the
-  // dependences inside the group
+  // Dependence edges inside the group, one per older and younger op
+  logic [5:0]            feeds;
+
+  always_comb begin
+    for (int i = 1; i < 4; i++) begin
+      for (int k = 0; k < i; k++) begin
+        feeds[edge_index(i, k)] = (own[i][0] && producer[i][0] == 2'(k))
+                                  || (own[i][1] && producer[i][1] == 2'(k));
+      end
+    end
+  end
+
+  // Longest latency sum from each op j to each later op i. Every chain
+  // into op i is a set of older ops, summed in parallel and compared at
+  // once, since a serial walk of the chains would not fit R1.
   logic [9:0]            cone;
   logic [9:0][5:0]       path;
   logic [9:0][5:0]       path_dest;
   logic [3:0][5:0]       top;
   logic [3:0][5:0]       top_dest;
-  logic [5:0]            step;
 
-  always_comb begin
-    cone = '0;
-    path = '0;
-    step = '0;
-    for (int i = 0; i < 4; i++) begin
-      cone[pair(i, i)] = 1'b1;
-      for (int s = 0; s < 2; s++) begin
-        for (int k = 0; k < i; k++) begin
-          if (own[i][s] && producer[i][s] == 2'(k)) begin
-            for (int j = 0; j <= k; j++) begin
-              if (cone[pair(k, j)]) begin
-                step = path[pair(k, j)] + 6'(op_latency[k]);
-                if (!cone[pair(i, j)] || step > path[pair(i, j)]) begin
-                  path[pair(i, j)] = step;
-                end
-                cone[pair(i, j)] = 1'b1;
-              end
+  assign cone[pair(0, 0)]      = 1'b1;
+  assign path[pair(0, 0)]      = '0;
+  assign path_dest[pair(0, 0)] = 6'(op_latency[0]);
+  assign top[0]                = '0;
+  assign top_dest[0]           = 6'(op_latency[0]);
+
+  for (genvar i = 1; i < 4; i++) begin : g_chain
+    localparam int CHAINS = 1 << i;
+
+    logic [CHAINS-1:1]      valid;
+    logic [CHAINS-1:1][5:0] sum;
+    logic [CHAINS-1:1][5:0] sum_dest;
+    logic [CHAINS-1:1]      longest;
+    logic [5:0]             chain_top;
+    logic [5:0]             chain_top_dest;
+    int                     last;
+
+    // Chain c holds the older ops whose bits are set
+    always_comb begin
+      for (int c = 1; c < CHAINS; c++) begin
+        valid[c] = 1'b1;
+        sum[c]   = '0;
+        last     = -1;
+        for (int m = 0; m < i; m++) begin
+          if (c[m]) begin
+            if (last >= 0) begin
+              valid[c] = valid[c] && feeds[edge_index(m, last)];
             end
+            sum[c] = sum[c] + 6'(op_latency[m]);
+            last   = m;
+          end
+        end
+        valid[c]    = valid[c] && feeds[edge_index(i, last)];
+        sum_dest[c] = sum[c] + 6'(op_latency[i]);
+      end
+    end
+
+    always_comb begin
+      for (int c = 1; c < CHAINS; c++) begin
+        longest[c] = valid[c];
+        for (int d = 1; d < CHAINS; d++) begin
+          if (d < c && valid[d] && sum[c] <= sum[d]) begin
+            longest[c] = 1'b0;
+          end
+          if (d > c && valid[d] && sum[c] < sum[d]) begin
+            longest[c] = 1'b0;
           end
         end
       end
+      chain_top      = '0;
+      chain_top_dest = (valid == '0) ? 6'(op_latency[i]) : '0;
+      for (int c = 1; c < CHAINS; c++) begin
+        chain_top      = chain_top | (sum[c] & {6{longest[c]}});
+        chain_top_dest = chain_top_dest | (sum_dest[c] & {6{longest[c]}});
+      end
     end
-  end
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      top[i] = '0;
-      for (int j = 0; j <= i; j++) begin
-        path_dest[pair(i, j)] = path[pair(i, j)] + 6'(op_latency[i]);
-        if (path[pair(i, j)] > top[i]) begin
-          top[i] = path[pair(i, j)];
+    assign cone[pair(i, i)]      = 1'b1;
+    assign path[pair(i, i)]      = '0;
+    assign path_dest[pair(i, i)] = 6'(op_latency[i]);
+    assign top[i]                = chain_top;
+    assign top_dest[i]           = chain_top_dest;
+
+    // Chains from op j are those whose oldest op is j
+    for (genvar j = 0; j < i; j++) begin : g_from
+      logic [CHAINS-1:1] from;
+      logic [CHAINS-1:1] longest_from;
+      logic [5:0]        from_path;
+      logic [5:0]        from_path_dest;
+
+      always_comb begin
+        for (int c = 1; c < CHAINS; c++) begin
+          from[c] = valid[c] && (c & ((1 << (j + 1)) - 1)) == (1 << j);
+        end
+        for (int c = 1; c < CHAINS; c++) begin
+          longest_from[c] = from[c];
+          for (int d = 1; d < CHAINS; d++) begin
+            if (d < c && from[d] && sum[c] <= sum[d]) begin
+              longest_from[c] = 1'b0;
+            end
+            if (d > c && from[d] && sum[c] < sum[d]) begin
+              longest_from[c] = 1'b0;
+            end
+          end
+        end
+        from_path      = '0;
+        from_path_dest = '0;
+        for (int c = 1; c < CHAINS; c++) begin
+          from_path      = from_path | (sum[c] & {6{longest_from[c]}});
+          from_path_dest = from_path_dest | (sum_dest[c] & {6{longest_from[c]}});
         end
       end
-      top_dest[i] = top[i] + 6'(op_latency[i]);
+
+      assign cone[pair(i, j)]      = from != '0;
+      assign path[pair(i, j)]      = from_path;
+      assign path_dest[pair(i, j)] = from_path_dest;
     end
   end
 
@@ -263,12 +367,31 @@ module ready_time (
   logic [3:0][1:0][2:0]  r2_queue_q;
   logic [3:0][1:0]       r2_in_s_q;
   logic [3:0][1:0][1:0]  r2_slot_q;
+  logic [3:0][1:0][3:0]  r2_match_s_q;
+  logic [3:0][1:0][3:0]  r2_match_w_q;
 
   logic [3:0][1:0]       src_forward;
   logic [3:0][1:0][10:0] src_time;
   logic [3:0][1:0][2:0]  src_queue;
   logic [3:0][1:0]       src_in_s;
   logic [3:0][1:0][1:0]  src_slot;
+
+  // Forwarding matches of this group against the group now in R2, which
+  // enters S with it, and the group now in S, which enters W with it. They
+  // are registered, so R2 starts from the matches.
+  logic [3:0][1:0][3:0]  match_next_s;
+  logic [3:0][1:0][3:0]  match_next_w;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int j = 0; j < 4; j++) begin
+          match_next_s[i][s][j] = r2_valid_q[j] && r2_payload_q[j][38] && r2_payload_q[j][45:39] == src_reg[i][s];
+          match_next_w[i][s][j] = s_valid[j] && s_dest_valid[j] && s_dest_reg[j] == src_reg[i][s];
+        end
+      end
+    end
+  end
 
   // A held group keeps what it forwarded, since W empties behind a stall
   always_ff @(posedge clk) begin
@@ -289,6 +412,8 @@ module ready_time (
       r2_queue_q     <= '0;
       r2_in_s_q      <= '0;
       r2_slot_q      <= '0;
+      r2_match_s_q   <= '0;
+      r2_match_w_q   <= '0;
     end else if (advance) begin
       r2_valid_q     <= group_valid;
       r2_payload_q   <= group_payload;
@@ -306,6 +431,8 @@ module ready_time (
       r2_queue_q     <= read_queue;
       r2_in_s_q      <= '0;
       r2_slot_q      <= '0;
+      r2_match_s_q   <= match_next_s;
+      r2_match_w_q   <= match_next_w;
     end else begin
       for (int i = 0; i < 4; i++) begin
         if (flush_valid && younger(r2_payload_q[i][21:15], flush_rob)) begin
@@ -317,6 +444,7 @@ module ready_time (
       r2_queue_q   <= src_queue;
       r2_in_s_q    <= src_in_s;
       r2_slot_q    <= src_slot;
+      r2_match_w_q <= '0;
     end
   end
 
@@ -325,13 +453,10 @@ module ready_time (
   // ==========================================================================
 
   logic [3:0][1:0]       r2_src_valid;
-  logic [3:0][1:0][6:0]  r2_src_reg;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      r2_src_reg[i][0]   = r2_payload_q[i][37:31];
       r2_src_valid[i][0] = r2_payload_q[i][30];
-      r2_src_reg[i][1]   = r2_payload_q[i][29:23];
       r2_src_valid[i][1] = r2_payload_q[i][22];
     end
   end
@@ -349,11 +474,11 @@ module ready_time (
         slot_s = '0;
         slot_w = '0;
         for (int j = 0; j < 4; j++) begin
-          if (s_valid[j] && s_dest_valid[j] && s_dest_reg[j] == r2_src_reg[i][s]) begin
+          if (r2_match_s_q[i][s][j] && s_valid[j]) begin
             hit_s  = 1'b1;
             slot_s = 2'(j);
           end
-          if (w_valid[j] && w_dest_valid[j] && w_dest_reg[j] == r2_src_reg[i][s]) begin
+          if (r2_match_w_q[i][s][j] && w_valid[j]) begin
             hit_w  = 1'b1;
             slot_w = 2'(j);
           end
@@ -397,14 +522,14 @@ module ready_time (
 
     always_comb begin
       active[0]    = 1'b1;
-      term[0]      = r2_base_q + 11'(r2_top_q[i]);
-      term_dest[0] = r2_base_q + 11'(r2_top_dest_q[i]);
+      term[0]      = stamp_add(r2_base_q, r2_top_q[i]);
+      term_dest[0] = stamp_add(r2_base_q, r2_top_dest_q[i]);
       for (int j = 0; j <= i; j++) begin
         for (int s = 0; s < 2; s++) begin
           active[1 + 2 * j + s]    = r2_cone_q[pair(i, j)] && r2_src_valid[j][s] && !r2_own_q[j][s]
                                      && (src_forward[j][s] || !r2_set_q[j][s]);
-          term[1 + 2 * j + s]      = src_time[j][s] + 11'(r2_path_q[pair(i, j)]);
-          term_dest[1 + 2 * j + s] = src_time[j][s] + 11'(r2_path_dest_q[pair(i, j)]);
+          term[1 + 2 * j + s]      = stamp_add(src_time[j][s], r2_path_q[pair(i, j)]);
+          term_dest[1 + 2 * j + s] = stamp_add(src_time[j][s], r2_path_dest_q[pair(i, j)]);
         end
       end
     end
@@ -436,24 +561,39 @@ module ready_time (
   end
 
   // ==========================================================================
-  // Outputs to S
+  // R2: critical source
   // ==========================================================================
 
-  assign r2_valid        = r2_valid_q;
-  assign r2_payload      = r2_payload_q;
-  assign r2_src_own      = r2_own_q;
-  assign r2_src_producer = r2_producer_q;
-  assign r2_src_time     = src_time;
-  assign r2_src_queue    = src_queue;
-  assign r2_src_in_s     = src_in_s;
-  assign r2_src_slot     = src_slot;
+  // The critical source is the later of the sources not ready by the
+  // scoreboard rule, src1 on a tie. A source inside the group takes the
+  // stamp of its producer and names no queue.
+  logic [3:0][1:0]       candidate;
+  logic [3:0][1:0][10:0] source_time;
+  logic [3:0]            second;
 
-  // Sources that are not ready by the scoreboard rule
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       for (int s = 0; s < 2; s++) begin
-        r2_src_critical[i][s] = r2_src_valid[i][s] && (r2_own_q[i][s] || src_forward[i][s] || !r2_set_q[i][s]);
+        candidate[i][s]   = r2_src_valid[i][s] && (r2_own_q[i][s] || src_forward[i][s] || !r2_set_q[i][s]);
+        source_time[i][s] = r2_own_q[i][s] ? r2_dest[r2_producer_q[i][s]] : src_time[i][s];
       end
+      second[i] = candidate[i][1] && (!candidate[i][0] || !no_later(source_time[i][1], source_time[i][0]));
+    end
+  end
+
+  // ==========================================================================
+  // Outputs to S
+  // ==========================================================================
+
+  assign r2_valid   = r2_valid_q;
+  assign r2_payload = r2_payload_q;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      r2_prefer_valid[i] = (candidate[i][0] || candidate[i][1]) && !r2_own_q[i][second[i]];
+      r2_prefer_queue[i] = src_queue[i][second[i]];
+      r2_prefer_in_s[i]  = src_in_s[i][second[i]];
+      r2_prefer_slot[i]  = src_slot[i][second[i]];
     end
   end
 

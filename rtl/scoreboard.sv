@@ -6,7 +6,8 @@ module scoreboard (
   input  logic            clk,
   input  logic            reset,
   input  logic [5:0][7:0] res_tag,
-  input  logic [3:0]      clear_enable,
+  input  logic            advance,
+  input  logic [3:0]      clear_request,
   input  logic [3:0][6:0] clear_reg,
   output logic [127:0]    ready_bits
 );
@@ -14,6 +15,8 @@ module scoreboard (
   logic [127:0] ready_q;
   logic [127:0] set;
   logic [127:0] clear;
+  logic [127:0] kept;
+  logic [127:0] cleared;
 
   always_comb begin
     set   = '0;
@@ -24,19 +27,27 @@ module scoreboard (
       end
     end
     for (int k = 0; k < 4; k++) begin
-      if (clear_enable[k]) begin
+      if (clear_request[k]) begin
         clear[clear_reg[k]] = 1'b1;
       end
     end
   end
 
-  // A tag for a register being allocated again is older, so the clear wins
-  always_ff @(posedge clk) begin
+  // A tag for a register being allocated again is older, so the clear
+  // wins. The advance of S arrives late and selects last, with reset
+  // applied ahead of it.
+  always_comb begin
     if (reset) begin
-      ready_q <= '1;
+      kept    = '1;
+      cleared = '1;
     end else begin
-      ready_q <= (ready_q | set) & ~clear;
+      kept    = ready_q | set;
+      cleared = (ready_q | set) & ~clear;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ready_q <= advance ? cleared : kept;
   end
 
   assign ready_bits = ready_q;
