@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------
+# Makefile   Issue scheduler implementation flow
+# ----------------------------------------------------------------------
+
+NUM_CORES   ?= 8
+DESIGN_JSON ?= design.json
+PYTHON      ?= python3
+
+BUILD     := $(CURDIR)/build
+WORK_HOME ?= $(BUILD)/flow
+KIT_DIR   := $(BUILD)/kit
+STAMPS    := $(WORK_HOME)/stamps
+RESULTS   := $(WORK_HOME)/results/asap7/issue_scheduler/base
+LOGS      := $(WORK_HOME)/logs/asap7/issue_scheduler/base
+
+# The platform sets its own list, so the additions go on the command line
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+VERILOG_FILES := $(shell $(PYTHON) flow/design_files.py $(CURDIR) $(DESIGN_JSON))
+RTL_FILES     := $(filter-out %/flow/clock_gate.v,$(VERILOG_FILES))
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) KIT_DIR=$(KIT_DIR) \
+    NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(VERILOG_FILES)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+STAGE = $(PYTHON) flow/stage.py
+
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+SETTINGS    := flow/config.mk
+
+.PHONY: all kit synth floorplan place cts route final check-floorplan clean-flow
+
+all: place
+
+# ----------------------------------------------------------------------
+# Run-time macro set
+# ----------------------------------------------------------------------
+
+KIT_SOURCES := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef \
+               $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
+
+kit:
+	@$(STAGE) kit $(STAMPS) --inputs flow/setup.tcl $(KIT_SOURCES) \
+	    --outputs $(KIT_DIR)/fakeregfile_32x46.lef -- tclsh flow/setup.tcl $(KIT_DIR)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+synth: kit
+	@$(STAGE) synth $(STAMPS) \
+	    --inputs $(STAMPS)/kit.sha256 $(DESIGN_JSON) $(VERILOG_FILES) flow/design_files.py \
+	             flow/synth_keep.tcl flow/size_core.tcl flow/check_withdrawn.py $(CONSTRAINTS) $(SETTINGS) \
+	    --outputs $(RESULTS)/1_synth.odb $(WORK_HOME)/core_area.mk -- \
+	    bash -c 'set -e -o pipefail; rm -f $(WORK_HOME)/core_area.mk; \
+	        $(ORFS) do-yosys-canonicalize do-yosys; \
+	        $(PYTHON) flow/check_withdrawn.py $(KIT_DIR) $(RESULTS)/1_2_yosys.v $(RTL_FILES); \
+	        $(ORFS) do-1_synth; \
+	        SYNTH_ODB=$(RESULTS)/1_synth.odb CORE_AREA_MK=$(WORK_HOME)/core_area.mk \
+	            openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/size_core.tcl \
+	            | tee $(LOGS)/1_4_size_core.log'
+
+# ----------------------------------------------------------------------
+# Floorplan, macros, taps and power grid
+# ----------------------------------------------------------------------
+
+FLOORPLAN_SCRIPTS := flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl \
+                     flow/checks.tcl flow/scan_log.py
+
+floorplan: synth
+	@$(STAGE) floorplan $(STAMPS) \
+	    --inputs $(STAMPS)/synth.sha256 $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS) $(SETTINGS) \
+	    --outputs $(RESULTS)/2_floorplan.odb -- \
+	    bash -c 'set -e; $(ORFS) do-floorplan; \
+	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=2_5_checks \
+	            CHECK_ODB=2_floorplan.odb CHECK_STAGE=floorplan; \
+	        $(PYTHON) flow/scan_log.py $(LOGS)/2_5_checks.log'
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+PLACE_SCRIPTS := flow/post_place.tcl flow/checks.tcl flow/scan_log.py flow/report_timing.tcl
+
+place: floorplan
+	@$(STAGE) place $(STAMPS) \
+	    --inputs $(STAMPS)/floorplan.sha256 $(PLACE_SCRIPTS) $(CONSTRAINTS) $(SETTINGS) \
+	    --outputs $(RESULTS)/3_place.odb -- \
+	    bash -c 'set -e; $(ORFS) do-place; \
+	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_6_checks \
+	            CHECK_ODB=3_place.odb CHECK_STAGE=place; \
+	        $(PYTHON) flow/scan_log.py $(LOGS)/3_6_checks.log; \
+	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_7_timing \
+	            CHECK_ODB=3_place.odb'
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dump_layout.tcl RUN_LOG_NAME_STEM=3_8_dump \
+	    CHECK_ODB=$(or $(CHECK_ODB),3_place.odb) LAYOUT_JSON=$(WORK_HOME)/layout.json
+	$(PYTHON) flow/check_floorplan.py $(WORK_HOME)/layout.json flow/pin_order.txt flow/config.mk \
+	    $(RESULTS)/1_2_yosys.v
+
+# ----------------------------------------------------------------------
+# Later stages, not yet part of the regular run
+# ----------------------------------------------------------------------
+
+cts: place
+	@$(STAGE) cts $(STAMPS) --inputs $(STAMPS)/place.sha256 flow/post_cts.tcl $(CONSTRAINTS) $(SETTINGS) \
+	    --outputs $(RESULTS)/4_cts.odb -- $(ORFS) do-cts
+
+route: cts
+	@$(STAGE) route $(STAMPS) --inputs $(STAMPS)/cts.sha256 $(SETTINGS) \
+	    --outputs $(RESULTS)/5_route.odb -- $(ORFS) do-route
+
+final: route
+	@$(STAGE) final $(STAMPS) --inputs $(STAMPS)/route.sha256 flow/final_report_pre.tcl flow/check_withdrawn.py $(SETTINGS) \
+	    --outputs $(RESULTS)/6_final.odb -- \
+	    bash -c 'set -e; $(ORFS) do-finish; $(PYTHON) flow/check_withdrawn.py $(KIT_DIR) $(RESULTS)/6_final.v $(RTL_FILES)'
+
+clean-flow:
+	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(STAMPS)

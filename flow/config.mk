@@ -1,0 +1,84 @@
+# ----------------------------------------------------------------------
+# config.mk   ORFS settings of the issue scheduler
+# ----------------------------------------------------------------------
+
+FLOW_DIR     := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+KIT_DIR      ?= $(PROJECT_ROOT)/build/kit
+
+export DESIGN_NAME     = issue_scheduler
+export DESIGN_NICKNAME = issue_scheduler
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------
+
+export VERILOG_FILES   ?= $(shell $(PYTHON_EXE) $(FLOW_DIR)/design_files.py $(PROJECT_ROOT) design.json)
+export SDC_FILE         = $(PROJECT_ROOT)/constraints/issue_scheduler_flow.sdc
+
+export ADDITIONAL_LEFS  = $(KIT_DIR)/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS  = $(KIT_DIR)/fakeregfile_32x46.lib
+export GDS_ALLOW_EMPTY  = fake.*
+
+# LVT first, so that flops and clock buffers are LVT
+export ASAP7_USE_VT     = LVT SLVT
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+export CORNER                 = WC
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 0
+export ADDER_MAP_FILE         =
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# ----------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+-include $(WORK_HOME)/core_area.mk
+
+export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
+export PIN_ORDER_FILE      = $(FLOW_DIR)/pin_order.txt
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# Rows stop 1.08 um beside and 1.62 um above and below each macro, the
+# same keep-out as the macro power grid. The 7 um channel between the
+# banks of a pair then keeps 4.8 um of rows for the pin-side hold buffers.
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.62
+export MACRO_PLACE_HALO    = 1.08 1.62
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.62
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree and later stages
+# ----------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export FLOW_SDC_FILE          = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 20
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/final_report_pre.tcl
