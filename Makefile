@@ -118,3 +118,39 @@ final: route
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(STAMPS)
+
+# ----------------------------------------------------------------------
+# Checks without layout
+# ----------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/issue_scheduler.toml
+TEST_CHECKS    := lock,design,bench,coverage,mutants
+
+.PHONY: test early check-macros picture ci
+
+# The README's test command
+test:
+	signoff run $(SIGNOFF_CONFIG) --only $(TEST_CHECKS) -j $(NUM_CORES) --out build/signoff/test
+
+# Elaborated RTL held to the run-time macro set, without synthesis
+RTL_SOURCES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+check-macros: kit
+	@mkdir -p $(BUILD)/macros
+	yosys -q -p 'read_liberty -lib $(KIT_DIR)/fakeregfile_32x46.lib; read_slang $(RTL_SOURCES) --top issue_scheduler; hierarchy -top issue_scheduler; write_verilog -noattr $(BUILD)/macros/elaborated.v' \
+	    > $(BUILD)/macros/yosys.log 2>&1 || { tail -20 $(BUILD)/macros/yosys.log; exit 1; }
+	$(PYTHON) flow/check_withdrawn.py $(KIT_DIR) $(BUILD)/macros/elaborated.v
+
+# Constraints and taps on the placed block
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/early
+
+# Picture of the placed block for the README
+picture: place
+	@mkdir -p $(BUILD)/picture
+	ODB=$(RESULTS)/3_place.odb DEF=$(BUILD)/picture/3_place.def openroad -exit -no_init -no_splash flow/write_def.tcl
+	klayout -zz -r flow/layout_picture.py -rd layout_def=$(BUILD)/picture/3_place.def \
+	    -rd lefs=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(KIT_DIR)/fakeregfile_32x46.lef \
+	    -rd png=$(BUILD)/picture/layout.png
+
+ci: test check-macros place check-floorplan early

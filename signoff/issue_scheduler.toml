@@ -55,3 +55,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+# ----------------------------------------------------------------------
+# Project faults
+# ----------------------------------------------------------------------
+
+# The build must fail when a netlist names the withdrawn 64x64 shape
+[[fault]]
+patch   = "tests/faults/withdrawn_regfile.patch"
+command = "make check-macros"
+says    = "withdrawn fakeregfile_64x64"
