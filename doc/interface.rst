@@ -132,7 +132,10 @@ Second flush while a queue drains              Older id kept while a survivor is
 Queue head ready and window pick for one port  The head wins; the pick takes the
                                                next free port or stays.
 Two window picks                               Oldest to the lowest free port.
-More window-bound ops than free entries        The whole group stalls.
+Too few window entries for a group             The group stalls when more of its
+                                               ops may need the window than
+                                               there are free entries
+                                               (Datasheet 7.3).
 Ring load while busy                           Dropped whole; the shadow and the
                                                request are unchanged.
 Ring load with ``ring_shift`` high             Ignored; the chain shifts.

@@ -222,14 +222,22 @@ queues to older ops of the group goes to the window.
 7.3 Stall
 ---------
 
-The window is enabled when its configuration bit is set or every queue is
-disabled. The group stalls, with no effect at all in that cycle, when:
+The window is usable when its configuration bit is set or fewer than four
+queues are enabled, since a group of four needs four queues or the window. An
+op may need the window when it has no more eligible queues than there are
+older valid ops in its group, because each older op takes at most one queue.
+The group stalls, with no effect at all in that cycle, when:
 
-* the number of its ops bound for the window exceeds the free window entries
-  (``WINDOW_ENTRIES`` less the valid entries less the window-bound ops in W);
-* an op is bound for the window and the window is disabled;
+* the number of its ops that may need the window exceeds the free window
+  entries (``WINDOW_ENTRIES`` less the valid entries less the window-bound ops
+  in W), taken as zero while the window is not usable;
 * a registered flush is present (section 10), even with S empty, so R1 takes
   no group in the flush cycle.
+
+The stall is decided from the eligible sets alone, ahead of the allocation, so
+that the hold of R1, R2 and S does not wait for the slot-order chain. A group
+that advances therefore always finds room for the ops that do go to the
+window.
 
 Otherwise, at the end of the cycle, the ops move to W with their choices, each
 chosen queue's tail becomes the op's ``dest`` and its finished flag is cleared,

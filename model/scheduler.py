@@ -68,7 +68,7 @@ class Config:
         return (self.queue_enables >> queue) & 1 == 1
 
     def window_usable(self):
-        return self.window_enable == 1 or self.queue_enables == 0
+        return self.window_enable == 1 or bin(self.queue_enables).count('1') < 4
 
 
 DEFAULT_CONFIG = config_word()
@@ -340,8 +340,11 @@ class Steering:
             entry.preferred = None if preferred == NO_QUEUE else preferred
 
     def allocate(self, group, available):
+        """Choices in slot order, and the ops that may need the window."""
         choices = []
         taken = set()
+        older = 0
+        exposed = 0
         for entry in group:
             if entry is None:
                 choices.append(None)
@@ -349,6 +352,11 @@ class Steering:
             eligible = [available[queue] and (self.finished[queue]
                                               or no_later(self.tail[queue], entry.ready))
                         for queue in range(NUM_QUEUES)]
+            # Older ops take at most one queue each, so an op with more
+            # eligible queues than older ops can never end in the window
+            if sum(eligible) <= older:
+                exposed += 1
+            older += 1
             choice = NO_QUEUE
             preferred = entry.preferred
             if preferred is not None and eligible[preferred] and preferred not in taken:
@@ -361,7 +369,7 @@ class Steering:
             if choice != NO_QUEUE:
                 taken.add(choice)
             choices.append(choice)
-        return choices
+        return choices, exposed
 
     def update(self, group, advance, now):
         appended = [False] * NUM_QUEUES
@@ -587,11 +595,9 @@ class IssueScheduler:
             count += sum(1 for entry in self.w if entry is not None and entry.queue == number)
             available.append(config.queue_enabled(number) and count < QUEUE_DEPTH
                              and not queue.draining())
-        choices = self.steering.allocate(self.s, available)
-        bound = sum(1 for choice in choices if choice == NO_QUEUE)
-        stall = (bound > self.window_free()
-                 or (bound > 0 and not config.window_usable())
-                 or active_flush is not None)
+        choices, exposed = self.steering.allocate(self.s, available)
+        room = self.window_free() if config.window_usable() else 0
+        stall = exposed > room or active_flush is not None
         self.stalled = stall and any(entry is not None for entry in self.s)
         if self.stalled:
             self.stalls += 1

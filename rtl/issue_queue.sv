@@ -147,7 +147,7 @@ module issue_queue (
   // Head check
   // ==========================================================================
 
-  logic [45:0] head_q;
+  logic [45:0] head;
   logic        source1_ready;
   logic        source2_ready;
   logic        flush_block;
@@ -156,10 +156,10 @@ module issue_queue (
 
   // Scoreboard reads come from registers early in the cycle, and only the
   // tag compare follows the pins
-  assign source1_ready = !head_q[30] || ready_lookup(ready_bits, head_q[37:31]) || tag_hit(res_tag, head_q[37:31]);
-  assign source2_ready = !head_q[22] || ready_lookup(ready_bits, head_q[29:23]) || tag_hit(res_tag, head_q[29:23]);
-  assign flush_block   = flush_valid && younger(head_q[21:15], flush_rob);
-  assign drop          = drain_q && (dropping_q || younger(head_q[21:15], drain_rob_q));
+  assign source1_ready = !head[30] || ready_lookup(ready_bits, head[37:31]) || tag_hit(res_tag, head[37:31]);
+  assign source2_ready = !head[22] || ready_lookup(ready_bits, head[29:23]) || tag_hit(res_tag, head[29:23]);
+  assign flush_block   = flush_valid && younger(head[21:15], flush_rob);
+  assign drop          = drain_q && (dropping_q || younger(head[21:15], drain_rob_q));
   assign head_issue    = head_valid && !drop && !flush_block && source1_ready && source2_ready;
   assign pop           = head_issue || drop;
 
@@ -167,23 +167,32 @@ module issue_queue (
   // Head register
   // ==========================================================================
 
-  // The pop follows the pins, so each value that depends on it is formed
-  // for both outcomes, reset included, and the pop selects last
+  // The pop follows the pins. The head register is kept as two words, the
+  // head if kept and the head if popped, both written at every edge, and
+  // the registered pop picks one of them in the next cycle, so the pop
+  // drives one flop instead of the whole word.
+  logic [45:0] kept_q;
+  logic [45:0] popped_q;
+  logic        popped_select_q;
   logic [45:0] kept_word;
   logic [45:0] popped_word;
+
+  assign head = popped_select_q ? popped_q : kept_q;
 
   always_comb begin
     if (reset) begin
       kept_word   = '0;
       popped_word = '0;
     end else begin
-      kept_word   = (append_valid && count_q == 7'd0) ? append_payload : head_q;
-      popped_word = count_q > 7'd1 ? next_word : (append_valid ? append_payload : head_q);
+      kept_word   = (append_valid && count_q == 7'd0) ? append_payload : head;
+      popped_word = count_q > 7'd1 ? next_word : (append_valid ? append_payload : head);
     end
   end
 
   always_ff @(posedge queue_clk) begin
-    head_q <= pop ? popped_word : kept_word;
+    kept_q          <= kept_word;
+    popped_q        <= popped_word;
+    popped_select_q <= !reset && pop;
   end
 
   // ==========================================================================
@@ -251,7 +260,7 @@ module issue_queue (
     end
   end
 
-  assign head_payload = head_q;
+  assign head_payload = head;
   assign last_room    = last_room_q;
   assign full         = full_q;
   assign draining     = drain_q;

@@ -67,6 +67,18 @@ module issue_window #(
   logic [N-1:0][45:0]   payload_q;
   logic [PAIRS-1:0]     older_q;
 
+  // The picks that found a port leave at the next edge, which the issue
+  // select decides late, so the takes and the picks are registered and
+  // the entries are removed from the valid bits one cycle later. The
+  // entries held are the valid bits less the registered takes.
+  logic                 take_first_q;
+  logic                 take_second_q;
+  logic [N-1:0]         first_q;
+  logic [N-1:0]         second_q;
+  logic [N-1:0]         valid;
+
+  assign valid = valid_q & ~(({N{take_first_q}} & first_q) | ({N{take_second_q}} & second_q));
+
   // ==========================================================================
   // Wakeup
   // ==========================================================================
@@ -101,7 +113,7 @@ module issue_window #(
   logic [N-1:0]         insert;
 
   always_comb begin
-    remaining = ~valid_q;
+    remaining = ~valid;
     for (int s = 0; s < 4; s++) begin
       slot_entry[s] = '0;
       if (insert_valid[s]) begin
@@ -147,7 +159,7 @@ module issue_window #(
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      pickable[e] = valid_q[e] && ready[e][0] && ready[e][1]
+      pickable[e] = valid[e] && ready[e][0] && ready[e][1]
                     && !(flush_valid && younger(payload_q[e][21:15], flush_rob));
     end
   end
@@ -196,21 +208,22 @@ module issue_window #(
   // Valid and ready bits, age matrix
   // ==========================================================================
 
-  // A pick leaves at the edge once the issue select has found it a port,
-  // which is late, so the take clears the valid bit last
-  logic [N-1:0]         valid_kept;
-  logic [N-1:0]         taken;
-
-  always_comb begin
-    for (int e = 0; e < N; e++) begin
-      valid_kept[e] = !reset
-                      && (insert[e] || (valid_q[e] && !(flush_valid && younger(payload_q[e][21:15], flush_rob))));
-      taken[e]      = (take_first && first[e]) || (take_second && second[e]);
-    end
-  end
-
   always_ff @(posedge clk) begin
-    valid_q <= valid_kept & ~taken;
+    if (reset) begin
+      valid_q       <= '0;
+      take_first_q  <= 1'b0;
+      take_second_q <= 1'b0;
+      first_q       <= '0;
+      second_q      <= '0;
+    end else begin
+      for (int e = 0; e < N; e++) begin
+        valid_q[e] <= insert[e] || (valid[e] && !(flush_valid && younger(payload_q[e][21:15], flush_rob)));
+      end
+      take_first_q  <= take_first;
+      take_second_q <= take_second;
+      first_q       <= first;
+      second_q      <= second;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -281,7 +294,7 @@ module issue_window #(
   always_comb begin
     free_entries = 6'(N);
     for (int e = 0; e < N; e++) begin
-      free_entries = free_entries - 6'(valid_q[e]);
+      free_entries = free_entries - 6'(valid[e]);
     end
   end
 

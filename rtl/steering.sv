@@ -120,29 +120,65 @@ module steering (
   // Allocation in slot order
   // ==========================================================================
 
+  // Op 1 is allocated for each queue op 0 may take, and op 2 for each
+  // pair that ops 0 and 1 may take. The queues actually taken then select
+  // among them, so the chain through the group is one of selections.
+  function automatic logic [5:0] allocate(input logic [5:0] eligible_queues, input logic [5:0] prefer,
+                                          input logic [5:0] blocked);
+    logic [5:0] open;
+    logic [5:0] lowest;
+    open = eligible_queues & ~blocked;
+    for (int q = 0; q < 6; q++) begin
+      lowest[q] = open[q] && (open & 6'((1 << q) - 1)) == '0;
+    end
+    return (prefer & open) != '0 ? prefer : lowest;
+  endfunction
+
+  // Queue v one-hot, or no queue for v = 6
+  function automatic logic [5:0] queue_bit(input int v);
+    return v < 6 ? 6'(1 << v) : 6'd0;
+  endfunction
+
   logic [3:0][5:0]       choice;
   logic [3:0]            to_window;
   logic [5:0]            taken;
-  logic [5:0]            open;
-  logic [5:0]            lowest;
+  logic [6:0]            took_0;
+  logic [6:0]            took_1;
+  logic [6:0][5:0]       option_1;
+  logic [6:0][6:0][5:0]  option_2;
+  logic [5:0]            taken_before_3;
 
   always_comb begin
-    taken = '0;
-    for (int i = 0; i < 4; i++) begin
-      open = eligible[i] & ~taken;
-      for (int q = 0; q < 6; q++) begin
-        lowest[q] = open[q] && (open & 6'((1 << q) - 1)) == '0;
+    choice[0] = s_valid_q[0] ? allocate(eligible[0], s_prefer_q[0], '0) : '0;
+    took_0    = {choice[0] == '0, choice[0]};
+
+    choice[1] = '0;
+    for (int v = 0; v < 7; v++) begin
+      option_1[v] = allocate(eligible[1], s_prefer_q[1], queue_bit(v));
+      if (s_valid_q[1] && took_0[v]) begin
+        choice[1] = choice[1] | option_1[v];
       end
-      if (!s_valid_q[i]) begin
-        choice[i] = '0;
-      end else if ((s_prefer_q[i] & open) != '0) begin
-        choice[i] = s_prefer_q[i];
-      end else begin
-        choice[i] = lowest;
-      end
-      to_window[i] = s_valid_q[i] && open == '0;
-      taken        = taken | choice[i];
     end
+    took_1 = {choice[1] == '0, choice[1]};
+
+    choice[2] = '0;
+    for (int a = 0; a < 7; a++) begin
+      for (int b = 0; b < 7; b++) begin
+        option_2[a][b] = allocate(eligible[2], s_prefer_q[2], queue_bit(a) | queue_bit(b));
+        if (s_valid_q[2] && took_0[a] && took_1[b]) begin
+          choice[2] = choice[2] | option_2[a][b];
+        end
+      end
+    end
+
+    taken_before_3 = choice[0] | choice[1] | choice[2];
+    choice[3]      = s_valid_q[3] ? allocate(eligible[3], s_prefer_q[3], taken_before_3) : '0;
+    taken          = taken_before_3 | choice[3];
+
+    for (int i = 0; i < 3; i++) begin
+      to_window[i] = s_valid_q[i] && choice[i] == '0;
+    end
+    to_window[3] = s_valid_q[3] && (eligible[3] & ~taken_before_3) == '0;
   end
 
   logic [3:0][2:0]       choice_queue;
@@ -162,6 +198,15 @@ module steering (
   // Stall
   // ==========================================================================
 
+  // An op with more eligible queues than older ops in the group always
+  // finds one, since each older op takes at most one. The stall counts the
+  // other ops, so it waits only for the eligible sets and not for the
+  // allocation chain, and the hold of R1, R2 and S stays off that chain.
+  logic [3:0]            exposed;
+  logic [2:0]            exposed_count;
+  logic [2:0]            older_count;
+  logic [2:0]            queue_count;
+  logic [2:0]            enabled_count;
   logic [2:0]            window_bound;
   logic [5:0]            window_room;
   logic                  window_on;
@@ -172,11 +217,27 @@ module steering (
     for (int i = 0; i < 4; i++) begin
       window_bound = window_bound + 3'(to_window[i]);
     end
-    window_room = window_free - 6'(w_window_q);
-    window_on = window_enable || queue_enable == '0;
-    stall     = flush_valid
-                || 6'(window_bound) > window_room
-                || (window_bound != '0 && !window_on);
+  end
+
+  always_comb begin
+    older_count   = '0;
+    exposed_count = '0;
+    for (int i = 0; i < 4; i++) begin
+      queue_count = '0;
+      for (int q = 0; q < 6; q++) begin
+        queue_count = queue_count + 3'(eligible[i][q]);
+      end
+      exposed[i]    = s_valid_q[i] && queue_count <= older_count;
+      exposed_count = exposed_count + 3'(exposed[i]);
+      older_count   = older_count + 3'(s_valid_q[i]);
+    end
+    enabled_count = '0;
+    for (int q = 0; q < 6; q++) begin
+      enabled_count = enabled_count + 3'(queue_enable[q]);
+    end
+    window_on   = window_enable || enabled_count < 3'd4;
+    window_room = window_on ? window_free - 6'(w_window_q) : 6'd0;
+    stall       = flush_valid || 6'(exposed_count) > window_room;
   end
 
   assign advance = !stall;
@@ -225,9 +286,6 @@ module steering (
       s_prefer_q  <= '0;
       s_fits_q    <= '0;
       w_valid_q   <= '0;
-      w_payload_q <= '0;
-      w_dest_q    <= '0;
-      w_queue_q   <= '0;
       w_bound_q   <= '0;
       w_window_q  <= '0;
     end else if (advance) begin
@@ -237,9 +295,6 @@ module steering (
       s_prefer_q  <= prefer_next;
       s_fits_q    <= fits_next;
       w_valid_q   <= s_valid_q;
-      w_payload_q <= s_payload_q;
-      w_dest_q    <= s_dest_q;
-      w_queue_q   <= choice_queue;
       w_bound_q   <= taken;
       w_window_q  <= window_bound;
     end else begin
@@ -251,6 +306,20 @@ module steering (
       w_valid_q  <= '0;
       w_bound_q  <= '0;
       w_window_q <= '0;
+    end
+  end
+
+  // W takes the group's words at every edge, since its valid bits alone
+  // mark the empty group behind a stall
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      w_payload_q <= '0;
+      w_dest_q    <= '0;
+      w_queue_q   <= '0;
+    end else begin
+      w_payload_q <= s_payload_q;
+      w_dest_q    <= s_dest_q;
+      w_queue_q   <= choice_queue;
     end
   end
 

@@ -1,0 +1,86 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst   Implementation runs of the issue scheduler
+.. ----------------------------------------------------------------------------
+
+==========================================
+Sandakan-IQ Issue Scheduler: Run Record
+==========================================
+
+1 Runs
+======
+
+Every run that decided something is listed below, failed ones too. Slack is
+the worst setup slack at the slow corner (SS, 0.63 V, 100 C) with 5% derates
+and 30 ps of setup uncertainty, from the flow's own report at the stage
+reached, with estimated placement parasitics and ideal clocks. Hold, overflow
+and DRC are not reached by any run yet. Cells count every standard cell of
+the synthesised netlist, buffers included.
+
+====  ============  =====  ===========  =========  =========  =====  =====  ======
+Run   Stage         RTL    WNS (ps)     TNS (ns)   Cells      Hold   DRC    Core
+====  ============  =====  ===========  =========  =========  =====  =====  ======
+P1    detail place  first  -872         -3,413     48,792     -      -      164x103
+P2    detail place  2nd    -440         -1,545     78,652     -      -      191x119
+P3    global place  3rd    -281         -660       75,949     -      -      190x119
+P4    global place  4th    pending      pending    75,517     -      -      189x119
+====  ============  =====  ===========  =========  =========  =====  =====  ======
+
+The core is in um, and its outline follows the synthesised area at 50%
+starting utilization; it is not frozen yet.
+
+2 P1: first placement
+=====================
+
+The first RTL at full size, ``WINDOW_ENTRIES`` 24, synthesised to 48,792
+cells, close to the planned 48,000, on a core of 163.9 x 102.6 um. The
+report after detailed placement read:
+
+::
+
+   detailed place report_wns
+   wns max -872.06
+   detailed place report_tns
+   tns max -3413438.00
+
+The endpoint classes, grouped by register name, showed the cause. Nearly every
+register of R1, R2 and S failed by 800 ps or more (the ready-time table with
+1,920 endpoints at -857 ps, the buffer with 784 at -763 ps), because the stall
+of S, formed after the slot-order allocation, was fanned out to the hold
+multiplexer of every one of them. The worst single path ran from the W
+registers through the producing-queue hand-off, the allocation chain and the
+stall into ``u_steering.s_queue_q``, about 40 gates.
+
+The fix was in the RTL: the table rows take their writes through clock gates
+whose enable alone waits for the advance, the tail compares of the next group
+are formed in R2 against the tails that S is writing, and the buffer keeps
+every waiting op in one circular store so that R1 reads four fixed banks.
+
+3 P2 and P3: restructured RTL
+=============================
+
+P2 (after the first restructuring) read -440 ps after detailed placement, and
+P3 -281 ps after global placement. The restructuring added precomputed
+compares and clock gates, and the cell count rose to about 76,000, of which
+about 10,000 are buffers. The core grew with it to about 190 x 119 um.
+
+In P3 the endpoints still failing worst were the ready-time table rows
+(-446 ps in P2), the W and S payload registers and the credit return, all
+still behind the allocation chain, then the issue registers (-305 ps) behind
+the result-tag head check.
+
+A trial of ``repair_timing`` (sizing and threshold swaps, no new buffers) on
+the P3 placement took the worst slack from -281 to -209 ps:
+
+::
+
+   final |  0 | 1104 | 0 | 0 | 0 | +0.0% | -209.221 | -67152.1 | -499995.1 | 4162
+
+The worst path after it runs from ``u_steering.w_valid`` through the
+allocation of S to the preferred queue formed in R2 for the next group
+(``u_steering.s_prefer_q``), 38 gates deep. Sizing cannot close that gap;
+the chain itself must be shortened.
+
+4 P4
+====
+
+Pending.
