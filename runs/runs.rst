@@ -22,7 +22,8 @@ Run   Stage         RTL    WNS (ps)     TNS (ns)   Cells      Hold   DRC    Core
 P1    detail place  first  -872         -3,413     48,792     -      -      164x103
 P2    detail place  2nd    -440         -1,545     78,652     -      -      191x119
 P3    global place  3rd    -281         -660       75,949     -      -      190x119
-P4    global place  4th    pending      pending    75,517     -      -      189x119
+P4    detail place  4th    -276         -634       75,517     -      -      189x119
+P5    detail place  5th    pending      pending    pending    -      -      pending
 ====  ============  =====  ===========  =========  =========  =====  =====  ======
 
 The core is in um, and its outline follows the synthesised area at 50%
@@ -80,7 +81,38 @@ allocation of S to the preferred queue formed in R2 for the next group
 (``u_steering.s_prefer_q``), 38 gates deep. Sizing cannot close that gap;
 the chain itself must be shortened.
 
-4 P4
+4 P4: speculative allocation
+============================
+
+P4 carried the allocation of S as selections among options precomputed for
+every queue that the older ops may take. The flow's report by path class
+after detailed placement read:
+
+::
+
+   class        slack_ps  startpoint                             endpoint
+   in2reg         -266.5  res_tag_5[4]                           u_window.valid_q[13]$_DFF_P_/D
+   reg2reg        -275.6  u_steering.w_bound_q[5]$_SDFF_PP0_/QN  u_ready_time.r2_payload[22]$_SDFFE_PN0N_/D
+   reg2out         378.0  u_issue_select.issue_uop[36]$_DFF_P_/QN iss_uop_0[36]
+   reg2macro        82.2  flush_rob[1]$_SDFF_PN0_/QN             u_queue_0.u_bank_even.u_sram/wdata_in[1]
+   macro2reg       623.3  u_queue_0.u_bank_even.u_sram/rdata_out  u_queue_0.head_payload[36]$_DFFE_PP_/D
+
+The reg2reg path reaches the stall at about 1,030 ps, after 27 gates of
+allocation and window count, and then spends 300 ps in the buffer tree that
+drives the hold multiplexers of R1, R2 and S. The stall was the cause, not the
+allocation as such.
+
+The fix changes the stall rule (Datasheet 7.3): an op with more eligible
+queues than older ops in its group always finds a queue, so the stall counts
+only the other ops against the free window entries, and no longer waits for the
+allocation. The model and the vectors follow. The workload still dispatches
+4.0 ops per cycle and all nine bench runs pass.
+
+The in2reg path runs from the result-tag pins through the head checks, the
+free-port count and the window pick to the window's valid bits, and is still
+open.
+
+5 P5
 ====
 
 Pending.
