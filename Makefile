@@ -126,7 +126,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/issue_scheduler.toml
 TEST_CHECKS    := lock,design,bench,coverage,mutants
 
-.PHONY: test early check-macros picture ci
+.PHONY: test early check-macros check-vt picture ci
 
 # The README's test command
 test:
@@ -141,6 +141,10 @@ check-macros: kit
 	    > $(BUILD)/macros/yosys.log 2>&1 || { tail -20 $(BUILD)/macros/yosys.log; exit 1; }
 	$(PYTHON) flow/check_withdrawn.py $(KIT_DIR) $(BUILD)/macros/elaborated.v
 
+# SLVT share of the synthesised netlist, at most 28% of the cells
+check-vt: synth
+	$(PYTHON) flow/check_vt.py $(RESULTS)/1_2_yosys.v 28
+
 # Constraints and taps on the placed block
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/early
@@ -153,4 +157,4 @@ picture: place
 	    -rd lefs=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(KIT_DIR)/fakeregfile_32x46.lef \
 	    -rd png=$(BUILD)/picture/layout.png
 
-ci: test check-macros place check-floorplan early
+ci: test check-macros check-vt place check-floorplan early
