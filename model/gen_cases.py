@@ -11,8 +11,8 @@ import random
 import sys
 import time
 
-from harness import Harness, ARCH_REGS, LOAD_IDLE
-from scheduler import NO_QUEUE, NUM_QUEUES, GROUP_SIZE, config_word, younger
+from harness import Harness, ARCH_REGS, FIELD_MOD, LOAD_IDLE
+from scheduler import NO_QUEUE, NUM_QUEUES, NUM_REGS, GROUP_SIZE, config_word, no_later, younger
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, 'tests', 'cases')
@@ -207,6 +207,75 @@ def run_workload(cycles=20000, seed=1, weights=(20, 20, 20, 20, 10, 5, 3, 2), ch
 # deps
 # ------------------------------------------------------------------------------
 
+def entry_in_steering(harness, entry, limit=8):
+    """Tick until the op is in S and return its model entry."""
+    for _ in range(limit):
+        for held in harness.model.s:
+            if held is not None and held.op.field == entry.serial % FIELD_MOD:
+                return held
+        harness.tick()
+    raise AssertionError('%s: op %d never reached S' % (harness.name, entry.serial))
+
+
+def eligible_queues(model, held):
+    steering = model.steering
+    return [steering.finished[queue] or no_later(steering.tail[queue], held.ready)
+            for queue in range(NUM_QUEUES)]
+
+
+def window_producer(harness, register):
+    """The producer of one register goes to the window and a consumer reads its queue from the table."""
+    harness.drain()
+    if register not in harness.rename.free:
+        owner = harness.rename.map.index(register)
+        harness.tick([harness.make_op(0, True, [], arch=owner)])
+        harness.drain()
+
+    # Every queue gets a tail later than the producer's ready stamp
+    wait_for_offer(harness)
+    harness.tick([harness.make_op(7, False) for _ in range(GROUP_SIZE)])
+    fillers = [harness.make_op(7, False) for _ in range(2)]
+    harness.claim_register(register)
+    producer = harness.make_op(7, True, [], arch=1)
+    harness.tick(fillers + [producer])
+
+    # Three groups on, the consumer has every queue eligible. A producing
+    # queue read wrongly as 1 to 5 would move it off queue 0.
+    harness.idle(2)
+    consumer = harness.make_op(0, True, [producer], arch=2)
+    harness.tick([consumer])
+    eligible = eligible_queues(harness.model, entry_in_steering(harness, consumer))
+    harness.drain()
+    assert producer.dest == register and harness.queue_of(producer) == NO_QUEUE
+    assert harness.queue_of(consumer) == 0 and all(eligible)
+
+
+def stale_slot(harness, count, slot, distance):
+    """A partial group whose empty slot still holds an old op that a consumer depends on."""
+    harness.drain()
+    stalls = harness.model.stalls
+
+    # The buffer has 16 entries, so after four full groups the partial
+    # group sits on the first group's entries and its empty slots show
+    # the first group's ops.
+    first = [harness.make_op(7, True, [], arch=1 + number) for number in range(GROUP_SIZE)]
+    harness.tick(first)
+    for _ in range(3):
+        harness.tick([harness.make_op(0, False) for _ in range(GROUP_SIZE)])
+    harness.tick([harness.make_op(0, False) for _ in range(count)])
+
+    # At a distance of one group the partial group is in R2 while the
+    # consumer is in R1, and at two it is in S. Forwarding the stale op
+    # would drop the preference for the producer's queue.
+    harness.idle(distance - 1)
+    consumer = harness.make_op(0, True, [first[slot]], arch=6)
+    harness.tick([consumer])
+    harness.drain()
+    assert harness.model.stalls == stalls, 'stale slot: the partial group was held'
+    assert [harness.queue_of(entry) for entry in first] == list(range(GROUP_SIZE))
+    assert harness.queue_of(consumer) == slot
+
+
 def run_deps():
     harness = Harness('deps')
     mix = Mix(harness, 2, [4, 4, 3, 3, 2, 2, 1, 1], 0.5)
@@ -266,6 +335,16 @@ def run_deps():
         harness.tick(group)
         harness.idle(pattern)
     harness.idle(40)
+
+    # Producing queue 7 written for every register
+    for register in range(NUM_REGS):
+        window_producer(harness, register)
+
+    # Empty slots of partial groups
+    for count in range(1, GROUP_SIZE):
+        for slot in range(count, GROUP_SIZE):
+            for distance in (1, 2):
+                stale_slot(harness, count, slot, distance)
 
     traffic(harness, mix, 900)
     harness.drain()

@@ -164,6 +164,11 @@ class Harness:
         self.rob.append(entry)
         return entry
 
+    def claim_register(self, register):
+        """Hand out a free physical register as the next destination."""
+        self.rename.free.remove(register)
+        self.rename.free.appendleft(register)
+
     def queue_of(self, entry):
         return self.steered.get(entry.serial % FIELD_MOD)
 
