@@ -148,19 +148,21 @@ in control logic. The run before the last landing caught 27 of 30 and 19 of
 read one by one, and each is listed below with the reason that no test in a
 zero-delay simulation can show it. They stand as weaknesses of the bench.
 
-=============================  ================================================
-Survivor                       Reason
-=============================  ================================================
-``queue_sram.sv:17``, write    The write moves half a cycle earlier with
-clock of one bank inverted     settled data, and a word read at the edge it
-                               is written comes from the bypass either way.
-                               Only a bench with delays or one that watches
-                               the macro's pins would see it.
-``ready_time.sv:139``, reset   The row's gated clock opens with no writer only
-default of one row's queue     in reset, which takes its own branch, so the
-field changed                  default is reached only with ``scan_en`` high.
-``ready_time.sv:481``,         Every match from W already implies a valid slot
-``w_valid[2]`` stuck at 1      in W: both registers load on the same edge from
-                               the same valid bits and clear together.
-``issue_window.sv:188``        Not yet read.
-=============================  ================================================
+==========================  ===================================================
+Survivor                    Change and reason
+==========================  ===================================================
+``queue_sram.sv:17``        Write clock of one bank inverted. The write moves
+                            half a cycle earlier with settled data, and a word
+                            read at the edge it is written comes from the
+                            bypass either way. Only a bench with delays or one
+                            that watches the macro's pins would see it.
+``ready_time.sv:139``       Reset default of one row's queue field changed.
+                            The row's gated clock opens with no writer only in
+                            reset, which takes its own branch, so the default
+                            is reached only with ``scan_en`` high.
+``ready_time.sv:481``       ``w_valid[2]`` stuck at 1. Every match from W
+                            already implies a valid slot in W, since both
+                            registers load on one edge from the same valid bits
+                            and clear together.
+``issue_window.sv:188``     Not yet read.
+==========================  ===================================================
