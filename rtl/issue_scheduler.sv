@@ -142,7 +142,6 @@ module issue_scheduler #(
   logic [3:0]            write_request;
   logic [3:0][6:0]       write_reg;
   logic [3:0][10:0]      write_time;
-  logic [3:0][2:0]       write_queue;
 
   scoreboard u_scoreboard (
     .clk           (clk),
@@ -166,6 +165,8 @@ module issue_scheduler #(
   logic [3:0]            w_live;
   logic [3:0][45:0]      w_payload;
   logic [3:0][10:0]      w_dest_time;
+  logic [3:0]            w_dest_valid;
+  logic [3:0][6:0]       w_dest_reg;
   logic [3:0][2:0]       w_queue;
 
   logic [3:0]            r2_valid;
@@ -176,6 +177,14 @@ module issue_scheduler #(
   logic [3:0][2:0]       r2_prefer_queue;
   logic [3:0]            r2_prefer_in_s;
   logic [3:0][1:0]       r2_prefer_slot;
+
+  // Destinations in W, for the producing-queue write
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      w_dest_valid[k] = w_payload[k][38];
+      w_dest_reg[k]   = w_payload[k][45:39];
+    end
+  end
 
   ready_time u_ready_time (
     .clk             (clk),
@@ -194,12 +203,13 @@ module issue_scheduler #(
     .s_dest_reg      (s_dest_reg),
     .s_dest_time     (s_dest_time),
     .w_valid         (w_valid),
+    .w_dest_valid    (w_dest_valid),
+    .w_dest_reg      (w_dest_reg),
     .w_dest_time     (w_dest_time),
     .w_queue         (w_queue),
     .write_request   (write_request),
     .write_reg       (write_reg),
     .write_time      (write_time),
-    .write_queue     (write_queue),
     .r2_valid        (r2_valid),
     .r2_payload      (r2_payload),
     .r2_ready        (r2_ready),
@@ -251,8 +261,7 @@ module issue_scheduler #(
     .w_queue         (w_queue),
     .write_request   (write_request),
     .write_reg       (write_reg),
-    .write_time      (write_time),
-    .write_queue     (write_queue)
+    .write_time      (write_time)
   );
 
   // ==========================================================================

@@ -23,14 +23,15 @@ module ready_time (
   input  logic [3:0][6:0]       s_dest_reg,
   input  logic [3:0][10:0]      s_dest_time,
   input  logic [3:0]            w_valid,
+  input  logic [3:0]            w_dest_valid,
+  input  logic [3:0][6:0]       w_dest_reg,
   input  logic [3:0][10:0]      w_dest_time,
   input  logic [3:0][2:0]       w_queue,
 
-  // Table write at the end of S, when the group advances
+  // Stamp write at the end of S, when the group advances
   input  logic [3:0]            write_request,
   input  logic [3:0][6:0]       write_reg,
   input  logic [3:0][10:0]      write_time,
-  input  logic [3:0][2:0]       write_queue,
 
   // Group in R2 after forwarding
   output logic [3:0]            r2_valid,
@@ -99,24 +100,33 @@ module ready_time (
   // Table
   // ==========================================================================
 
-  // Each row has its own clock gate, opened by a write or by reset, so a
-  // row holds without a feedback multiplexer
+  // Each row has its own clock gates, opened by a write or by reset, so a
+  // row holds without a feedback multiplexer. The stamp is written at the
+  // end of S. The producing queue is written one cycle later from the W
+  // registers, because in S it would wait for the allocation chain; R1
+  // takes it from W for the group that is writing it.
   logic [127:0][10:0] table_stamp;
   logic [127:0][2:0]  table_queue;
 
   for (genvar r = 0; r < 128; r++) begin : g_row
     logic [3:0]  writer;
+    logic [3:0]  queue_writer;
     logic        row_clk;
+    logic        queue_clk;
     logic [10:0] stamp_q;
     logic [2:0]  queue_q;
 
     // Younger slots are later in the loop and win. The writer is known
     // early, and only the gate waits for the advance.
     always_comb begin
-      writer = '0;
+      writer       = '0;
+      queue_writer = '0;
       for (int k = 0; k < 4; k++) begin
         if (write_request[k] && write_reg[k] == 7'(r)) begin
           writer = 4'(1 << k);
+        end
+        if (w_valid[k] && w_dest_valid[k] && w_dest_reg[k] == 7'(r)) begin
+          queue_writer = 4'(1 << k);
         end
       end
     end
@@ -128,17 +138,34 @@ module ready_time (
       .gated_clk   (row_clk)
     );
 
+    clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (reset || queue_writer != '0),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
     always_ff @(posedge row_clk) begin
       if (reset) begin
         stamp_q <= '0;
-        queue_q <= 3'd7;
       end else begin
         stamp_q <= '0;
-        queue_q <= '0;
         for (int k = 0; k < 4; k++) begin
           if (writer[k]) begin
             stamp_q <= write_time[k];
-            queue_q <= write_queue[k];
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge queue_clk) begin
+      if (reset) begin
+        queue_q <= 3'd7;
+      end else begin
+        queue_q <= '0;
+        for (int k = 0; k < 4; k++) begin
+          if (queue_writer[k]) begin
+            queue_q <= w_queue[k];
           end
         end
       end
@@ -203,6 +230,11 @@ module ready_time (
           read_set[i][s]   = read_set[i][s] | (group_set & read_high[i][s][h]);
           read_stamp[i][s] = read_stamp[i][s] | (group_stamp & {11{read_high[i][s][h]}});
           read_queue[i][s] = read_queue[i][s] | (group_queue & {3{read_high[i][s][h]}});
+        end
+        for (int k = 0; k < 4; k++) begin
+          if (w_valid[k] && w_dest_valid[k] && w_dest_reg[k] == src_reg[i][s]) begin
+            read_queue[i][s] = w_queue[k];
+          end
         end
       end
     end

@@ -43,8 +43,7 @@ module steering (
   // Table write and scoreboard clear, taken when the group advances
   output logic [3:0]            write_request,
   output logic [3:0][6:0]       write_reg,
-  output logic [3:0][10:0]      write_time,
-  output logic [3:0][2:0]       write_queue
+  output logic [3:0][10:0]      write_time
 );
 
   localparam logic [2:0] WINDOW = 3'd7;
@@ -354,7 +353,6 @@ module steering (
       write_request[i] = s_valid_q[i] && s_payload_q[i][38];
       write_reg[i]     = s_payload_q[i][45:39];
       write_time[i]    = s_dest_q[i];
-      write_queue[i]   = choice_queue[i];
       w_live[i]        = w_valid_q[i] && !(flush_valid && younger(w_payload_q[i][21:15], flush_rob));
     end
   end
