@@ -126,7 +126,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/issue_scheduler.toml
 TEST_CHECKS    := lock,design,bench,coverage,mutants
 
-.PHONY: test early check-macros check-vt picture ci
+.PHONY: test early check-macros check-vt picture ci ci-flow
 
 # The README's test command
 test:
@@ -157,4 +157,6 @@ picture: place
 	    -rd lefs=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(KIT_DIR)/fakeregfile_32x46.lef \
 	    -rd png=$(BUILD)/picture/layout.png
 
-ci: test check-macros check-vt place check-floorplan early
+ci-flow: check-macros check-vt place check-floorplan early
+
+ci: test ci-flow

@@ -23,7 +23,8 @@ P1    detail place  first  -872         -3,413     48,792     -      -      164x
 P2    detail place  2nd    -440         -1,545     78,652     -      -      191x119
 P3    global place  3rd    -281         -660       75,949     -      -      190x119
 P4    detail place  4th    -276         -634       75,517     -      -      189x119
-P5    detail place  5th    pending      pending    pending    -      -      pending
+P5    global place  5th    -263         pending    75,683     -      -      189x119
+P6    detail place  6th    pending      pending    pending    -      -      pending
 ====  ============  =====  ===========  =========  =========  =====  =====  ======
 
 The core is in um, and its outline follows the synthesised area at 50%
@@ -112,7 +113,28 @@ The in2reg path runs from the result-tag pins through the head checks, the
 free-port count and the window pick to the window's valid bits, and is still
 open.
 
-5 P5
+5 P5: early stall
+=================
+
+With the stall decided from the eligible sets, the stall no longer appeared
+among the worst paths, and global placement read -263 ps. The worst path now
+ran from a queue's draining flag through the eligible sets and the allocation
+of S into the producing-queue field of the ready-time table:
+
+::
+
+   Startpoint: u_queue_4.draining$_DFF_P_
+   Endpoint: u_ready_time.g_row[30].queue_q[0]$_SDFF_PN1_
+                                  -263.36   slack (VIOLATED)
+
+The run was stopped after global placement, since the cause was clear. The
+field is now written one cycle later from the W registers through a clock gate
+of its own, and R1 takes a source's producing queue from the group in W that is
+still writing it. The stamps stay written at the end of S, so the forwarding
+of stamps is unchanged. Every bench run but ``workload`` fails when the new R1
+forward is removed from a copy of the RTL, and all nine pass with it.
+
+6 P6
 ====
 
 Pending.

@@ -9,58 +9,68 @@ pick. Each queue holds 64 entries in two `fakeregfile_32x46` banks (even and
 odd entries), because the 64x64 two-port shape was withdrawn. The block is one
 flat level, `issue_scheduler`, on ASAP7 at 900 MHz.
 
-![Placed block](doc/layout.png)
+![Placed block, run P6](doc/layout.png)
 
-The picture shows the placed block of run P5 (runs/runs.rst): the twelve
-banks in pairs above their issue ports on the south edge, logic above them.
+The picture shows the placed block of run P6: the twelve banks in pairs, each
+pair above its issue port on the south edge, and the logic above them.
 
 ## Status
 
-Not signed off. The function is closed on RTL; the layout has reached global
-placement and misses setup there. The table gives each target with its measured
-figure and the run that made it (all at commit `FILLED_AT_LANDING`).
+The block is not signed off. The function is closed on RTL, and the layout has
+reached detailed placement, where it misses setup. The table gives each target
+against its measured figure and the run that made it. Bench figures come from
+commit PLACEHOLDER_COMMIT, layout figures from run P6 (runs/runs.rst).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench runs pass, cycle-exact to the model | 9 runs, 0 mismatches | 9 pass, 0 mismatches | signoff `--only bench` |
+| Bench runs, cycle-exact to the model | 9 runs, 0 mismatches | 9 pass, 0 mismatches | `signoff --only bench` |
 | Sustained workload | 20,000 cycles | 20,729 cycles | bench `workload` |
 | Dispatch rate | 4.0 per cycle | 4.0 | bench `workload` |
 | Issue peak | 6 per cycle | 6 | bench `workload` |
 | Dispatch-to-issue latency | at most 8 cycles | 6 | bench `workload` |
-| Line and branch coverage | 90% | pass | signoff `--only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | pass, 4 survivors | signoff `--only mutants` |
-| Withdrawn 64x64 shape absent | build fails if present | check fails on the fault patch | `make synth` |
-| Setup at SS, placed | 0 ps (issue: within 55 ps) | FILLED | run P5 |
-| SLVT share | at most 28% | FILLED | run P5 synthesis |
-| Outline | 1.6:1 at 50% start | FILLED | run P5 floorplan |
-| Cells | about 48,000 | FILLED | run P5 synthesis |
-| Hold, routing, DRC, LVS, IR drop, power | as locked | not run yet | - |
+| Line and branch coverage | 90% | pass | `signoff --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants` |
+| Withdrawn 64x64 shape | build fails if present | fails on the fault patch | `make check-macros`, `[[fault]]` |
+| Setup at SS with OCV, placed | 0 ps (within 55 ps now) | P6_WNS | run P6 |
+| SLVT share | at most 28% | P6_SLVT | run P6, `flow/check_vt.py` |
+| Cells | about 48,000 | P6_CELLS | run P6 synthesis |
+| Outline | 1.6:1 at 50% starting | P6_CORE | run P6 floorplan |
+| Constraints and taps | early sign-off | PARTIAL, no failure | `signoff --early` |
+| Hold, routing, DRC, LVS, IR drop, power | locked limits | not run | - |
 
 ## Open items
 
-* Setup after placement misses the 1.111 ns period (see runs/runs.rst).
-* Scan chains are not stitched yet; the scan flops are in place.
-* Clock tree, routing, GDS and the full sign-off run have not been run, so
-  hold, IR drop, DRC and LVS are open. No hand-off view exists yet.
-* Four mutant survivors stand, listed in doc/verification.rst.
+* Setup after placement misses the 1.111 ns period (runs/runs.rst gives the
+  paths and their causes). The allocation of S is the longest chain left.
+* The design is about 1.6 times the planned 48,000 cells, so the core is
+  about 190 by 119 um instead of 160 by 100 um. `WINDOW_ENTRIES` is still 24;
+  16 would come nearer the plan and still sustains the workload in the model.
+* Scan chains are not stitched; the scan flops are in place.
+* Clock tree, routing, GDS and the whole sign-off run have not been run, so
+  hold, IR drop, DRC and LVS are open, and no hand-off view exists yet.
+* Two changes to the plan (the early stall of S and the later write of the
+  producing queue) have not had an independent review.
+* Four mutant survivors stand, each with its reason, in the verification plan.
 * The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Test command
 
     signoff run signoff/issue_scheduler.toml --only lock,design,bench,coverage,mutants
 
-`.ci/run` calls it, then runs the flow through global placement (`make
-place`), the floorplan check (`make check-floorplan`) and
-`signoff run --early` on the placed database.
+`.ci/run` runs it, then `make ci-flow`: the macro check, the SLVT check, the
+flow through detailed placement (`make place`), the floorplan check (`make
+check-floorplan`) and `signoff run --early` on the placed database. `make ci`
+runs both.
 
 ## Tools
 
-The project needs the `signoff` command (the project's sign-off), Yosys with
-`read_slang`, OpenROAD with OpenROAD-flow-scripts and its asap7 platform in
-`$FLOW_HOME`, Verilator, KLayout and Python 3. Only SIGNOFF PASS from
-`signoff run signoff/issue_scheduler.toml` counts as signed off.
+The project needs the `signoff` command, which is the project's sign-off:
+only SIGNOFF PASS from `signoff run signoff/issue_scheduler.toml` counts as
+signed off. It also needs Yosys with `read_slang`, OpenROAD with
+OpenROAD-flow-scripts and its asap7 platform in `$FLOW_HOME`, Verilator,
+KLayout and Python 3.
 
-## Layout of the repository
+## Repository
 
 | Folder | Contents |
 |---|---|
