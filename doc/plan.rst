@@ -188,6 +188,11 @@ destination writes ``dest(i)`` and its chosen queue (7 for the window) into the
 table entry of its destination. Where two ops of a group name the same
 destination, the younger wins.
 
+The RTL writes the stamp at that edge and the producing queue one cycle later,
+from the W registers, and R1 takes the queue of a source from the group in W
+that is still writing it. Every read therefore sees the values given here,
+while the queue write no longer waits for the allocation of S.
+
 7 Steering
 ==========
 
