@@ -23,8 +23,8 @@ P1    detail place  first  -872         -3,413     48,792     -      -      164x
 P2    detail place  2nd    -440         -1,545     78,652     -      -      191x119
 P3    global place  3rd    -281         -660       75,949     -      -      190x119
 P4    detail place  4th    -276         -634       75,517     -      -      189x119
-P5    global place  5th    -263         pending    75,683     -      -      189x119
-P6    detail place  6th    pending      pending    pending    -      -      pending
+P5    global place  5th    -263         -          75,683     -      -      189x119
+P6    detail place  6th    -279         -525       78,459     -      -      193x121
 ====  ============  =====  ===========  =========  =========  =====  =====  ======
 
 The core is in um, and its outline follows the synthesised area at 50%
@@ -134,7 +134,36 @@ still writing it. The stamps stay written at the end of S, so the forwarding
 of stamps is unchanged. Every bench run but ``workload`` fails when the new R1
 forward is removed from a copy of the RTL, and all nine pass with it.
 
-6 P6
-====
+6 P6: producing queue written from W
+====================================
 
-Pending.
+P6 ran on the RTL of commit 87f91c6, with the same flow settings at 8
+threads. The synthesised netlist holds 78,459 cells, 22.1% of them SLVT, and
+6,955 flops. The core came out at 193.0 x 120.7 um at 50% starting
+utilization, 53.4% after placement, with band densities of 51.9% (south),
+54.9% (macro band) and 52.4% (north, plan 57%). The placement and floorplan
+checks found nothing. The flow's report by path class after detailed
+placement read:
+
+::
+
+   class        slack_ps  startpoint                   endpoint
+   in2reg         -234.2  res_tag_5[6]                 u_issue_select.issue_uop[51]$_DFF_P_/D
+   reg2reg        -278.8  flush_rob[0]$_SDFF_PN0_/QN   u_issue_select.issue_uop[51]$_DFF_P_/D
+   reg2out         363.2  u_issue_select.issue_uop[25] iss_uop_0[25]
+   reg2macro       -41.2  flush_rob[0]$_SDFF_PN0_/QN   u_queue_5.u_bank_odd.u_sram/wdata_in[4]
+   macro2reg       645.1  u_queue_0.u_bank_odd.u_sram  u_queue_0.popped_q[28]$_SDFF_PN0_/D
+
+The worst slack barely moved (-276 to -279 ps), but the total fell from -634
+to -525 ns, and the table's queue field left the worst paths. The limiter is
+now stage H. The flush age compare (``younger``) is synthesised as a rippled
+7-bit subtract, five MAJ cells deep, whose result masks the window pick and the
+head issue, and the pick then passes the free-port count to the issue
+registers. The result tags reach the same registers through the head checks
+(in2reg). The flush compare also reaches the bank write data (reg2macro).
+
+Next fixes, not yet made: form the flush age masks with a tree compare, or
+from the flush pin in its own cycle so that the flush cycle starts with them
+registered; place the result-tag pins nearer the queue heads, since about
+190 ps of the in2reg path is pin wire and buffers; and drop the flush check
+from the bank write data, which gates only the append.

@@ -19,7 +19,8 @@ pair above its issue port on the south edge, and the logic above them.
 The block is not signed off. The function is closed on RTL, and the layout has
 reached detailed placement, where it misses setup. The table gives each target
 against its measured figure and the run that made it. Bench figures come from
-commit PLACEHOLDER_COMMIT, layout figures from run P6 (runs/runs.rst).
+the landed commit, layout figures from run P6 on the RTL of commit
+87f91c6 (runs/runs.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -31,17 +32,18 @@ commit PLACEHOLDER_COMMIT, layout figures from run P6 (runs/runs.rst).
 | Line and branch coverage | 90% | pass | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants` |
 | Withdrawn 64x64 shape | build fails if present | fails on the fault patch | `make check-macros`, `[[fault]]` |
-| Setup at SS with OCV, placed | 0 ps (within 55 ps now) | P6_WNS | run P6 |
-| SLVT share | at most 28% | P6_SLVT | run P6, `flow/check_vt.py` |
-| Cells | about 48,000 | P6_CELLS | run P6 synthesis |
-| Outline | 1.6:1 at 50% starting | P6_CORE | run P6 floorplan |
+| Setup at SS with OCV, placed | 0 ps (within 55 ps now) | -279 ps, TNS -525 ns | run P6 |
+| SLVT share | at most 28% | 22.1% at synthesis | run P6, `flow/check_vt.py` |
+| Cells | about 48,000 | 78,459 | run P6 synthesis |
+| Outline | 1.6:1 at 50% starting | 193.0 x 120.7 um core, 53.4% placed | run P6 floorplan |
 | Constraints and taps | early sign-off | PARTIAL, no failure | `signoff --early` |
 | Hold, routing, DRC, LVS, IR drop, power | locked limits | not run | - |
 
 ## Open items
 
-* Setup after placement misses the 1.111 ns period (runs/runs.rst gives the
-  paths and their causes). The allocation of S is the longest chain left.
+* Setup after placement misses the 1.111 ns period by 279 ps (runs/runs.rst
+  gives the paths and their causes). Stage H, behind the flush age compare
+  and the result-tag head checks, is the limiter now.
 * The design is about 1.6 times the planned 48,000 cells, so the core is
   about 190 by 119 um instead of 160 by 100 um. `WINDOW_ENTRIES` is still 24;
   16 would come nearer the plan and still sustains the workload in the model.
@@ -51,6 +53,8 @@ commit PLACEHOLDER_COMMIT, layout figures from run P6 (runs/runs.rst).
 * Two changes to the plan (the early stall of S and the later write of the
   producing queue) have not had an independent review.
 * Four mutant survivors stand, each with its reason, in the verification plan.
+* Icarus does not compile the RTL (variable indices into multi-dimensional
+  packed arrays), so the four-state simulation after reset is not written yet.
 * The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Test command
