@@ -360,8 +360,14 @@ The ports that issue no head are free. The oldest window pick goes to the
 lowest-numbered free port and the second to the next one. A pick without a
 free port stays in the window. A head dropped by a drain issues nothing, so its
 port is free. A picked op that is issued leaves the window at
-the end of the cycle. The issue register of each port holds ``{1, payload}``
-for an issued op and zero otherwise.
+the end of the cycle. In the issue cycle each port shows ``{1, payload}`` for
+an issued op and zero otherwise.
+
+The head words, the two picks and the port selects are registered at the end
+of stage H, and the port multiplexer follows these registers. The head issue,
+which waits for the pin tags, therefore drives three select flops of each port
+instead of a 47-bit multiplexer, and the multiplexer is covered by the output
+budget of 500 ps.
 
 13 Configuration
 ================
@@ -444,10 +450,104 @@ or edge 4, so edge 4 covers both outcomes.
 =========
 
 ``WINDOW_ENTRIES`` is a parameter in the range 16 to 32. Its age matrix grows
-with its square, so it moves the cell count most. It is set from the first
-synthesis to come nearest 48,000 cells.
+with its square, so it moves the cell count most. It is 16, the value that
+comes nearest 48,000 cells once the pipeline was restructured for timing (the
+Run Record gives both counts). The reference model sustains four dispatches per
+cycle on the workload with 16 entries.
 
 The buffer holds 16 ops, the product of four ops per cycle and the four-cycle
 loop of a dispatcher that registers the returned credits. Stamps are 11 bits
 because 64 ops in flight at up to 15 cycles each span at most 960 cycles, under
 half of 2048.
+
+16 Floorplan
+============
+
+The core is sized from the synthesised netlist, with every flop counted at the
+area of its scan flop and the twelve macros included, at 50% starting
+utilization and an aspect ratio of 1.6 to 1. The core width is
+``sqrt(1.6 A / 0.5)`` for a total area ``A``, rounded up to whole sites, and
+the height is the width over 1.6, rounded up to whole rows. The die adds
+3.456 um on each side and 2.160 um above and below. The measured outline is
+given in the Run Record for each run.
+
+The core is cut into three bands from south to north.
+
+==========  ==============================================================
+Band        Contents
+==========  ==============================================================
+south       14 um of rows under the macros for the issue registers, the
+            dispatch port register and the input buffers of the pins
+macro       six pairs of banks, one pair above each issue port, with the
+            head logic of each queue in the 7 um channel between its banks
+north       dispatch buffer and ready-time table west of centre, steering
+            and scoreboard at the centre, window east of centre
+==========  ==============================================================
+
+The banks of a pair face each other, the even bank mirrored, so that both
+bring their M4 pins into the channel. Each pair is centred on the mean
+position of its ``iss_uop_N`` pins. Rows stop 1.08 um beside and 1.62 um above
+and below each bank, which is also the keep-out of the macro power grid, so
+4.8 um of rows remain in each channel for the head logic and the hold buffers
+of the bank inputs.
+
+Pins are placed by script from the committed pin-order file. The wide buses
+sit on the south edge in spine order, with the issue ports under their queue
+pairs, the dispatch slots between them, and the six result tags, the flush id
+and the credit return at the centre. The tags sit at the centre because every
+queue head, the window and the scoreboard use all six in their arrival cycle,
+so the centre halves the longest run from a tag pin to a head. The clock and
+core reset sit at the centre of the north edge, and the ring and test pins on
+the west edge.
+
+17 Clock tree
+=============
+
+Both clocks enter as ports and get trees of their own. The ``clk`` tree is
+built of LVT ``BUFx12`` buffers and estimated on M5, whose resistance is
+19 ohm/um against the platform's default clock estimate of 51 ohm/um. The tree
+builder gives its root nets a double-spacing rule, and no other non-default
+rule is used. The clock gates stand per queue (its banks and head registers),
+per window entry and per ready-time row, with their test enable on
+``scan_en``, so every gated branch runs while the chains shift.
+
+The tree builder would give macros a tree of their own, balanced apart from the
+flops. The clock pins of the banks are therefore taken off their net before the
+tree is built and put back after it on the leaf net of the nearest flop of the
+same queue clock, so that each bank is clocked with its own head registers.
+Port budgets follow the mean arrival of the tree, so the constraints are read
+again once it is built and before any timing repair. Insertion delay and skew
+are reported over every sink, gated branches and banks included, by the
+flow's own clock report.
+
+18 Power grid
+=============
+
+The grid carries one supply pair, VDD and VSS, from M1 to M9. Signals use M1
+to M7, and M8 and M9 carry power only.
+
+=====  ========  ==========  ===========  ==============================
+Layer  Width um  Pitch um    Direction    Use
+=====  ========  ==========  ===========  ==============================
+M1     0.018     0.54        along rows   cell rails
+M2     0.018     0.54        along rows   cell rails
+M5     0.120     5.40        vertical     straps, macro grids at 1.80
+M6     0.288     5.40        horizontal   straps
+M7     0.544     10.80       vertical     straps
+M8     1.600     21.60       horizontal   straps
+M9     1.600     21.60       vertical     straps under the bumps
+=====  ========  ==========  ===========  ==============================
+
+Each bank has its own grid of M5 straps at 1.80 um over its M4 supply
+stripes, joined to the M6 straps. The vias between M6 and M7 and between M8
+and M9 are placed at a wider cut pitch than the default arrays, because the
+default arrays break the via spacing rules.
+
+The block is fed from a regular array of bumps over M9 at a pitch of 43.2 um
+in both directions, aligned to the core's lower left corner and offset by half
+a pitch, with VDD and VSS in a checkerboard. The bumps of each rail therefore
+stand 61 um apart on the diagonal. Each bump feeds the M9 strap of its net
+nearest to its centre, and the sign-off drop analysis takes these points as
+its only sources. Static drop is held to 2% of the supply on
+each rail, with each bank taken at 0.5 mW.
+

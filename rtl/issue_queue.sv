@@ -8,6 +8,7 @@ module issue_queue (
   input  logic            scan_en,
   input  logic            flush_valid,
   input  logic [6:0]      flush_rob,
+  input  logic [7:0]      flush_id,
   input  logic [127:0]    ready_bits,
   input  logic [5:0][7:0] res_tag,
   input  logic            append_valid,
@@ -55,6 +56,7 @@ module issue_queue (
   logic        drain_q;
   logic [6:0]  boundary_q;
   logic [6:0]  drain_rob_q;
+  logic [6:0]  drain_rob_next;
   logic        dropping_q;
 
   // The count and its room flags are registers of their own, since
@@ -148,6 +150,11 @@ module issue_queue (
   // ==========================================================================
 
   logic [45:0] head;
+  logic        popped_select_q;
+  logic        kept_flush_q;
+  logic        popped_flush_q;
+  logic        kept_drop_q;
+  logic        popped_drop_q;
   logic        source1_ready;
   logic        source2_ready;
   logic        flush_block;
@@ -158,8 +165,8 @@ module issue_queue (
   // tag compare follows the pins
   assign source1_ready = !head[30] || ready_lookup(ready_bits, head[37:31]) || tag_hit(res_tag, head[37:31]);
   assign source2_ready = !head[22] || ready_lookup(ready_bits, head[29:23]) || tag_hit(res_tag, head[29:23]);
-  assign flush_block   = flush_valid && younger(head[21:15], flush_rob);
-  assign drop          = drain_q && (dropping_q || younger(head[21:15], drain_rob_q));
+  assign flush_block   = popped_select_q ? popped_flush_q : kept_flush_q;
+  assign drop          = drain_q && (dropping_q || (popped_select_q ? popped_drop_q : kept_drop_q));
   assign head_issue    = head_valid && !drop && !flush_block && source1_ready && source2_ready;
   assign pop           = head_issue || drop;
 
@@ -173,7 +180,6 @@ module issue_queue (
   // drives one flop instead of the whole word.
   logic [45:0] kept_q;
   logic [45:0] popped_q;
-  logic        popped_select_q;
   logic [45:0] kept_word;
   logic [45:0] popped_word;
 
@@ -193,6 +199,24 @@ module issue_queue (
     kept_q          <= kept_word;
     popped_q        <= popped_word;
     popped_select_q <= !reset && pop;
+  end
+
+  // Both head words are compared a cycle ahead, with the flush id on the
+  // pins and with the next drain id, so that the issue and the drop read
+  // flops. These run on the free clock, and while the queue clock is
+  // stopped both words equal the held head.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      kept_flush_q   <= 1'b0;
+      popped_flush_q <= 1'b0;
+      kept_drop_q    <= 1'b0;
+      popped_drop_q  <= 1'b0;
+    end else begin
+      kept_flush_q   <= flush_id[7] && younger(kept_word[21:15], flush_id[6:0]);
+      popped_flush_q <= flush_id[7] && younger(popped_word[21:15], flush_id[6:0]);
+      kept_drop_q    <= younger(kept_word[21:15], drain_rob_next);
+      popped_drop_q  <= younger(popped_word[21:15], drain_rob_next);
+    end
   end
 
   // ==========================================================================
@@ -238,23 +262,35 @@ module issue_queue (
     full_q      <= !pop && count_kept == 7'd64;
   end
 
+  // A second flush keeps the older id until the first drop
+  always_comb begin
+    drain_rob_next = drain_rob_q;
+    if (reset) begin
+      drain_rob_next = '0;
+    end else if (drain_q) begin
+      if (flush_valid && !dropping_q && !younger(flush_rob, drain_rob_q)) begin
+        drain_rob_next = flush_rob;
+      end
+    end else if (flush_valid) begin
+      drain_rob_next = flush_rob;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_rob_q <= drain_rob_next;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_q     <= '0;
       boundary_q  <= '0;
-      drain_rob_q <= '0;
       dropping_q  <= 1'b0;
     end else begin
       write_q <= write_next;
       if (drain_q) begin
         dropping_q <= dropping_q || drop;
-        // A second flush keeps the older id until the first drop
-        if (flush_valid && !dropping_q && !younger(flush_rob, drain_rob_q)) begin
-          drain_rob_q <= flush_rob;
-        end
       end else if (flush_valid) begin
         boundary_q  <= write_next;
-        drain_rob_q <= flush_rob;
         dropping_q  <= 1'b0;
       end
     end

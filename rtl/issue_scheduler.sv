@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module issue_scheduler #(
-  parameter int WINDOW_ENTRIES = 24
+  parameter int WINDOW_ENTRIES = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -273,13 +273,15 @@ module issue_scheduler #(
   logic [5:0]            head_issue;
   logic [5:0][45:0]      head_payload;
 
+  // The word is selected by the queue alone, and only the append waits for
+  // the flush compare, since the word reaches the bank write data
   always_comb begin
     for (int q = 0; q < 6; q++) begin
       append_valid[q]   = 1'b0;
       append_payload[q] = '0;
       for (int j = 0; j < 4; j++) begin
-        if (w_live[j] && w_queue[j] == 3'(q)) begin
-          append_valid[q]   = 1'b1;
+        if (w_valid[j] && w_queue[j] == 3'(q)) begin
+          append_valid[q]   = append_valid[q] || w_live[j];
           append_payload[q] = append_payload[q] | w_payload[j];
         end
       end
@@ -292,6 +294,7 @@ module issue_scheduler #(
     .scan_en        (scan_en),
     .flush_valid    (flush_valid),
     .flush_rob      (flush_rob),
+    .flush_id       (flush_id),
     .ready_bits     (ready_bits),
     .res_tag        (res_tag),
     .append_valid   (append_valid[0]),
@@ -309,6 +312,7 @@ module issue_scheduler #(
     .scan_en        (scan_en),
     .flush_valid    (flush_valid),
     .flush_rob      (flush_rob),
+    .flush_id       (flush_id),
     .ready_bits     (ready_bits),
     .res_tag        (res_tag),
     .append_valid   (append_valid[1]),
@@ -326,6 +330,7 @@ module issue_scheduler #(
     .scan_en        (scan_en),
     .flush_valid    (flush_valid),
     .flush_rob      (flush_rob),
+    .flush_id       (flush_id),
     .ready_bits     (ready_bits),
     .res_tag        (res_tag),
     .append_valid   (append_valid[2]),
@@ -343,6 +348,7 @@ module issue_scheduler #(
     .scan_en        (scan_en),
     .flush_valid    (flush_valid),
     .flush_rob      (flush_rob),
+    .flush_id       (flush_id),
     .ready_bits     (ready_bits),
     .res_tag        (res_tag),
     .append_valid   (append_valid[3]),
@@ -360,6 +366,7 @@ module issue_scheduler #(
     .scan_en        (scan_en),
     .flush_valid    (flush_valid),
     .flush_rob      (flush_rob),
+    .flush_id       (flush_id),
     .ready_bits     (ready_bits),
     .res_tag        (res_tag),
     .append_valid   (append_valid[4]),
@@ -377,6 +384,7 @@ module issue_scheduler #(
     .scan_en        (scan_en),
     .flush_valid    (flush_valid),
     .flush_rob      (flush_rob),
+    .flush_id       (flush_id),
     .ready_bits     (ready_bits),
     .res_tag        (res_tag),
     .append_valid   (append_valid[5]),
@@ -412,8 +420,7 @@ module issue_scheduler #(
     .clk            (clk),
     .reset          (reset),
     .scan_en        (scan_en),
-    .flush_valid    (flush_valid),
-    .flush_rob      (flush_rob),
+    .flush_id       (flush_id),
     .ready_bits     (ready_bits),
     .res_tag        (res_tag),
     .insert_valid   (insert_valid),

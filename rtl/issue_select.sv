@@ -53,29 +53,42 @@ module issue_select (
   // Issue registers
   // ==========================================================================
 
-  // Reset is applied to every word ahead of the port multiplexer, so the
-  // head issue selects last
-  logic [46:0]      first_word;
-  logic [46:0]      second_word;
-  logic [5:0][46:0] head_word;
-  logic [5:0]       to_first;
-  logic [5:0]       to_second;
-  logic [5:0][46:0] issue_next;
+  // The candidates and the port selects are registered apart, and the port
+  // multiplexer follows the registers. The head issue, which follows the
+  // result tags on the pins, then drives a few select flops instead of the
+  // 47-bit multiplexer of its port, and the output budget covers the mux.
+  logic [5:0][46:0] head_q;
+  logic [46:0]      first_q;
+  logic [46:0]      second_q;
+  logic [5:0]       head_select_q;
+  logic [5:0]       first_select_q;
+  logic [5:0]       second_select_q;
 
-  always_comb begin
-    first_word  = reset ? '0 : {first_valid, first_payload};
-    second_word = reset ? '0 : {second_valid, second_payload};
-    for (int p = 0; p < 6; p++) begin
-      head_word[p]  = reset ? '0 : {1'b1, head_payload[p]};
-      to_first[p]   = free[p] && free_below_none[p];
-      to_second[p]  = free[p] && free_below_one[p];
-      issue_next[p] = (head_word[p] & {47{head_issue[p]}}) | (first_word & {47{to_first[p]}})
-                      | (second_word & {47{to_second[p]}});
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_q          <= '0;
+      first_q         <= '0;
+      second_q        <= '0;
+      head_select_q   <= '0;
+      first_select_q  <= '0;
+      second_select_q <= '0;
+    end else begin
+      for (int p = 0; p < 6; p++) begin
+        head_q[p]          <= {1'b1, head_payload[p]};
+        head_select_q[p]   <= head_issue[p];
+        first_select_q[p]  <= free[p] && free_below_none[p];
+        second_select_q[p] <= free[p] && free_below_one[p];
+      end
+      first_q  <= {first_valid, first_payload};
+      second_q <= {second_valid, second_payload};
     end
   end
 
-  always_ff @(posedge clk) begin
-    issue_uop <= issue_next;
+  always_comb begin
+    for (int p = 0; p < 6; p++) begin
+      issue_uop[p] = (head_q[p] & {47{head_select_q[p]}}) | (first_q & {47{first_select_q[p]}})
+                     | (second_q & {47{second_select_q[p]}});
+    end
   end
 
 endmodule

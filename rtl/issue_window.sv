@@ -3,13 +3,12 @@
 // ----------------------------------------------------------------------------
 
 module issue_window #(
-  parameter int WINDOW_ENTRIES = 24
+  parameter int WINDOW_ENTRIES = 16
 ) (
   input  logic                  clk,
   input  logic                  reset,
   input  logic                  scan_en,
-  input  logic                  flush_valid,
-  input  logic [6:0]            flush_rob,
+  input  logic [7:0]            flush_id,
   input  logic [127:0]          ready_bits,
   input  logic [5:0][7:0]       res_tag,
   input  logic [3:0]            insert_valid,
@@ -150,6 +149,42 @@ module issue_window #(
   end
 
   // ==========================================================================
+  // Flush squash, compared a cycle ahead
+  // ==========================================================================
+
+  // The flush is registered at the top, so each entry is compared with the
+  // id on the pins one cycle early, against the payload it will hold, and
+  // the pick reads one flop instead of an age compare.
+  logic [N-1:0]         kill_q;
+  logic [3:0]           slot_kill;
+  logic [N-1:0]         kill_next;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_kill[s] = younger(insert_payload[s][21:15], flush_id[6:0]);
+    end
+    for (int e = 0; e < N; e++) begin
+      kill_next[e] = younger(payload_q[e][21:15], flush_id[6:0]);
+      if (insert[e]) begin
+        kill_next[e] = 1'b0;
+        for (int s = 0; s < 4; s++) begin
+          if (slot_entry[s][e]) begin
+            kill_next[e] = slot_kill[s];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      kill_q <= '0;
+    end else begin
+      kill_q <= kill_next & {N{flush_id[7]}};
+    end
+  end
+
+  // ==========================================================================
   // Pick of the two oldest ready entries
   // ==========================================================================
 
@@ -159,8 +194,7 @@ module issue_window #(
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      pickable[e] = valid[e] && ready[e][0] && ready[e][1]
-                    && !(flush_valid && younger(payload_q[e][21:15], flush_rob));
+      pickable[e] = valid[e] && ready[e][0] && ready[e][1] && !kill_q[e];
     end
   end
 
@@ -217,7 +251,7 @@ module issue_window #(
       second_q      <= '0;
     end else begin
       for (int e = 0; e < N; e++) begin
-        valid_q[e] <= insert[e] || (valid[e] && !(flush_valid && younger(payload_q[e][21:15], flush_rob)));
+        valid_q[e] <= insert[e] || (valid[e] && !kill_q[e]);
       end
       take_first_q  <= take_first;
       take_second_q <= take_second;
