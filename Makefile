@@ -28,7 +28,7 @@ STAGE = $(PYTHON) flow/stage.py
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETTINGS    := flow/config.mk
 
-.PHONY: all kit synth floorplan place cts route final check-floorplan clean-flow
+.PHONY: all kit synth floorplan place cts route final views clock-report check-floorplan clean-flow
 
 all: place
 
@@ -80,13 +80,15 @@ floorplan: synth
 # Placement
 # ----------------------------------------------------------------------
 
-PLACE_SCRIPTS := flow/post_place.tcl flow/checks.tcl flow/scan_log.py flow/report_timing.tcl
+PLACE_SCRIPTS := flow/scan_stitch.tcl flow/post_place.tcl flow/checks.tcl flow/scan_log.py flow/report_timing.tcl
 
 place: floorplan
 	@$(STAGE) place $(STAMPS) \
 	    --inputs $(STAMPS)/floorplan.sha256 $(PLACE_SCRIPTS) $(CONSTRAINTS) $(SETTINGS) \
 	    --outputs $(RESULTS)/3_place.odb -- \
 	    bash -c 'set -e; $(ORFS) do-place; \
+	        $(ORFS) do-3_6_place_repair_timing; \
+	        cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb; \
 	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_6_checks \
 	            CHECK_ODB=3_place.odb CHECK_STAGE=place; \
 	        $(PYTHON) flow/scan_log.py $(LOGS)/3_6_checks.log; \
@@ -104,7 +106,7 @@ check-floorplan:
 # ----------------------------------------------------------------------
 
 cts: place
-	@$(STAGE) cts $(STAMPS) --inputs $(STAMPS)/place.sha256 flow/post_cts.tcl $(CONSTRAINTS) $(SETTINGS) \
+	@$(STAGE) cts $(STAMPS) --inputs $(STAMPS)/place.sha256 flow/pre_cts.tcl flow/post_cts.tcl $(CONSTRAINTS) $(SETTINGS) \
 	    --outputs $(RESULTS)/4_cts.odb -- $(ORFS) do-cts
 
 route: cts
@@ -113,8 +115,29 @@ route: cts
 
 final: route
 	@$(STAGE) final $(STAMPS) --inputs $(STAMPS)/route.sha256 flow/final_report_pre.tcl flow/check_withdrawn.py $(SETTINGS) \
-	    --outputs $(RESULTS)/6_final.odb -- \
-	    bash -c 'set -e; $(ORFS) do-finish; $(PYTHON) flow/check_withdrawn.py $(KIT_DIR) $(RESULTS)/6_final.v $(RTL_FILES)'
+	    --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- \
+	    bash -c 'set -e; $(ORFS) do-finish; $(ORFS) do-gds; \
+	        $(PYTHON) flow/check_withdrawn.py $(KIT_DIR) $(RESULTS)/6_final.v $(RTL_FILES)'
+
+# ----------------------------------------------------------------------
+# Hand-off views and reports on the routed block
+# ----------------------------------------------------------------------
+
+VIEWS := $(WORK_HOME)/views
+
+# One session a corner, so that each model holds its own corner's delays
+views: final
+	@$(STAGE) views $(STAMPS) --inputs $(STAMPS)/final.sha256 flow/views.tcl constraints/issue_scheduler_views.sdc $(CONSTRAINTS) \
+	    --outputs $(VIEWS)/issue_scheduler_slow.lib $(VIEWS)/issue_scheduler_fast.lib $(VIEWS)/issue_scheduler.lef -- \
+	    bash -c 'set -e; for corner in slow fast; do \
+	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner CORNERS=$$corner \
+	            VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(CURDIR)/constraints/issue_scheduler_views.sdc; done; \
+	        cp $(RESULTS)/6_final.gds flow/pin_order.txt $(VIEWS)/'
+
+# Insertion delay and skew over every clock sink, on the routed block
+clock-report: final
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report CORNERS=slow \
+	    CHECK_ODB=6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_REPORT=$(WORK_HOME)/clock_report.txt
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(STAMPS)
@@ -127,6 +150,14 @@ SIGNOFF_CONFIG := signoff/issue_scheduler.toml
 TEST_CHECKS    := lock,design,bench,coverage,mutants
 
 .PHONY: test early check-macros check-vt picture ci ci-flow
+
+# Four-state reset check under Icarus
+include tb/xcheck/xcheck.mk
+
+# Scan chain check and shift run
+SCAN_RESULTS := $(RESULTS)
+SCAN_KIT     := $(KIT_DIR)
+include tb/scan/scan.mk
 
 # The README's test command
 test:
@@ -159,4 +190,4 @@ picture: place
 
 ci-flow: check-macros check-vt place check-floorplan early
 
-ci: test ci-flow
+ci: test xcheck ci-flow

@@ -492,13 +492,12 @@ and below each bank, which is also the keep-out of the macro power grid, so
 of the bank inputs.
 
 Pins are placed by script from the committed pin-order file. The wide buses
-sit on the south edge in spine order, with the issue ports under their queue
-pairs, the dispatch slots between them, and the six result tags, the flush id
-and the credit return at the centre. The tags sit at the centre because every
-queue head, the window and the scoreboard use all six in their arrival cycle,
-so the centre halves the longest run from a tag pin to a head. The clock and
-core reset sit at the centre of the north edge, and the ring and test pins on
-the west edge.
+sit on the south edge in the spine's order, left to right: port 0 with tag 0,
+slot 0, port 1 with tag 1, slot 1, port 2 with tag 2, the credit return and
+the flush id at the centre, then port 3 with tag 3, slot 2, port 4 with tag 4,
+slot 3 and port 5 with tag 5. Each port and its tag are interleaved bit by
+bit under their queue pair. The clock and core reset sit at the centre of the
+north edge, and the ring and test pins on the west edge.
 
 17 Clock tree
 =============

@@ -30,8 +30,9 @@ set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set stage $::env(CHECK_STAGE)
 
-# Scan inputs stay open until the chains are stitched, so an open SI
-# pin is no finding. Every other line of check_setup is.
+# Scan inputs stay open until the chains are stitched after global
+# placement, so an open SI pin is no finding at the floorplan. Every other
+# line of check_setup is.
 utl::redirectStringBegin
 check_setup -verbose
 set findings [split [utl::redirectStringEnd] \n]
@@ -42,7 +43,7 @@ foreach line $findings {
     set name [string trim $line]
     if {[string match */SI $name]} {
         set pin [sta::find_pin $name]
-        if {$pin ne "NULL" && [sta::Pin_net $pin] eq "NULL"} {
+        if {$stage eq "floorplan" && $pin ne "NULL" && [sta::Pin_net $pin] eq "NULL"} {
             incr open_scan
             continue
         }

@@ -71,14 +71,33 @@ export MAX_ROUTING_LAYER   = M7
 # ----------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
+# Each repair, after placement, after the tree and at global route, works
+# on the worst quarter of the failing endpoints, which bounds its run time
+# at this size while the worst path is still repaired.
+export TNS_END_PERCENT       = 25
+
+# The stock metrics reports take minutes a stage here, and the flow's own
+# timing report replaces them
+export SKIP_REPORT_METRICS   = 1
+
 # ----------------------------------------------------------------------
-# Clock tree and later stages
+# Clock tree
 # ----------------------------------------------------------------------
 
-export SKIP_CTS_REPAIR_TIMING = 1
+# Macro clock pins are held off the tree builder and put on register
+# leaves after it. The tree is estimated on M5 and built of BUFx12.
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 20
+
+# ----------------------------------------------------------------------
+# Routing and final report
+# ----------------------------------------------------------------------
+
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/final_report_pre.tcl

@@ -56,7 +56,20 @@ foreach net [$block getNets] {
     }
 }
 set quoted [lmap name [dict keys $supply] {format {"%s"} $name}]
-puts $out "  \"supply_layers\": \[[join $quoted {, }]\]"
+puts $out "  \"supply_layers\": \[[join $quoted {, }]\],"
+
+# Top straps, where the bumps feed the grid
+set items {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M9"} continue
+            lappend items [format {{"net": "%s", "box": %s}} [$net getName] [box_json $shape]]
+        }
+    }
+}
+puts $out "  \"top_straps\": \[\n    [join $items ",\n    "]\n  \]"
 puts $out "\}"
 close $out
 puts "dump_layout: [llength [$block getInsts]] instances to $::env(LAYOUT_JSON)"

@@ -5,9 +5,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
+
+# After the tree, the budgets follow its arrivals and the clocks propagate
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 read_sdc $::env(FLOW_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
+    read_spef $::env(TIMING_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 set macro_cells [get_cells -quiet -filter "ref_name == fakeregfile_32x46"]
 set macro_in    [get_pins -quiet -of_objects $macro_cells -filter "direction == input"]
@@ -45,5 +52,6 @@ foreach {class selection} $classes {
 }
 
 report_worst_slack -max
+report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1

@@ -6,9 +6,13 @@
 
 The stamp holds a SHA-256 over the stage name, the inputs' paths and
 contents and the command line, thread counts aside. File dates are
-never used, because the build folder outlives the checkout."""
+never used, because the build folder outlives the checkout. With
+STAGE_MARK set to the stage's name, the stamp is written without running
+the command, for outputs known to be current after a change that does not
+reach them."""
 
 import hashlib
+import os
 import pathlib
 import re
 import subprocess
@@ -50,6 +54,12 @@ def main():
     outputs_there = all(pathlib.Path(out).exists() for out in lists["--outputs"])
     if stamp.is_file() and stamp.read_text().strip() == wanted and outputs_there:
         print(f"stage {name}: up to date ({wanted[:12]})")
+        return
+
+    if os.environ.get("STAGE_MARK") == name and outputs_there:
+        stamps.mkdir(parents=True, exist_ok=True)
+        stamp.write_text(wanted + "\n")
+        print(f"stage {name}: marked up to date ({wanted[:12]})")
         return
 
     stamp.unlink(missing_ok=True)

@@ -2,13 +2,17 @@
 # issue_scheduler.toml   Sign-off configuration of the issue scheduler
 # ----------------------------------------------------------------------
 
-include = "signoff/issue_scheduler.limits.toml"
+include = ["signoff/issue_scheduler.limits.toml", "signoff/issue_scheduler.bumps.toml"]
 design  = "design.json"
 
+# The flow's work folder, build/flow unless a trial names another
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/issue_scheduler/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/issue_scheduler/base/6_final.odb"
-gds   = "build/flow/results/asap7/issue_scheduler/base/6_final.gds"
+synth = "$work/results/asap7/issue_scheduler/base/1_2_yosys.v"
+odb   = "$work/results/asap7/issue_scheduler/base/6_final.odb"
+gds   = "$work/results/asap7/issue_scheduler/base/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -65,3 +69,9 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 patch   = "tests/faults/withdrawn_regfile.patch"
 command = "make check-macros"
 says    = "withdrawn fakeregfile_64x64"
+
+# The reset check must fail when a control register leaves reset undefined
+[[fault]]
+patch   = "tests/faults/xcheck_missing_reset.patch"
+command = "make xcheck"
+says    = "unknown cred_return"

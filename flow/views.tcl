@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------
+# views.tcl   Abstract and timing model of one corner
+# ----------------------------------------------------------------------
+
+# One corner is loaded a session, since with several loaded the fast
+# model takes the slow clock-to-output.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+    error "views: one corner a session, got '$corner'"
+}
+set views $::env(VIEWS_DIR)
+file mkdir $views
+
+# Parasitics of this corner, extracted afresh from the routed database
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set_propagated_clock [all_clocks]
+
+# The model includes the source latency, which the top gives itself
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $corner $views/issue_scheduler_$corner.lib
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/issue_scheduler.lef
+    write_verilog $views/issue_scheduler.v
+    write_sdc -no_timestamp $views/issue_scheduler.sdc
+}

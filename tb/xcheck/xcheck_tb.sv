@@ -1,0 +1,326 @@
+// ----------------------------------------------------------------------------
+// xcheck_tb.sv   Four-state check of the outputs after reset
+// ----------------------------------------------------------------------------
+
+`timescale 1ps / 1ps
+
+module xcheck_tb;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  localparam int CLK_LOW_PS      = 556;
+  localparam int CLK_HIGH_PS     = 555;
+  localparam int CLK_PERIOD_PS   = CLK_LOW_PS + CLK_HIGH_PS;
+  localparam int RING_START_PS   = 3000;
+  localparam int RING_HALF_PS    = 5000;
+  localparam int DRIVE_PS        = 100;
+  localparam int SAMPLE_PS       = 50;
+  localparam int RING_DRIVE_PS   = 2000;
+
+  // Both synchronisers are two plain flops, so the registers first see
+  // their reset at the third edge and hold known values from then on
+  localparam int CORE_CHECK_EDGE = 3;
+  localparam int RING_CHECK_EDGE = 3;
+
+  localparam int RING_RESET_EDGES = 3;
+  localparam int RESET_CYCLES     = 40;
+  localparam int IDLE_CYCLES      = 30;
+  localparam int DISPATCH_CYCLES  = 40;
+  localparam int DRAIN_CYCLES     = 40;
+  localparam int RERESET_CYCLES   = 20;
+  localparam int TAIL_CYCLES      = 30;
+  localparam int REPORT_LIMIT     = 10;
+  localparam int PORTS            = 6;
+  localparam int WORD             = 47;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic                    clk;
+  logic                    rst_n;
+  logic [49:0]             disp_uop_0;
+  logic [49:0]             disp_uop_1;
+  logic [49:0]             disp_uop_2;
+  logic [49:0]             disp_uop_3;
+  wire  [2:0]              cred_return;
+  wire  [PORTS*WORD-1:0]   iss_uop;
+  logic [7:0]              res_tag;
+  logic [7:0]              flush_id;
+  logic                    ring_clk;
+  logic                    ring_rst_n;
+  logic                    ring_si;
+  logic                    ring_shift;
+  logic                    ring_load;
+  wire                     ring_so;
+  logic                    scan_en;
+  logic [15:0]             scan_in;
+  wire  [15:0]             scan_out;
+
+  issue_scheduler dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .disp_uop_0  (disp_uop_0),
+    .disp_uop_1  (disp_uop_1),
+    .disp_uop_2  (disp_uop_2),
+    .disp_uop_3  (disp_uop_3),
+    .cred_return (cred_return),
+    .iss_uop_0   (iss_uop[0*WORD +: WORD]),
+    .iss_uop_1   (iss_uop[1*WORD +: WORD]),
+    .iss_uop_2   (iss_uop[2*WORD +: WORD]),
+    .iss_uop_3   (iss_uop[3*WORD +: WORD]),
+    .iss_uop_4   (iss_uop[4*WORD +: WORD]),
+    .iss_uop_5   (iss_uop[5*WORD +: WORD]),
+    .res_tag_0   (res_tag),
+    .res_tag_1   (res_tag),
+    .res_tag_2   (res_tag),
+    .res_tag_3   (res_tag),
+    .res_tag_4   (res_tag),
+    .res_tag_5   (res_tag),
+    .flush_id    (flush_id),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .ring_si     (ring_si),
+    .ring_shift  (ring_shift),
+    .ring_load   (ring_load),
+    .ring_so     (ring_so),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    clk = 1'b0;
+    forever begin
+      #CLK_LOW_PS  clk = 1'b1;
+      #CLK_HIGH_PS clk = 1'b0;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #RING_START_PS;
+    forever begin
+      ring_clk = 1'b1;
+      #RING_HALF_PS ring_clk = 1'b0;
+      #RING_HALF_PS;
+    end
+  end
+
+  int core_edges = 0;
+  int ring_edges = 0;
+
+  always @(posedge clk)      core_edges <= core_edges + 1;
+  always @(posedge ring_clk) ring_edges <= ring_edges + 1;
+
+  // ==========================================================================
+  // Ring inputs and ring reset
+  // ==========================================================================
+
+  initial begin
+    ring_rst_n = 1'b0;
+    ring_si    = 1'b0;
+    ring_shift = 1'b0;
+    ring_load  = 1'b0;
+    repeat (RING_RESET_EDGES) @(posedge ring_clk);
+    #RING_DRIVE_PS ring_rst_n = 1'b1;
+  end
+
+  // ==========================================================================
+  // Dispatcher
+  // ==========================================================================
+
+  int         credits     = 0;
+  int         dispatched  = 0;
+  int         issued      = 0;
+  logic [6:0] rob_id      = 7'd0;
+  bit         dispatching = 1'b0;
+
+  // Sources lie in registers 64 to 127, which are never written, so they
+  // are ready from reset and every op issues without a result tag
+  function automatic logic [49:0] make_slot(input logic [6:0] rob);
+    logic [6:0] dest;
+    logic [6:0] src1;
+    logic [6:0] src2;
+    dest = {1'b0, rob[5:0]};
+    src1 = {1'b1, 6'(rob * 5)};
+    src2 = {1'b1, 6'(rob * 7)};
+    return {1'b1, 3'(rob * 3), dest, 1'b1, src1, rob[0], src2, rob[1], rob, 8'h5a, rob};
+  endfunction
+
+  task automatic drive_group;
+    int          size;
+    logic [49:0] slots [4];
+    size = (dispatching && credits > 4) ? 4 : (dispatching ? credits : 0);
+    for (int i = 0; i < 4; i++) begin
+      if (i < size) begin
+        slots[i] = make_slot(rob_id);
+        rob_id   = rob_id + 7'd1;
+      end else begin
+        slots[i] = '0;
+      end
+    end
+    credits    = credits - size;
+    dispatched = dispatched + size;
+    disp_uop_0 = slots[0];
+    disp_uop_1 = slots[1];
+    disp_uop_2 = slots[2];
+    disp_uop_3 = slots[3];
+  endtask
+
+  // ==========================================================================
+  // Core stimulus
+  // ==========================================================================
+
+  initial begin
+    rst_n      = 1'b0;
+    disp_uop_0 = '0;
+    disp_uop_1 = '0;
+    disp_uop_2 = '0;
+    disp_uop_3 = '0;
+    res_tag    = '0;
+    flush_id   = '0;
+    scan_en    = 1'b0;
+    scan_in    = '0;
+
+    repeat (RESET_CYCLES) @(posedge clk);
+    #DRIVE_PS rst_n = 1'b1;
+
+    repeat (IDLE_CYCLES) @(posedge clk);
+    dispatching = 1'b1;
+    repeat (DISPATCH_CYCLES) begin
+      #DRIVE_PS drive_group();
+      @(posedge clk);
+    end
+    dispatching = 1'b0;
+    #DRIVE_PS drive_group();
+
+    // Core reset in mid-run, with the dispatcher reset alongside
+    repeat (DRAIN_CYCLES) @(posedge clk);
+    #DRIVE_PS rst_n = 1'b0;
+    repeat (RERESET_CYCLES) @(posedge clk);
+    #DRIVE_PS rst_n = 1'b1;
+
+    repeat (TAIL_CYCLES) @(posedge clk);
+    #(CLK_PERIOD_PS / 2) report();
+    $finish;
+  end
+
+  // ==========================================================================
+  // Checked outputs
+  // ==========================================================================
+
+  // The control outputs checked are cred_return[2:0], the valid bit [46] of
+  // each of iss_uop_0 to iss_uop_5 and scan_out[15:0], sampled 50 ps before
+  // every clk edge from the state after clk edge 3, and ring_so, sampled
+  // 50 ps before every ring_clk edge from the state after ring_clk edge 3.
+  // Any X or Z bit in one of them fails the run.
+  //
+  // The payload [45:0] of an issue port is counted apart and never fails
+  // the run. An invalid port should drive it all zero, but an X there
+  // cannot issue an op.
+
+  int core_samples      = 0;
+  int ring_samples      = 0;
+  int unknown_control   = 0;
+  int unknown_early     = 0;
+  int unknown_idle_word = 0;
+  int unknown_payload   = 0;
+  int reports           = 0;
+
+  function automatic bit unknown(input logic [63:0] value);
+    return (^value) === 1'bx;
+  endfunction
+
+  task automatic flag(input string name, input string value, input int edge_count);
+    unknown_control = unknown_control + 1;
+    if (reports < REPORT_LIMIT) begin
+      $display("- unknown %0s at %0t ps after edge %0d: %0s", name, $time, edge_count, value);
+    end
+    reports = reports + 1;
+  endtask
+
+  initial begin
+    $display("- checked from clk edge %0d: cred_return, iss_uop_0 to iss_uop_5 [46], scan_out",
+             CORE_CHECK_EDGE);
+    $display("- checked from ring_clk edge %0d: ring_so", RING_CHECK_EDGE);
+  end
+
+  always @(posedge clk) begin
+    #(CLK_PERIOD_PS - SAMPLE_PS);
+    if (rst_n === 1'b0) begin
+      credits = 0;
+    end else if (!unknown(64'(cred_return))) begin
+      credits = credits + cred_return;
+    end
+
+    // Before the reset reaches the flops the credit return must be X, or the
+    // netlist is not being simulated with four states
+    if (core_edges < CORE_CHECK_EDGE && unknown(64'(cred_return))) begin
+      unknown_early = unknown_early + 1;
+    end
+
+    if (core_edges >= CORE_CHECK_EDGE) begin
+      core_samples = core_samples + 1;
+      if (unknown(64'(cred_return))) begin
+        flag("cred_return", $sformatf("%b", cred_return), core_edges);
+      end
+      if (unknown(64'(scan_out))) begin
+        flag("scan_out", $sformatf("%b", scan_out), core_edges);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (unknown(64'(iss_uop[p * WORD + 46]))) begin
+          flag($sformatf("iss_uop_%0d[46]", p), $sformatf("%b", iss_uop[p * WORD + 46]),
+               core_edges);
+        end else if (iss_uop[p * WORD + 46]) begin
+          issued = issued + 1;
+          if (unknown(64'(iss_uop[p * WORD +: 46]))) begin
+            unknown_payload = unknown_payload + 1;
+          end
+        end else if (unknown(64'(iss_uop[p * WORD +: 46]))) begin
+          unknown_idle_word = unknown_idle_word + 1;
+        end
+      end
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    #(2 * RING_HALF_PS - SAMPLE_PS);
+    if (ring_edges >= RING_CHECK_EDGE) begin
+      ring_samples = ring_samples + 1;
+      if (unknown(64'(ring_so))) begin
+        flag("ring_so", $sformatf("%b", ring_so), ring_edges);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Verdict
+  // ==========================================================================
+
+  task automatic report;
+    $display("- clk samples %0d from edge %0d, ring_clk samples %0d from edge %0d",
+             core_samples, CORE_CHECK_EDGE, ring_samples, RING_CHECK_EDGE);
+    $display("- unknown cred_return samples before edge %0d, at least one needed: %0d",
+             CORE_CHECK_EDGE, unknown_early);
+    $display("- ops dispatched %0d, issued %0d", dispatched, issued);
+    $display("- unknown payload samples, not failing: %0d on invalid ports, %0d on valid ports",
+             unknown_idle_word, unknown_payload);
+    if (unknown_control > 0) begin
+      $display("XCHECK FAIL: %0d unknown control samples", unknown_control);
+    end else if (unknown_early == 0) begin
+      $display("XCHECK FAIL: no X before reset, so the run is not four-state");
+    end else if (dispatched == 0 || ring_samples == 0) begin
+      $display("XCHECK FAIL: no credits returned or no ring_clk samples");
+    end else begin
+      $display("XCHECK PASS: %0d unknown control samples", unknown_control);
+    end
+  endtask
+
+endmodule
