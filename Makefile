@@ -87,8 +87,6 @@ place: floorplan
 	    --inputs $(STAMPS)/floorplan.sha256 $(PLACE_SCRIPTS) $(CONSTRAINTS) $(SETTINGS) \
 	    --outputs $(RESULTS)/3_place.odb -- \
 	    bash -c 'set -e; $(ORFS) do-place; \
-	        $(ORFS) do-3_6_place_repair_timing; \
-	        cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb; \
 	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_6_checks \
 	            CHECK_ODB=3_place.odb CHECK_STAGE=place; \
 	        $(PYTHON) flow/scan_log.py $(LOGS)/3_6_checks.log; \
@@ -149,7 +147,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/issue_scheduler.toml
 TEST_CHECKS    := lock,design,bench,coverage,mutants
 
-.PHONY: test early check-macros check-vt picture ci ci-flow
+.PHONY: test early check-macros check-vt picture ci ci-flow bumps own-checks check-vt-final check-floorplan-final signoff
 
 # Four-state reset check under Icarus
 include tb/xcheck/xcheck.mk
@@ -181,12 +179,53 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/early
 
 # Picture of the placed block for the README
-picture: place
+PICTURE_STAGE ?= 3_place
+
+picture:
 	@mkdir -p $(BUILD)/picture
-	ODB=$(RESULTS)/3_place.odb DEF=$(BUILD)/picture/3_place.def openroad -exit -no_init -no_splash flow/write_def.tcl
-	klayout -zz -r flow/layout_picture.py -rd layout_def=$(BUILD)/picture/3_place.def \
+	ODB=$(RESULTS)/$(PICTURE_STAGE).odb DEF=$(BUILD)/picture/$(PICTURE_STAGE).def \
+	    openroad -exit -no_init -no_splash flow/write_def.tcl
+	klayout -zz -r flow/layout_picture.py -rd layout_def=$(BUILD)/picture/$(PICTURE_STAGE).def \
 	    -rd lefs=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(KIT_DIR)/fakeregfile_32x46.lef \
-	    -rd png=$(BUILD)/picture/layout.png
+	    -rd png=$(BUILD)/picture/$(PICTURE_STAGE).png
+
+# ----------------------------------------------------------------------
+# Full sign-off of the routed block
+# ----------------------------------------------------------------------
+
+SIGNOFF_OUT := build/signoff/full
+OWN_REPORT  := build/signoff/own.txt
+
+# Bump feed points from the routed layout, written into the configuration
+bumps: final
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dump_layout.tcl RUN_LOG_NAME_STEM=6_dump \
+	    CHECK_ODB=6_final.odb LAYOUT_JSON=$(WORK_HOME)/final_layout.json
+	$(PYTHON) flow/bumps.py $(WORK_HOME)/final_layout.json signoff/issue_scheduler.bumps.toml
+
+# The project's own checks of the routed block, one verdict line each
+own-checks: final
+	@mkdir -p $(dir $(OWN_REPORT))
+	@: > $(OWN_REPORT)
+	@for target in check-vt-final check-floorplan-final check-scan scan-sim xcheck clock-report; do \
+	    if $(MAKE) --no-print-directory $$target > build/signoff/own_$$target.log 2>&1; then \
+	        echo "pass  $$target" | tee -a $(OWN_REPORT); \
+	    else \
+	        echo "FAIL  $$target" | tee -a $(OWN_REPORT); \
+	    fi; \
+	done
+	@! grep -q '^FAIL' $(OWN_REPORT)
+
+check-vt-final: final
+	$(PYTHON) flow/check_vt.py $(RESULTS)/6_final.v 28
+
+check-floorplan-final: final
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=6_final.odb
+
+# Every check of the command in both modes, then the project's own checks
+signoff: views bumps
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT); status=$$?; \
+	    $(MAKE) --no-print-directory own-checks; own=$$?; \
+	    exit $$(( status || own ))
 
 ci-flow: check-macros check-vt place check-floorplan early
 

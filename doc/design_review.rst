@@ -10,9 +10,13 @@ Sandakan-IQ Issue Scheduler: Design Review
 =======
 
 The plan was reviewed twice against the requirements alone, before design
-work, by reviewers with no part in it. Each fault below was shown with a
-concrete failing case. The fixes are in the Datasheet, and no requirement was
-relaxed. A row whose test or run does not yet exist is marked open.
+work, by reviewers with no part in it. The later changes to the architecture
+(the early stall of S, the producing-queue write from W, the flush compares a
+cycle ahead, the registered port selects, the 16-entry window and the pin
+order) were reviewed once more in the same way, and rows 13 to 15 come from
+that review. Each fault below was shown with a concrete failing case. The
+fixes are in the Datasheet, and no requirement was relaxed. A row whose test
+or run does not yet exist is marked open.
 
 2 Faults
 ========
@@ -118,3 +122,33 @@ the test or run that covers them.
      - medium
      - Access is allowed from the fourth edge (Datasheet 14.3).
      - bench run ``reset_ring``
+   * - 13
+     - The result tags were grouped at the centre of the south edge for the
+       head-check timing. The spine delivers tag N beside port N, so tags 0 and
+       5 would run about 80 um outside the block inside the fixed 610 ps
+       budget.
+     - medium
+     - The tags stay interleaved with their ports in the spine's order
+       (Datasheet 16). The head-check timing is closed inside the block.
+     - ``make check-floorplan`` on run P8
+   * - 14
+     - With the tags at their ports, the worst head check runs from tag 5 to
+       head 0 and on to the select flop of port 5, about 240 um, and the
+       placed slack of P7 was -231 ps on the port selects and -201 ps on the
+       queue pointers behind the head issue.
+     - medium
+     - The port multiplexer follows the flops and the window takes are read
+       from the select flops (Datasheet 12). The remaining miss is open.
+     - open: placed timing of the ``res_tag_*`` paths, Run Record
+   * - 15
+     - A stream of independent class-4 ops with ready sources fills each
+       queue at one op per four cycles, 1.5 per cycle over six queues, and
+       the window takes at most 2 per cycle by its pick of two, so dispatch
+       is held to 3.5 per cycle at 16, 24 and 32 entries alike. The workload
+       never reaches this case.
+     - medium
+     - None in the block. The limit follows from the steering rule of the
+       requirements and the pick of two, not from the window size, and needs
+       a decision by the customer.
+     - open: no bench run holds such a stream
+

@@ -21,6 +21,25 @@ under Verilator, compares the outputs in every checked cycle, and checks the
 credit protocol and the ring on its own. A run ends with ``BENCH PASS`` only
 when every comparison and check held.
 
+Two checks of the project's own stand beside the bench. Neither compares
+against the model.
+
+==================  ============================================================
+Check               Contents
+==================  ============================================================
+``make xcheck``     The RTL elaborated by Yosys and run in Icarus with
+                    four-state values: no control output (credit return, the
+                    valid bit of every issue port, ``ring_so``, ``scan_out``)
+                    may be X or Z from the third edge after each reset. It
+                    fails on ``tests/faults/xcheck_missing_reset.patch``.
+``make scan-sim``   The final netlist in Icarus with ``scan_en`` high: a
+                    pattern is shifted through all 16 chains and checked at
+                    ``scan_out`` against each chain's length and inversion.
+                    ``make check-scan`` traces the chains in the netlist and
+                    holds their balance to 10%. Both fail on a copy of the
+                    netlist with two SI nets swapped (``make scan-faults``).
+==================  ============================================================
+
 2 Runs
 ======
 

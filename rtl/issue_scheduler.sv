@@ -405,8 +405,8 @@ module issue_scheduler #(
   logic [45:0]           first_payload;
   logic                  second_valid;
   logic [45:0]           second_payload;
-  logic                  take_first;
-  logic                  take_second;
+  logic                  taken_first;
+  logic                  taken_second;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -425,8 +425,8 @@ module issue_scheduler #(
     .res_tag        (res_tag),
     .insert_valid   (insert_valid),
     .insert_payload (w_payload),
-    .take_first     (take_first),
-    .take_second    (take_second),
+    .taken_first    (taken_first),
+    .taken_second   (taken_second),
     .first_valid    (first_valid),
     .first_payload  (first_payload),
     .second_valid   (second_valid),
@@ -449,8 +449,8 @@ module issue_scheduler #(
     .first_payload  (first_payload),
     .second_valid   (second_valid),
     .second_payload (second_payload),
-    .take_first     (take_first),
-    .take_second    (take_second),
+    .taken_first    (taken_first),
+    .taken_second   (taken_second),
     .issue_uop      (issue_uop)
   );
 

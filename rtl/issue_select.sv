@@ -11,8 +11,8 @@ module issue_select (
   input  logic [45:0]      first_payload,
   input  logic             second_valid,
   input  logic [45:0]      second_payload,
-  output logic             take_first,
-  output logic             take_second,
+  output logic             taken_first,
+  output logic             taken_second,
   output logic [5:0][46:0] issue_uop
 );
 
@@ -46,8 +46,6 @@ module issue_select (
     end
   end
 
-  assign take_first  = first_valid && !free_below_none[6];
-  assign take_second = second_valid && !free_below_none[6] && !free_below_one[6];
 
   // ==========================================================================
   // Issue registers
@@ -83,6 +81,11 @@ module issue_select (
       second_q <= {second_valid, second_payload};
     end
   end
+
+  // A pick issued when some port selected it, so the window learns of the
+  // take from these flops one cycle later instead of from the head issues
+  assign taken_first  = first_q[46] && |first_select_q;
+  assign taken_second = second_q[46] && |second_select_q;
 
   always_comb begin
     for (int p = 0; p < 6; p++) begin

@@ -13,8 +13,8 @@ module issue_window #(
   input  logic [5:0][7:0]       res_tag,
   input  logic [3:0]            insert_valid,
   input  logic [3:0][45:0]      insert_payload,
-  input  logic                  take_first,
-  input  logic                  take_second,
+  input  logic                  taken_first,
+  input  logic                  taken_second,
   output logic                  first_valid,
   output logic [45:0]           first_payload,
   output logic                  second_valid,
@@ -67,16 +67,14 @@ module issue_window #(
   logic [PAIRS-1:0]     older_q;
 
   // The picks that found a port leave at the next edge, which the issue
-  // select decides late, so the takes and the picks are registered and
-  // the entries are removed from the valid bits one cycle later. The
-  // entries held are the valid bits less the registered takes.
-  logic                 take_first_q;
-  logic                 take_second_q;
+  // select decides late, so the picks are registered here, the takes in
+  // the issue select, and the entries are removed from the valid bits one
+  // cycle later. The entries held are the valid bits less the takes.
   logic [N-1:0]         first_q;
   logic [N-1:0]         second_q;
   logic [N-1:0]         valid;
 
-  assign valid = valid_q & ~(({N{take_first_q}} & first_q) | ({N{take_second_q}} & second_q));
+  assign valid = valid_q & ~(({N{taken_first}} & first_q) | ({N{taken_second}} & second_q));
 
   // ==========================================================================
   // Wakeup
@@ -245,16 +243,12 @@ module issue_window #(
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_q       <= '0;
-      take_first_q  <= 1'b0;
-      take_second_q <= 1'b0;
       first_q       <= '0;
       second_q      <= '0;
     end else begin
       for (int e = 0; e < N; e++) begin
         valid_q[e] <= insert[e] || (valid[e] && !kill_q[e]);
       end
-      take_first_q  <= take_first;
-      take_second_q <= take_second;
       first_q       <= first;
       second_q      <= second;
     end

@@ -25,6 +25,7 @@ P3    global place  3rd    -281         -660       75,949     -      -      190x
 P4    detail place  4th    -276         -634       75,517     -      -      189x119
 P5    global place  5th    -263         -          75,683     -      -      189x119
 P6    detail place  6th    -279         -525       78,459     -      -      193x121
+P7    detail place  7th    -237         -28        74,801     -      -      188x118
 ====  ============  =====  ===========  =========  =========  =====  =====  ======
 
 The core is in um, and its outline follows the synthesised area at 50%
@@ -167,3 +168,48 @@ from the flush pin in its own cycle so that the flush cycle starts with them
 registered; place the result-tag pins nearer the queue heads, since about
 190 ps of the in2reg path is pin wire and buffers; and drop the flush check
 from the bank write data, which gates only the append.
+
+7 P7: window of 16, flush compares a cycle ahead
+================================================
+
+P7 ran on the RTL of commit 1f8fbc8 at 8 threads. ``WINDOW_ENTRIES`` went from
+24 to 16, the value nearest 48,000 cells within its range: the netlist holds
+74,801 cells (22.9% SLVT) and 6,537 flops, against 78,459 cells at 24 entries
+in P6 and 48,792 at the first synthesis (P1, 24 entries, before the pipeline
+was restructured). The window and each queue head compare ROB ids with the
+flush pins one cycle early into flops, the issue ports register the head
+words, picks and selects with the port multiplexer after the flops, and the
+bank write data no longer waits for the flush compare. P7 also tried the
+result-tags at the centre of the south edge, which the review then rejected
+(Design Review, row 13), so its in2reg figures are better than the spine's
+order allows.
+
+The core came out at 188.0 x 117.7 um, 52.4% after placement, with band
+densities of 55.9% (south), 58.0% (macro band) and 50.0% (north, plan 57%).
+After detailed placement the worst slack was -236.5 ps and the total
+-28.4 ns over 285 endpoints, against -525 ns over about 5,000 in P6. The
+endpoints grouped by register read:
+
+::
+
+   worst_ps  endpoints  register
+     -236.5          1  u_window.take_first_q
+     -230.7          5  u_issue_select.second_select_q
+     -210.5         24  u_steering.s_prefer_q
+     -208.6         24  u_steering.s_fits_q
+     -201.2          7  u_queue_1.read_q
+     -195.9          7  u_queue_1.count_q
+     -188.2          6  u_issue_select.first_select_q
+
+Three causes remain. The head issue is known at about 1,036 ps, 426 ps after
+the tag pins, of which about 290 ps is the compare of two sources against six
+tags with its wires, and everything behind it misses: the window's take flops,
+the port selects and the queue pointers, where the pop enters the pointer
+update as a carry. The steering loop from ``s_valid`` to ``s_prefer_q`` is 38
+gates deep (1,268 ps). The take flops are now read from the select flops one
+cycle later, which removes the first group.
+
+A timing repair after detailed placement (``repair_timing`` on the worst
+quarter of the endpoints) had made no pass after 18 minutes and was stopped,
+so the placement-stage repair was taken out of the flow again.
+
