@@ -2,6 +2,10 @@
 # scan_stitch.tcl   Scan chains stitched by location
 # ----------------------------------------------------------------------
 
+# The flow sources this file inside a procedure, so the names that the
+# procedures below share are declared global
+global block syncs source_cache
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
@@ -297,9 +301,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         incr position
     }
 
-    # Tie of the output port removed, its net taken over by the last QN
+    # Tie of the output port removed, its net taken over by the last QN.
+    # Synthesis may share one tie among the ports through a buffer each,
+    # and the shared tie goes with its last load.
     foreach iterm [$out_net($chain) getITerms] {
-        set tie [$iterm getInst]
+        set driver [$iterm getInst]
+        set tie    $driver
+        if {[regexp {^BUFx} [[$driver getMaster] getName]]} {
+            set tie_net [[$driver findITerm A] getNet]
+            set tie ""
+            foreach tie_iterm [$tie_net getITerms] {
+                if {[$tie_iterm isOutputSignal]} {
+                    set tie [$tie_iterm getInst]
+                }
+            }
+            odb::dbInst_destroy $driver
+            if {$tie eq "" || [llength [$tie_net getITerms]] > 1} {
+                if {$tie eq "" || ![regexp {^TIE(LO|HI)} [[$tie getMaster] getName]]} {
+                    error "scan_stitch: scan_out\[$chain\] is buffered from no tie cell"
+                }
+                continue
+            }
+        }
         if {![regexp {^TIE(LO|HI)} [[$tie getMaster] getName]]} {
             error "scan_stitch: scan_out\[$chain\] is driven by [$tie getName], not a tie cell"
         }

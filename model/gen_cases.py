@@ -276,6 +276,98 @@ def stale_slot(harness, count, slot, distance):
     assert harness.queue_of(consumer) == slot
 
 
+def free_registers(harness, registers):
+    """Rename the owners of the given registers, so that all of them are free."""
+    rename = harness.rename
+    owners = [rename.map.index(register) for register in registers
+              if register not in rename.free]
+    if not owners:
+        return
+    harness.drain()
+
+    # One op per group, so every spare lands in queue 0 and its table row
+    # never holds a queue from 1 to 4
+    for owner in owners:
+        spare = next(register for register in reversed(rename.free) if register not in registers)
+        wait_for_offer(harness, 1)
+        harness.claim_register(spare)
+        harness.tick([harness.make_op(0, True, [], arch=owner)])
+    harness.drain()
+    assert all(register in rename.free for register in registers)
+
+
+def queue_field_round(harness, targets):
+    """Producers in slots 0 to 3 go to queues 1 to 4, and consumers read them from the table."""
+    free_registers(harness, targets)
+    harness.drain()
+    table = harness.model.table
+    assert harness.credits >= GROUP_SIZE + 1
+
+    # A long op in queue 0 leaves the producers queues 1 to 4, in slot order
+    blocker = harness.make_op(7, False)
+    harness.tick([blocker])
+    producers = []
+    for slot, register in enumerate(targets):
+        assert table.queue[register] != slot + 1, 'queue field already holds the new value'
+        harness.claim_register(register)
+        producers.append(harness.make_op(7, True, [], arch=1 + slot))
+    harness.tick(producers)
+
+    # The consumers are in R1 five cycles after the producers' W cycle and
+    # before their tags, so each source takes stamp and queue from the
+    # table. Queue 0 is eligible again by then, so a queue field left stale
+    # or written as 0 moves the consumer off its producer's queue.
+    harness.idle(7)
+    consumers = [harness.make_op(0, False, [producer]) for producer in producers]
+    harness.tick(consumers)
+    assert all(producer.done is None for producer in producers)
+    harness.drain()
+    assert [harness.queue_of(entry) for entry in producers] == [1, 2, 3, 4]
+    assert [harness.queue_of(entry) for entry in consumers] == [1, 2, 3, 4]
+    assert [table.queue[register] for register in targets] == [1, 2, 3, 4]
+
+
+def board_batch(harness, registers):
+    """Registers produced in queue 5 and read back ready from every slot and source."""
+    harness.drain()
+    assert len(registers) == ARCH_REGS
+    assert all(register in harness.rename.free for register in registers)
+
+    # Long ops fill queues 0 to 4, so the head of the chain goes to queue 5
+    wait_for_offer(harness)
+    harness.tick([harness.make_op(7, False) for _ in range(GROUP_SIZE)])
+    wait_for_offer(harness)
+    filler = harness.make_op(7, False)
+    harness.claim_register(registers[0])
+    chain = [harness.make_op(0, True, [], arch=0)]
+    harness.tick([filler, chain[0]])
+
+    # Each later op prefers the queue of the one before
+    for arch, register in enumerate(registers[1:], start=1):
+        wait_for_offer(harness, 1)
+        harness.claim_register(register)
+        chain.append(harness.make_op(0, True, [chain[-1]], arch=arch))
+        harness.tick([chain[-1]])
+    harness.drain()
+    assert all(harness.queue_of(entry) == 5 for entry in chain)
+
+    # Every source is ready by its scoreboard bit and names no queue, so op
+    # i takes queue i. A source read by the table rule would draw it to
+    # queue 5.
+    consumers = []
+    for group_number in range(ARCH_REGS):
+        wait_for_offer(harness)
+        group = []
+        for slot in range(GROUP_SIZE):
+            sources = [(group_number + 2 * slot + number) % ARCH_REGS for number in range(2)]
+            group.append(harness.make_op(0, False, sources))
+        consumers.append(group)
+        harness.tick(group)
+    harness.drain()
+    for group in consumers:
+        assert [harness.queue_of(entry) for entry in group] == list(range(GROUP_SIZE))
+
+
 def run_deps():
     harness = Harness('deps')
     mix = Mix(harness, 2, [4, 4, 3, 3, 2, 2, 1, 1], 0.5)
@@ -340,11 +432,28 @@ def run_deps():
     for register in range(NUM_REGS):
         window_producer(harness, register)
 
+    # Queue field of every register written from every W slot. The slots
+    # rotate over the four registers of a quad, one pass over all quads at
+    # a time, so each write changes the field and a quad is free again by
+    # its next turn.
+    for rotation in range(GROUP_SIZE):
+        for quad in range(NUM_REGS // GROUP_SIZE):
+            queue_field_round(harness, [GROUP_SIZE * quad + (slot + rotation) % GROUP_SIZE
+                                        for slot in range(GROUP_SIZE)])
+
     # Empty slots of partial groups
     for count in range(1, GROUP_SIZE):
         for slot in range(count, GROUP_SIZE):
             for distance in (1, 2):
                 stale_slot(harness, count, slot, distance)
+
+    # Scoreboard rule for every register, slot and source
+    remaining = set(range(NUM_REGS))
+    while remaining:
+        harness.drain()
+        batch = sorted(remaining & set(harness.rename.free))[:ARCH_REGS]
+        board_batch(harness, batch)
+        remaining -= set(batch)
 
     traffic(harness, mix, 900)
     harness.drain()

@@ -223,11 +223,14 @@ module issue_queue (
   // Pointers and flush drain
   // ==========================================================================
 
+  // The pop follows the pins, so both outcomes are formed ahead of it and
+  // kept apart, which stops synthesis from folding the pop into the adders
+  // as a carry.
   logic [6:0]  write_next;
-  logic [6:0]  count_kept;
-  logic [6:0]  count_popped;
-  logic [6:0]  read_kept;
-  logic [6:0]  read_popped;
+  (* keep *) logic [6:0]  count_kept;
+  (* keep *) logic [6:0]  count_popped;
+  (* keep *) logic [6:0]  read_kept;
+  (* keep *) logic [6:0]  read_popped;
   logic        drain_kept;
   logic        drain_popped;
   logic        starts_drain;

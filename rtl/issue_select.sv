@@ -17,17 +17,45 @@ module issue_select (
 );
 
   // ==========================================================================
+  // Issue registers
+  // ==========================================================================
+
+  // The head issues, the head words and the two picks are registered, and
+  // the free-port count and the port multiplexer follow the registers. The
+  // head issue, which waits for the result tags on the pins, then reaches
+  // one flop of its own port, and the output budget covers the rest.
+  logic [5:0][46:0] head_q;
+  logic [46:0]      first_q;
+  logic [46:0]      second_q;
+  logic [5:0]       head_select_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_q        <= '0;
+      first_q       <= '0;
+      second_q      <= '0;
+      head_select_q <= '0;
+    end else begin
+      for (int p = 0; p < 6; p++) begin
+        head_q[p] <= {1'b1, head_payload[p]};
+      end
+      head_select_q <= head_issue;
+      first_q       <= {first_valid, first_payload};
+      second_q      <= {second_valid, second_payload};
+    end
+  end
+
+  // ==========================================================================
   // Free ports
   // ==========================================================================
 
-  // The head issues follow the result tags on the pins, so the free ports
-  // below each port are counted as a sum of products, not with an adder
+  // The free ports below each port, counted as a sum of products
   logic [5:0] free;
   logic [6:0] free_below_none;
   logic [6:0] free_below_one;
   logic       only;
 
-  assign free = ~head_issue;
+  assign free = ~head_select_q;
 
   always_comb begin
     for (int p = 0; p <= 6; p++) begin
@@ -46,51 +74,21 @@ module issue_select (
     end
   end
 
-
   // ==========================================================================
-  // Issue registers
+  // Port multiplexers
   // ==========================================================================
 
-  // The candidates and the port selects are registered apart, and the port
-  // multiplexer follows the registers. The head issue, which follows the
-  // result tags on the pins, then drives a few select flops instead of the
-  // 47-bit multiplexer of its port, and the output budget covers the mux.
-  logic [5:0][46:0] head_q;
-  logic [46:0]      first_q;
-  logic [46:0]      second_q;
-  logic [5:0]       head_select_q;
-  logic [5:0]       first_select_q;
-  logic [5:0]       second_select_q;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      head_q          <= '0;
-      first_q         <= '0;
-      second_q        <= '0;
-      head_select_q   <= '0;
-      first_select_q  <= '0;
-      second_select_q <= '0;
-    end else begin
-      for (int p = 0; p < 6; p++) begin
-        head_q[p]          <= {1'b1, head_payload[p]};
-        head_select_q[p]   <= head_issue[p];
-        first_select_q[p]  <= free[p] && free_below_none[p];
-        second_select_q[p] <= free[p] && free_below_one[p];
-      end
-      first_q  <= {first_valid, first_payload};
-      second_q <= {second_valid, second_payload};
-    end
-  end
-
-  // A pick issued when some port selected it, so the window learns of the
-  // take from these flops one cycle later instead of from the head issues
-  assign taken_first  = first_q[46] && |first_select_q;
-  assign taken_second = second_q[46] && |second_select_q;
+  // The oldest pick goes to the lowest free port and the second to the
+  // next one. A pick issued leaves the window at the end of this cycle,
+  // which the window reads from these flops.
+  assign taken_first  = first_q[46] && !free_below_none[6];
+  assign taken_second = second_q[46] && !free_below_none[6] && !free_below_one[6];
 
   always_comb begin
     for (int p = 0; p < 6; p++) begin
-      issue_uop[p] = (head_q[p] & {47{head_select_q[p]}}) | (first_q & {47{first_select_q[p]}})
-                     | (second_q & {47{second_select_q[p]}});
+      issue_uop[p] = (head_q[p] & {47{head_select_q[p]}})
+                     | (first_q & {47{free[p] && free_below_none[p]}})
+                     | (second_q & {47{free[p] && free_below_one[p]}});
     end
   end
 

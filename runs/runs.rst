@@ -26,6 +26,9 @@ P4    detail place  4th    -276         -634       75,517     -      -      189x
 P5    global place  5th    -263         -          75,683     -      -      189x119
 P6    detail place  6th    -279         -525       78,459     -      -      193x121
 P7    detail place  7th    -237         -28        74,801     -      -      188x118
+P8    global route  816ac16 -197 (grt)  -43        74,536     -      -      188x118
+P9    detail place  trial  -233         -223       74,778     -      -      188x118
+P10   detail place  trial  -210         -153       74,600     -      -      188x118
 ====  ============  =====  ===========  =========  =========  =====  =====  ======
 
 The core is in um, and its outline follows the synthesised area at 50%
@@ -212,4 +215,40 @@ cycle later, which removes the first group.
 A timing repair after detailed placement (``repair_timing`` on the worst
 quarter of the endpoints) had made no pass after 18 minutes and was stopped,
 so the placement-stage repair was taken out of the flow again.
+
+8 P8: first pass towards GDS (RTL freeze)
+=========================================
+
+P8 ran on the frozen RTL of commit 816ac16 with the scan chains stitched after
+global placement (16 chains of 407 or 408 flops, one lockup latch). After
+detailed placement it read -215.9 ps (reg2reg, ``u_steering.s_prefer_q``) and
+-180.9 ps (in2reg, ``u_issue_select.second_select_q[5]``), TNS -65 ns, with
+band densities of 54.3%, 57.1% and 50.1%. The tree was built with the bank
+clock pins held off and put back on register leaves. The repair after the tree
+ran 78 minutes on 2,432 failing endpoints and ended near -161 ps. Global
+routing then stopped:
+
+::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+A trial from the P6 placement without any repair had routed globally with no
+overflow (M2 57%, M7 1%), so the cells added by the repair are the first
+suspect. The congestion map was not read. Detailed routing, GDS, the views and
+the full sign-off run were not reached in this pass, and hold, DRC, LVS, IR
+drop and power remain unmeasured. The trial's detailed route (P6 netlist,
+6 threads) needed 80 minutes for its first iteration alone (55,183
+violations), so a route of this size must be planned at two to three hours.
+
+9 P9 and P10: trials after the freeze
+=====================================
+
+The P8 report lines above are the reason for both. P9 moved the free-port
+count behind registered head issues, kept the queue pointer outcomes apart
+from the pop, and rewrote the stall of S as threshold logic (proved equal to
+the old stall by Yosys ``equiv_induct``). It read -233 ps and -223 ns: the
+stall now failed at every register of R1, R2 and S, so the stall rewrite was
+taken back. P10, without it, read -210.3 ps (reg2reg, ``s_prefer_q``) and
+-171.9 ps (in2reg, ``u_queue_2.count_q``), TNS -153 ns. The port-select class
+is gone, but TNS is higher than P8's, which was not analysed.
 
