@@ -52,6 +52,10 @@ and each names it in runs/runs.rst.
 
 ## Open items
 
+* Run P8 stopped at global routing with congestion (GRT-0116) after the
+  post-tree repair, so detailed routing, GDS, views, hold, DRC, LVS, IR drop,
+  power and the full `signoff run` in both modes have not been reached, and
+  signoff/pending does not exist yet.
 * Setup after placement misses the period by 216 ps in run P8. The limiters
   are the stall of S, which holds every register of R1, R2 and S, and the head
   issue behind the result-tag pins (runs/runs.rst, P7 and P8).
