@@ -223,7 +223,7 @@ check-floorplan-final: final
 
 # Every check of the command in both modes, then the project's own checks
 signoff: views bumps
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -D work=$(WORK_HOME) -j $(NUM_CORES) --out $(SIGNOFF_OUT); status=$$?; \
 	    $(MAKE) --no-print-directory own-checks; own=$$?; \
 	    exit $$(( status || own ))
 

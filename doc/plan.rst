@@ -543,8 +543,8 @@ and M9 are placed at a wider cut pitch than the default arrays, because the
 default arrays break the via spacing rules.
 
 The block is fed from a regular array of bumps over M9 at a pitch of 43.2 um
-in both directions, aligned to the core's lower left corner and offset by half
-a pitch, with VDD and VSS in a checkerboard. The bumps of each rail therefore
+in both directions, as many as fit whole pitches (four columns and two rows
+on this core), centred on the core, with VDD and VSS in a checkerboard. The bumps of each rail therefore
 stand 61 um apart on the diagonal. Each bump feeds the M9 strap of its net
 nearest to its centre, and the sign-off drop analysis takes these points as
 its only sources. Static drop is held to 2% of the supply on

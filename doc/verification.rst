@@ -54,7 +54,9 @@ Run              Contents
                  apart; tag to issue in one cycle; a first op after reset that
                  reads a register never written; every register produced in
                  the window and read back from the table; partial groups
-                 whose empty slots hold stale ops
+                 whose empty slots hold stale ops; the producing queue of
+                 every register written from every W slot, and the
+                 scoreboard rule for every register, slot and source
 ``idle``         an idle gap of over 2,048 cycles, then full-rate dispatch; a
                  queue disabled over the ring, left idle, and enabled again
 ``flush``        flush during a stall with a full buffer; flush with an older
@@ -162,10 +164,14 @@ Figure                      Definition
 =========
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
-in control logic. The run before the last landing caught 27 of 30 and 19 of
-20, with one more proved equivalent, which passes its bars. The survivors were
-read one by one, and each is listed below with the reason that no test in a
-zero-delay simulation can show it. They stand as weaknesses of the bench.
+in control logic. The run of ``make test`` on commit 130cb3b caught 29 of 30
+and 19 of 20, with one more proved equivalent, which passes its bars. The
+two survivors were read, and each is listed below with the reason that no
+test in a zero-delay simulation can show it. They stand as weaknesses of the
+bench. Earlier draws also left ``ready_time.sv`` lines 128, 139, 168 and 226
+and ``issue_window.sv:188``; the dependence sequences of the ``deps`` run now
+kill the ones at lines 128, 168 and 226, and the others were not drawn in
+this run.
 
 ==========================  ===================================================
 Survivor                    Change and reason
@@ -175,13 +181,8 @@ Survivor                    Change and reason
                             read at the edge it is written comes from the
                             bypass either way. Only a bench with delays or one
                             that watches the macro's pins would see it.
-``ready_time.sv:139``       Reset default of one row's queue field changed.
-                            The row's gated clock opens with no writer only in
-                            reset, which takes its own branch, so the default
-                            is reached only with ``scan_en`` high.
-``ready_time.sv:481``       ``w_valid[2]`` stuck at 1. Every match from W
+``ready_time.sv:513``       ``w_valid[2]`` stuck at 1. Every match from W
                             already implies a valid slot in W, since both
                             registers load on one edge from the same valid bits
                             and clear together.
-``issue_window.sv:188``     Not yet read.
 ==========================  ===================================================

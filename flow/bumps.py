@@ -5,7 +5,7 @@
 """bumps.py LAYOUT_JSON OUT_TOML
 
 Places a regular bump array over the core at PITCH_UM in both directions,
-offset by half a pitch from the core's lower left corner, with VDD and VSS
+as many bumps as fit whole pitches, centred on the core, with VDD and VSS
 in a checkerboard. Each bump feeds the M9 strap of its net nearest to its
 centre, at the bump's height. The TOML written holds the [power] sources."""
 
@@ -35,10 +35,12 @@ def main():
     rows = int((y1 - y0) // PITCH_UM)
     if columns < 1 or rows < 1:
         sys.exit(f"bumps: core {x1 - x0:.1f} x {y1 - y0:.1f} um holds no bump at {PITCH_UM} um")
+    left = x0 + ((x1 - x0) - columns * PITCH_UM) / 2
+    bottom = y0 + ((y1 - y0) - rows * PITCH_UM) / 2
     for row in range(rows):
         for column in range(columns):
-            x = x0 + (column + 0.5) * PITCH_UM
-            y = y0 + (row + 0.5) * PITCH_UM
+            x = left + (column + 0.5) * PITCH_UM
+            y = bottom + (row + 0.5) * PITCH_UM
             net = NETS[(row + column) % 2]
             candidates = [box for box in straps[net] if box[1] <= y <= box[3]]
             if not candidates:

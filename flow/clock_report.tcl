@@ -24,9 +24,26 @@ puts $report [format "%-10s %-8s %7s %9s %9s %9s %9s" clock sinks count min_ps m
 
 foreach clock {clk ring_clk} {
     set groups [dict create flops {} macros {}]
+
+    # all_registers gives one clock pin a macro, so both ports' clock pins
+    # are listed by name
+    set sinks {}
     foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
         set cell [get_property [get_cells -of_objects $pin] ref_name]
-        set group [expr {[string match fakeregfile* $cell] ? "macros" : "flops"}]
+        if {![string match fakeregfile* $cell]} {
+            lappend sinks flops $pin
+        }
+    }
+    foreach cell [get_cells -quiet -filter "ref_name == fakeregfile_32x46" *] {
+        foreach name {wclk rclk} {
+            set pin [get_pins [get_full_name $cell]/$name]
+            if {[lsearch -exact [get_property [get_property $pin clocks] full_name] $clock] >= 0} {
+                lappend sinks macros $pin
+            }
+        }
+    }
+
+    foreach {group pin} $sinks {
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
             error "clock_report: no clock arrival at [get_full_name $pin]"

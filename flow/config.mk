@@ -96,8 +96,23 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 20
 
+# Setup repair after the tree took 78 minutes at this size and left the
+# steering loop 158 ps short, which only RTL changes can close. The routed
+# passes before timing closure repair hold alone after the tree.
+export CTS_SETUP_REPAIR       = 0
+
 # ----------------------------------------------------------------------
 # Routing and final report
 # ----------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/final_report_pre.tcl
+
+# Repair at global route took 109 minutes and then overflowed (P8). Until
+# setup closes in the RTL, routed passes go from the tree to detailed routing
+# without it, and detailed routing stops after a fixed number of iterations,
+# so that a pass ends within a working day however many violations remain.
+# Antennas are repaired at global route only: each repair after detailed
+# routing runs the router again.
+export SKIP_INCREMENTAL_REPAIR      = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export DETAILED_ROUTE_END_ITERATION = 3

@@ -24,6 +24,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
 estimate_parasitics -placement
-repair_timing_helper
+# CTS_SETUP_REPAIR = 0 repairs hold only (see the settings file for why)
+if {$::env(CTS_SETUP_REPAIR)} {
+    repair_timing_helper
+} else {
+    repair_timing_helper -hold
+}
 detailed_placement
 check_placement -verbose

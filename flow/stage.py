@@ -9,7 +9,7 @@ contents and the command line, thread counts aside. File dates are
 never used, because the build folder outlives the checkout. With
 STAGE_MARK set to the stage's name, the stamp is written without running
 the command, for outputs known to be current after a change that does not
-reach them."""
+reach them. With STAGE_DRY set, it only says whether the stage would run."""
 
 import hashlib
 import os
@@ -54,6 +54,10 @@ def main():
     outputs_there = all(pathlib.Path(out).exists() for out in lists["--outputs"])
     if stamp.is_file() and stamp.read_text().strip() == wanted and outputs_there:
         print(f"stage {name}: up to date ({wanted[:12]})")
+        return
+
+    if os.environ.get("STAGE_DRY"):
+        print(f"stage {name}: would run ({wanted[:12]})")
         return
 
     if os.environ.get("STAGE_MARK") == name and outputs_there:

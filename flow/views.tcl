@@ -6,7 +6,7 @@
 # model takes the slow clock-to-output.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(RESULTS_DIR)/[expr {[info exists ::env(VIEWS_ODB)] ? $::env(VIEWS_ODB) : "6_final.odb"}]
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -18,8 +18,9 @@ if {[llength $corner] != 1} {
 set views $::env(VIEWS_DIR)
 file mkdir $views
 
-# Parasitics of this corner, extracted afresh from the routed database
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Parasitics extracted by the final stage. The kit has one set of
+# extraction rules, so the one file serves both corners.
+read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 
 # The model includes the source latency, which the top gives itself
