@@ -108,7 +108,7 @@ cts: place
 	    --outputs $(RESULTS)/4_cts.odb -- $(ORFS) do-cts
 
 route: cts
-	@$(STAGE) route $(STAMPS) --inputs $(STAMPS)/cts.sha256 $(SETTINGS) \
+	@$(STAGE) route $(STAMPS) --inputs $(STAMPS)/cts.sha256 flow/pre_grt.tcl $(SETTINGS) \
 	    --outputs $(RESULTS)/5_route.odb -- $(ORFS) do-route
 
 final: route
@@ -147,7 +147,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/issue_scheduler.toml
 TEST_CHECKS    := lock,design,bench,coverage,mutants
 
-.PHONY: test early check-macros check-vt picture ci ci-flow bumps own-checks check-vt-final check-floorplan-final signoff
+.PHONY: test early check-macros check-vt picture picture-final ci ci-flow bumps own-checks check-vt-final check-floorplan-final signoff
 
 # Four-state reset check under Icarus
 include tb/xcheck/xcheck.mk
@@ -188,6 +188,10 @@ picture:
 	klayout -zz -r flow/layout_picture.py -rd layout_def=$(BUILD)/picture/$(PICTURE_STAGE).def \
 	    -rd lefs=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(KIT_DIR)/fakeregfile_32x46.lef \
 	    -rd png=$(BUILD)/picture/$(PICTURE_STAGE).png
+
+# Picture of the routed block, from the final report's own image
+picture-final: final
+	convert $(WORK_HOME)/reports/asap7/issue_scheduler/base/final_all.webp.png -resize 900x -colors 64 doc/layout.png
 
 # ----------------------------------------------------------------------
 # Full sign-off of the routed block

@@ -60,7 +60,9 @@ def main():
     die, core = layout["die"], layout["core"]
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     core_area = core_width * core_height
-    cells = [inst for inst in layout["instances"] if inst["type"].startswith("CORE")]
+    # Filler and decap cells of the finished layout take up no room
+    cells = [inst for inst in layout["instances"]
+             if inst["type"].startswith("CORE") and inst["type"] != "CORE_SPACER"]
     macros = [inst for inst in layout["instances"] if inst["type"] == "BLOCK"]
 
     # Outline and utilization

@@ -113,6 +113,7 @@ export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/final_report_pre.tcl
 # so that a pass ends within a working day however many violations remain.
 # Antennas are repaired at global route only: each repair after detailed
 # routing runs the router again.
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/pre_grt.tcl
 export SKIP_INCREMENTAL_REPAIR      = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 3

@@ -29,6 +29,9 @@ P7    detail place  7th    -237         -28        74,801     -      -      188x
 P8    global route  816ac16 -197 (grt)  -43        74,536     -      -      188x118
 P9    detail place  trial  -233         -223       74,778     -      -      188x118
 P10   detail place  trial  -210         -153       74,600     -      -      188x118
+P11   GDS           5bf557f -305 (SS)   -279       84,655     -166   193    188x117
+P12   detail place  trial  -222         -141       73,331     -      -      187x117
+P13   detail place  trial  -217         -122       74,067     -      -      188x117
 ====  ============  =====  ===========  =========  =========  =====  =====  ======
 
 The core is in um, and its outline follows the synthesised area at 50%
@@ -251,4 +254,119 @@ stall now failed at every register of R1, R2 and S, so the stall rewrite was
 taken back. P10, without it, read -210.3 ps (reg2reg, ``s_prefer_q``) and
 -171.9 ps (in2reg, ``u_queue_2.count_q``), TNS -153 ns. The port-select class
 is gone, but TNS is higher than P8's, which was not analysed.
+
+10 P11: first routed pass and full sign-off
+===========================================
+
+P11 took the P10 placement (RTL of commit 5bf557f, which commit 130cb3b
+keeps) to GDS with the settings of commit 1a19e0a and its successor, at 12
+threads. Setup repair was left out after the tree and at global route, since
+P8 had spent over three hours there and still overflowed, and the miss is in
+the RTL. The tree step repaired hold alone: 5,425 buffers on 4,051 endpoints
+in 17 minutes, most of them on the scan inputs of neighbouring flops.
+
+Global routing ran with the lower layers derated harder (M2 0.50, M3 0.40,
+M4 0.30, M5 to M7 0.15, in place of 0.25 on every layer), because M2 had
+held 56% of its tracks in P8 and most of the router's violations in the
+trial. It finished without overflow and moved demand up:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              387687        238880           61.62%             0 /  0 /  0
+   M4              533028        302424           56.74%             0 /  0 /  0
+   M7              445660         27063            6.07%             0 /  0 /  0
+   Total          3055589       1252245           40.98%             0 /  0 /  0
+
+Detailed routing was capped at four iterations. The first took 34 minutes
+with 34,826 violations, against 84 minutes and 55,183 in the trial on the
+stock derating. The run stopped at 193 violations after 2 h 49 min in all:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 34826.
+   [INFO DRT-0199]   Number of violations = 7861.
+   [INFO DRT-0199]   Number of violations = 6334.
+   [INFO DRT-0199]   Number of violations = 193.
+
+The full ``signoff run`` on this layout, both modes and every corner, failed
+the checks below. Each stands in signoff/pending with its figure.
+
+==============  ==========================================================
+Check           Result
+==============  ==========================================================
+slack           setup -305 ps at SS (2,587 of 14,003 endpoints), -29 ps at
+                TT; hold in func met at every corner; hold in shift -166 ps
+                at SS on the ring request into its synchroniser
+electrical      178 pins over the 0.32 ns slew limit at SS; 15 scan ports
+                without a buffer
+clocks          clock pin slew 112 ps at TT on 56 pins, limit 60 ps
+ir              static drop 26.4% on VDD and 22.1% on VSS, at the banks
+routing, drc    the 193 router violations; 4 deck markers in two judged
+lvs             rules on 52 of 260 windows; 14 shorts
+==============  ==========================================================
+
+Bench and gate-level runs, coverage, mutants, equivalence with the
+synthesised netlist and with the RTL, macros, grid, placement, constraints,
+exceptions and power (83.2 mW) passed. The first run also failed structure
+(the lockup latch was not listed), crossings (the ring handshake and its
+word were not listed) and a fault whose message also appears in a pass;
+the configuration now lists all three, and the second run, with
+``--record``, gives the figures in the README.
+
+The worst setup paths at SS run from the queue drain flags into the clock
+gate enables of the ready-time rows (``u_queue_4.draining`` to
+``u_ready_time.g_row[76].u_gate.u_icg/ENA``, -305 ps). The same kind of
+endpoint stood at -186 ps during the repair after the tree in P8. At TT the worst path is the result tag into
+``u_queue_2.count_q[6]`` (-29 ps). Only the five worst paths of each group
+were read, so the spread of the 2,587 failing endpoints over the classes is
+not known. No setup repair ran after placement in this pass.
+
+The project's own checks passed on the final layout: SLVT 11.6% of 84,655
+cells, scan 16 chains of 407 or 408 flops (+0.18%) with one lockup latch,
+the shift run through every chain, the floorplan check (55.7% utilization
+with the repair and hold buffers, bands 60.7%, 66.7% and 52.8%), and the
+four-state reset check. The floorplan check first failed on this layout,
+because it counted the filler and decap cells, and now leaves them out.
+The clock report over every sink at SS read:
+
+::
+
+   clock      sinks      count    min_ps   mean_ps    max_ps   skew_ps
+   clk        flops       6440     301.6     326.7     373.2      71.6
+   clk        macros        24     348.8     372.2     387.9      39.0
+   clk        all         6464     301.6     326.8     387.9      86.2
+   ring_clk   flops         85      96.7      98.7     100.5       3.8
+
+The first items for the next pass are the RTL of the steering loop and the
+clock-gate enables, repair of slew and setup before routing, buffers on the
+scan ports, the constraint of the ring crossing in shift mode, the supply of
+the banks, and one more routing iteration.
+
+11 P12 and P13: placement trials of RTL not landed
+==================================================
+
+Two trials at 3 threads changed the RTL behind the P10 report lines: the
+stall of S as flat threshold terms against a thermometer of the window room,
+R2 forward matches that drop ops squashed in S, queue pointers written for
+both outcomes of the pop and picked by a pop flop in the next cycle (P12),
+and a registered free count of the window (P13). The bench and the
+four-state check passed on both, and ``make test`` with mutants passed on
+the second.
+After detailed placement they read:
+
+==========  ==========  ==========  ==========
+Class       P10 (ps)    P12 (ps)    P13 (ps)
+==========  ==========  ==========  ==========
+reg2reg     -210.3      -221.8      -216.5
+in2reg      -171.9      -44.5       -42.7
+TNS (ns)    -153        -141        -122
+==========  ==========  ==========  ==========
+
+The worst path is now in R2 alone, from the forward match through the source
+time, the latency sum and the masked maximum into the tail compares (about
+1,280 ps). The reg2reg class did not improve, so the RTL was not landed in
+this pass, and the routed pass P11 kept the frozen RTL. The changes are to be
+taken up again with a parallel compare of each tail against every term of
+the maximum.
 

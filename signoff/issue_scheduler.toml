@@ -50,6 +50,17 @@ from   = ["ring_rst_n"]
 modes  = ["func"]
 reason = "ring reset pin, released through its two-flop synchroniser"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_ring.request", "u_config_regs.acknowledge"]
+reason = "four-phase load handshake between the ring and the core, each direction through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_ring.shadow"]
+to     = ["u_config_regs.active_q"]
+reason = "the shadow word is held from the request until the acknowledge drops, and is taken when the synchronised request is seen"
+
 # ----------------------------------------------------------------------
 # Scan, added by the flow
 # ----------------------------------------------------------------------
@@ -59,6 +70,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+# The ring_clk segment of chain 7 joins the clk flops through a lockup latch
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_7"]
+reason = "scan lockup latch between the ring_clk and clk segments of one chain"
 
 # ----------------------------------------------------------------------
 # Project faults
@@ -74,4 +91,4 @@ says    = "withdrawn fakeregfile_64x64"
 [[fault]]
 patch   = "tests/faults/xcheck_missing_reset.patch"
 command = "make xcheck"
-says    = "unknown cred_return"
+says    = "unknown cred_return at"

@@ -10,18 +10,23 @@ otherwise a window pick. Each queue holds 64 entries in two
 shape was withdrawn. The block is one flat level, `issue_scheduler`, on
 ASAP7 at 900 MHz.
 
-![Placed block, run P8](doc/layout.png)
+![Routed block, run P11](doc/layout.png)
 
-The picture shows the placed block of run P8: the twelve banks in pairs, each
-pair above its issue port on the south edge, and the logic above them.
+The picture shows the routed block of run P11, from the flow's final report:
+the twelve banks in pairs along the south edge, each pair above its issue
+port, the logic above them, the M8 and M9 straps, and the router's remaining
+violations as crosses.
 
 ## Status
 
-The block is not signed off. The function is closed on RTL. The layout of
-run P8 (RTL of commit 816ac16, the RTL freeze) misses setup at the slow
-corner, and the first full pass to GDS and sign-off is recorded in
-runs/runs.rst. The table gives each target against its measured figure and
-the run that made it. Bench figures come from the landed commit.
+The block is not signed off. The function is closed on RTL. Run P11 took the
+layout of the RTL of commit 5bf557f (unchanged at 130cb3b) to GDS, and the
+full `signoff run` in both modes and every corner gives SIGNOFF FAIL on it.
+Every failed item stands in signoff/pending with its figure, and the run is
+recorded in runs/runs.rst. The table gives each target against its measured
+figure and the run that made it. Sign-off figures come from the run with
+`--record` on the P11 layout (runs/signoff.csv), bench figures from the
+landed commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -30,16 +35,29 @@ the run that made it. Bench figures come from the landed commit.
 | Dispatch rate | 4.0 per cycle | 4.0 | bench `workload` |
 | Issue peak | 6 per cycle | 6 | bench `workload` |
 | Dispatch-to-issue latency | at most 8 cycles | 6 | bench `workload` |
-| Line and branch coverage | 90% | pass | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants` |
+| Line and branch coverage | sign-off bars | pass | `signoff --only coverage` |
+| Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | `make test`, commit 130cb3b |
+| Gate-level bench, equivalence | pass | pass | P11 `signoff run` |
+| Setup, slow corner, routed | 0 ps | -305 ps, 2,587 endpoints | P11 `signoff run` |
+| Setup, placed, with OCV | within 55 ps | -210 ps | P10, detailed placement |
+| Hold, func mode | 0 ps | met at SS, TT and FF | P11 `signoff run` |
+| Hold, shift mode | 0 ps | -166 ps on the ring crossing | P11 `signoff run` |
+| Slew, clock slew | Liberty, 60 ps at TT | 178 pins over, 112 ps | P11 `signoff run` |
+| Static IR drop | 2% of the supply | 26.4% VDD, 22.1% VSS | P11 `signoff run` |
+| Router violations, DRC, LVS | none | 193 left by the router, 4 deck markers, 14 shorts | P11 |
+| Power, sustained workload | none set | 83.2 mW | P11 `signoff run` |
+| SLVT share | at most 28% of cells | 11.6% of 84,655 | P11, `make check-vt-final` |
+| Scan chains | 16, balanced within 10% | 16 of 407 or 408 flops (+0.18%) | P11, `make check-scan` |
+| Scan shift through every chain | pattern seen at `scan_out` | pass | P11, `make scan-sim` |
+| Outline and pins | 1.6:1, 50% starting, pin sides and order | pass, 55.7% at the end | P11, `make check-floorplan-final` |
 | Four-state reset check | no unknown control output | pass, fails on its fault patch | `make xcheck` |
 | Withdrawn 64x64 shape | build fails if present | fails on the fault patch | `make check-macros`, `[[fault]]` |
-| Setup at SS with OCV, placed | within 55 ps | -216 ps, TNS -65 ns | run P8, detailed placement |
-| SLVT share | at most 28% | 23.0% at synthesis | run P8, `flow/check_vt.py` |
-| Cells | about 48,000 | 74,536 | run P8 synthesis |
-| Outline | 1.6:1 at 50% starting | 188.0 x 117.7 um core, 52.3% placed | run P8 floorplan |
-| Scan chains | 16, balanced within 10% | 16 of 407 or 408 flops | run P8, `scan_stitch.tcl` |
-| Constraints and taps | early sign-off | PARTIAL, no failure | `signoff --early` |
+| Cells | about 48,000 | 74,600 synthesised, 84,655 final | P10, P11 |
+
+The own checks of the routed block run as `make own-checks`. The clock
+report (`make clock-report`) gives an insertion delay of 302 to 373 ps at the
+flops of `clk` and 349 to 388 ps at the bank clock pins, 86 ps of skew over
+all 6,464 sinks (P11, SS).
 
 ## RTL freeze
 
@@ -52,19 +70,27 @@ and each names it in runs/runs.rst.
 
 ## Open items
 
-* Run P8 stopped at global routing with congestion (GRT-0116) after the
-  post-tree repair, so detailed routing, GDS, views, hold, DRC, LVS, IR drop,
-  power and the full `signoff run` in both modes have not been reached, and
-  signoff/pending does not exist yet.
-* Setup after placement misses the period by 216 ps in run P8. The limiters
-  are the stall of S, which holds every register of R1, R2 and S, and the head
-  issue behind the result-tag pins (runs/runs.rst, P7 and P8).
+* Setup misses the period by 305 ps at the slow corner after routing and by
+  210 ps after placement (target: within 55 ps). Two placement trials of
+  later RTL (runs/runs.rst, section 11) closed the result-tag class to -43
+  ps but not the steering loop, and their RTL is not landed.
+* P11 ran with no setup or slew repair after placement and with detailed
+  routing capped at four iterations, so slew, the 193 router violations, the
+  deck markers and the 14 shorts are left from that choice, not measured
+  limits of the design.
+* Hold in shift mode fails on the ring-to-core handshake, which the shift
+  constraints time as a synchronous path.
+* Static drop at the banks is 26% and 22%, against 2%; the cause is not read.
+* The 15 scan ports added by the stitch script have no port buffer.
+* `make signoff` has not yet run in one piece from a clean checkout: P11 was
+  built stage by stage in one work folder, the sign-off and the own checks
+  then ran on it.
 * The design is about 1.55 times the planned 48,000 cells, at the lowest
   window size the plan allows.
 * A stream of independent class-4 ops is held to 3.5 dispatches per cycle by
   the steering rule and the pick of two, at any window size (Design Review,
   row 15).
-* Four mutant survivors stand, each with its reason, in the verification plan.
+* Two mutant survivors stand, each with its reason, in the verification plan.
 * The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Test command
