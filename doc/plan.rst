@@ -564,8 +564,8 @@ M2     0.018     0.54        along rows   cell rails
 M5     0.120     5.40        vertical     straps, macro grids at 1.80
 M6     0.288     5.40        horizontal   straps
 M7     0.544     10.80       vertical     straps
-M8     1.600     21.60       horizontal   straps
-M9     1.600     21.60       vertical     straps under the bumps
+M8     1.800     7.20        horizontal   straps
+M9     1.800     7.20        vertical     straps under the bumps
 =====  ========  ==========  ===========  ==============================
 
 Each bank has its own grid of M5 straps at 1.80 um over its M4 supply
@@ -573,11 +573,17 @@ stripes, joined to the M6 straps. The vias between M6 and M7 and between M8
 and M9 are placed at a wider cut pitch than the default arrays, because the
 default arrays break the via spacing rules.
 
+The M8 and M9 straps are 1.8 um wide, just under the 1.805 um above which
+the rules ask for double cuts, and cover half of each layer. At 0.4 ohm per
+square, the first grid's straps of 1.6 um at 21.6 um carried most of the
+drop of the P14 pass (Section 13 of the run record).
+
 The block is fed from a regular array of bumps over M9 at a pitch of 43.2 um
-in both directions, as many as fit whole pitches (four columns and two rows
-on this core), centred on the core, with VDD and VSS in a checkerboard. The bumps of each rail therefore
-stand 61 um apart on the diagonal. Each bump feeds the M9 strap of its net
-nearest to its centre, and the sign-off drop analysis takes these points as
-its only sources. Static drop is held to 2% of the supply on
-each rail, with each bank taken at 0.5 mW.
+in both directions, centred on the core, with every site that falls on the
+core (five columns and three rows on this core) and VDD and VSS in a
+checkerboard. The bumps of each rail therefore stand 61 um apart on the
+diagonal. Each bump is a pad of 16 um, and it feeds every M9 strap of its
+net under it at points 2 um apart along the strap. The sign-off drop analysis
+takes these points as its only sources. Static drop is held to 2% of the
+supply on each rail, with each bank taken at 0.5 mW.
 

@@ -11,8 +11,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 20
 
-# Setup repair after the tree took 78 minutes at this size and left the
-# steering loop 158 ps short, which only RTL changes can close. The routed
-# passes before timing closure repair hold alone after the tree.
-export CTS_SETUP_REPAIR       = 0
+# Setup repair after the tree took 78 minutes when the steering loop was
+# 158 ps short. The steering RTL of P18 places within 120 ps with 10 ns of
+# TNS, so setup is repaired after the tree again, ahead of hold.
+export CTS_SETUP_REPAIR       = 1
 

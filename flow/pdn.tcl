@@ -21,8 +21,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 4.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 4.000
+
+# M8 and M9 read 0.4 ohm per square in the drop analysis, and P14 dropped
+# 26% through straps of 1.6 um at 21.6 um. These straps stay just under
+# the width (1.805 um) above which the rules ask for double cuts, at a
+# third of that pitch, and cover half of both layers.
+add_pdn_stripe -grid core -layer M8 -width 1.800 -spacing 1.800 -pitch 7.20  -offset 1.800
+add_pdn_stripe -grid core -layer M9 -width 1.800 -spacing 1.800 -pitch 7.20  -offset 1.800
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
