@@ -29,7 +29,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 # Settings read by every stage; cts.mk and route.mk are inputs of their own stages
 SETTINGS    := flow/config.mk
 
-.PHONY: all kit synth floorplan place cts route final views clock-report check-floorplan clean-flow
+.PHONY: all kit synth floorplan place cts route eco final views clock-report check-floorplan clean-flow
 
 all: place
 
@@ -112,8 +112,34 @@ route: cts
 	@$(STAGE) route $(STAMPS) --inputs $(STAMPS)/cts.sha256 flow/pre_grt.tcl $(SETTINGS) flow/route.mk \
 	    --outputs $(RESULTS)/5_route.odb -- $(ORFS) do-route
 
-final: route
-	@$(STAGE) final $(STAMPS) --inputs $(STAMPS)/route.sha256 flow/final_report_pre.tcl flow/check_withdrawn.py $(SETTINGS) flow/route.mk \
+# ----------------------------------------------------------------------
+# Slew and hold repair on the routed block
+# ----------------------------------------------------------------------
+
+# The router's own output is kept as 5_route_base.odb, with the route stamp
+# that it came with, and the repaired block replaces 5_route.odb, which the
+# finish reads. The copy is refreshed only when the route stamp's content
+# differs from the saved one, so a rerun of the ECO starts from the router's
+# output again and the route stage keeps its command line and stamp. A
+# failed ECO leaves 5_route.odb as it was, so the route stage is not rerun.
+ROUTE_BASE := $(RESULTS)/5_route_base
+
+eco: route
+	@$(STAGE) eco $(STAMPS) --inputs $(STAMPS)/route.sha256 flow/eco.tcl $(SETTINGS) flow/cts.mk flow/route.mk \
+	    --outputs $(RESULTS)/5_route.odb -- \
+	    bash -c 'set -e -o pipefail; \
+	        if ! cmp -s $(STAMPS)/route.sha256 $(ROUTE_BASE).sha256; then \
+	            cp $(RESULTS)/5_route.odb $(ROUTE_BASE).odb; cp $(STAMPS)/route.sha256 $(ROUTE_BASE).sha256; \
+	        elif [ ! -f $(ROUTE_BASE).odb ]; then \
+	            echo "eco: $(ROUTE_BASE).odb is gone, run the route stage again"; exit 1; \
+	        fi; \
+	        rm -f $(RESULTS)/5_4_eco.odb; \
+	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT_ODB=5_route_base.odb; \
+	        grep -q "^eco: 0 router violations" $(LOGS)/5_4_eco.log; \
+	        mv $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
+
+final: eco
+	@$(STAGE) final $(STAMPS) --inputs $(STAMPS)/eco.sha256 flow/final_report_pre.tcl flow/check_withdrawn.py $(SETTINGS) flow/route.mk \
 	    --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- \
 	    bash -c 'set -e; $(ORFS) do-finish; $(ORFS) do-gds; \
 	        $(PYTHON) flow/check_withdrawn.py $(KIT_DIR) $(RESULTS)/6_final.v $(RTL_FILES)'

@@ -1,0 +1,155 @@
+# ----------------------------------------------------------------------
+# eco.tcl   Slew and hold repair on the routed block
+# ----------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+proc report_corners {} {
+    foreach corner $::env(CORNERS) {
+        puts "eco: corner $corner"
+        report_check_types -scenes $corner -max_delay -min_delay -format slack_only -digits 1
+        report_check_types -scenes $corner -max_slew -max_capacitance -violators -digits 1
+    }
+    report_tns -digits 1
+}
+
+load_design $::env(ECO_INPUT_ODB) 5_route.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# ----------------------------------------------------------------------
+# Parasitics of the routed wires
+# ----------------------------------------------------------------------
+
+# The kit has one set of extraction rules, as in the final stage. Each
+# corner reads the file under its own name: read once, as the stock final
+# report does, it left fast-corner hold 6 ps off sign-off's.
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/5_4_eco_before.spef
+foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $results/5_4_eco_before.spef
+}
+
+report_corners
+
+# ----------------------------------------------------------------------
+# Cells as routed
+# ----------------------------------------------------------------------
+
+log_cmd remove_fillers
+
+set routed_master [dict create]
+foreach inst [$block getInsts] {
+    dict set routed_master [$inst getName] [[$inst getMaster] getName]
+}
+
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+log_cmd global_route -start_incremental
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+repair_design_helper
+
+# No hold buffer may take a setup slack below zero, so that setup, which
+# misses at SS in the RTL, is not made worse by the repair.
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+
+# ----------------------------------------------------------------------
+# Placement of new and resized cells
+# ----------------------------------------------------------------------
+
+set added   {}
+set resized {}
+set locked  {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed_master $name]} {
+        lappend added $inst
+    } elseif {[dict get $routed_master $name] ne [[$inst getMaster] getName]} {
+        lappend resized $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set removed [expr {[dict size $routed_master] + [llength $added] - [llength [$block getInsts]]}]
+
+log_cmd detailed_placement
+check_placement -verbose
+
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------
+# Wires of changed nets
+# ----------------------------------------------------------------------
+
+set changed_nets [dict create]
+foreach inst [concat $added $resized] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+puts "eco: [llength $added] cells added, [llength $resized] resized, $removed removed,\
+    [dict size $changed_nets] nets to route again"
+
+log_cmd global_route -end_incremental \
+    -congestion_report_file $reports/congestion_eco.rpt
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+
+set drc_report $reports/5_4_eco_drc.rpt
+file delete $drc_report
+log_cmd detailed_route -output_drc $drc_report \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+set violations 0
+if {[file exists $drc_report]} {
+    set stream [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+}
+puts "eco: $violations router violations"
+
+# ----------------------------------------------------------------------
+# Fill and result
+# ----------------------------------------------------------------------
+
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/5_4_eco_after.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $results/5_4_eco_after.spef
+}
+report_corners
+
+if {$violations > 0} {
+    write_db $results/5_4_eco_failed.odb
+    error "eco: $violations router violations remain"
+}
+write_db $results/5_4_eco.odb
