@@ -587,3 +587,41 @@ net under it at points 2 um apart along the strap. The sign-off drop analysis
 takes these points as its only sources. Static drop is held to 2% of the
 supply on each rail, with each bank taken at 0.5 mW.
 
+19 Implementation flow
+======================
+
+The block is built by ORFS through the project's Makefile, one stage at a
+time. Each stage keeps a stamp with a digest of its inputs' content and its
+command line, and runs again only when that digest changes, since the build
+folder outlives the checkout and file dates are not used.
+
+The stages are listed below in the order in which they run.
+
+==========  ======================  ==============================================
+Stage       Result                  Work
+==========  ======================  ==============================================
+kit         register file views     run-time LEF and Liberty of the macro
+synth       ``1_synth.odb``         synthesis, withdrawn macro check, core size
+floorplan   ``2_floorplan.odb``     outline, pins, scan flops, banks, taps, grid
+place       ``3_place.odb``         placement, scan stitching, checks, timing
+cts         ``4_cts.odb``           clock tree, bank clock buffers, repair
+route       ``5_route.odb``         global and detailed routing, filler cells
+eco         ``5_route.odb``         slew and hold repair on the routed block
+final       ``6_final.odb``, GDS    extraction, final report, GDS merge
+views       timing models, LEF      abstract and one timing model a corner
+==========  ======================  ==============================================
+
+The ECO stage repairs what the estimates before routing missed. It keeps the
+router's output as ``5_route_base.odb``, together with the route stamp that
+came with it, and takes the copy again only when that stamp changes. A change
+to the ECO therefore reruns the ECO and the finish but not the router, and the
+route stage keeps its own stamp. The routed wires are extracted with the
+kit's rules, as in the final stage, and the result is read for the slow and
+the fast corner. Slew and capacitance are then repaired 20% inside the
+Liberty limits, as after placement and after the tree, and hold to a margin
+of 20 ps, while no hold buffer may take a setup slack below zero. Unchanged
+cells are locked while the new and resized cells are legalised. The wires of
+every net on a new or resized cell are removed and routed again, globally and
+in detail, and the filler cells are inserted anew. The stage fails on any
+violation that the detailed router leaves, and a failed ECO leaves
+``5_route.odb`` as it was.

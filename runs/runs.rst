@@ -39,10 +39,14 @@ P15   detail place  5bf557f -208        -154       74,713     -      -      188x
 P16   detail place  b05c700 -318        -294       78,376     -      -      192x120
 P17   detail place  19c1aec -89         -17        79,148     -      -      192x120
 P18   detail place  45ed8e1 -37         -10        79,616     -      -      193x120
+E1    eco, stopped  5bf557f -355 (eco)  -281       84,817     +20    -      188x117
+E2    eco, stopped  5bf557f -           -          84,817     -      -      188x117
 ====  ============  =====  ===========  =========  =========  =====  =====  ======
 
 The core is in um, and its outline follows the synthesised area at 50%
-starting utilization; it is not frozen yet.
+starting utilization; it is not frozen yet. The ECO runs (E1, E2) stopped in
+detailed routing, and their slack and hold are the stage's own view after the
+repair, before the new nets were routed (section 14).
 
 2 P1: first placement
 =====================
@@ -519,3 +523,97 @@ power as specified are the next changes.
 The project's own checks passed: SLVT 11.7% of 84,185 cells, scan 16 chains
 of 407 or 408 flops (+0.18%), the shift run, the floorplan check (55.6%,
 bands 60.5%, 66.0% and 52.8%), the four-state check and the clock report.
+
+14 E1 and E2: ECO stage on the P14 routed block
+================================================
+
+The P14 layout missed hold by 4.5 ps at SS and 6.9 ps at FF on the
+``scan_in[14]`` and ``scan_in[15]`` port paths, and 101 pins missed the slew
+limit at SS. The ECO stage (Datasheet, section 19) repairs both on the routed
+database instead of routing the block again. It ran on a copy of the P14
+results, with the earlier stages' stamps marked current, at four threads.
+
+The routed wires were extracted with the kit's rules and read for each
+corner. Before any repair the stage's view agreed with the P14 sign-off run
+on setup and slew. On hold it named the same worst endpoint at FF
+(``scan_in[14]`` into ``u_ready_time.g_row[5].stamp_q[1]``) but read it
+7.6 ps worse, close to the 8 ps of hold uncertainty. The cause was not
+traced. Estimates from the global routes, tried as the alternative, agreed
+less well. The figures compare as follows:
+
+==================  ===============  ===============  ===============
+Item                P14 sign-off     ECO, extracted   Global routes
+==================  ===============  ===============  ===============
+setup, SS           -359.0 ps        -359.0 ps        -356.3 ps
+hold, SS            -4.5 ps          -12.4 ps         -0.8 ps
+hold, FF            -6.9 ps          -14.5 ps         -6.6 ps
+slew pins, SS       101, 0.403 ns    101, 0.403 ns    72, 0.452 ns
+slew pins, FF       89, 0.403 ns     89, 0.403 ns     52, 0.447 ns
+==================  ===============  ===============  ===============
+
+Up to the router the stage took 9 minutes: 75 s of extraction, 2 minutes to
+read the parasitics for both corners, 58 s of slew repair and 163 s of hold
+repair. At zero margin only a few endpoints missed hold (TNS -39 ps), but
+556 stood within the flow's margin of 20 ps, so most of the new cells are
+hold buffers:
+
+::
+
+   [INFO RSZ-0034] Found 86 slew violations.
+   [INFO RSZ-0038] Inserted 90 buffers in 86 nets.
+   [INFO RSZ-0046] Found 556 endpoints with hold violations.
+       final |       0 |     542 |            0 |    +0.3% |  20.000 |   0.000 | u_ready_time.g_row[112].stamp_q[6]$_SDFF_PN0_/SI
+   eco: 632 cells added, 1 resized, 0 removed, 1233 nets to route again
+
+Legalisation moved the new cells by 5.6 um at most. The stage's view after
+the repair was read in a session that ran the same steps up to legalisation,
+with the same counts, and reported per corner before the new nets were
+routed:
+
+==================  ===============  ===============
+Item                Before (E1)      After repair
+==================  ===============  ===============
+setup, SS           -359.0 ps        -355.1 ps
+TNS, setup          -288.7 ns        -280.9 ns
+hold, SS            -12.4 ps         +43.2 ps
+hold, FF            -14.5 ps         +20.0 ps
+slew pins, SS       101              23
+slew pins, FF       89               20
+cells               84,185           84,817
+==================  ===============  ===============
+
+The repaired nets keep their extracted parasitics in that view, and the new
+nets have only wire-load estimates, so the slew misses that remain (loads of
+``place21099``, a ``BUFx10`` with 33 loads, among them) are not yet a result.
+
+The detailed router did not finish in either run. In E1 it took 13 minutes
+for pin access over all 88,793 instances, then assigned tracks to the guides
+of every net, 469,116 vertical wires, so that its first iteration was a full
+routing pass. That iteration reported 10% after five minutes, and was stopped
+after 13 at 27 GB and rising, because a full routed pass on the same machine
+needed 34 GB of its 47 GB for its own detailed route. E2 took the guides
+off every unchanged net, so that only the 1,233 changed nets had guides
+(18,333 guides, 7,837 vertical wires in track assignment). Pin access took 16 minutes, and the first
+iteration then grew from 4.6 GB to 10 GB in two minutes, where the run was
+stopped to stay within the memory left beside that pass:
+
+::
+
+   [INFO DRT-0267] cpu time = 00:51:10, elapsed time = 00:12:50, memory = 4221.43 (MB), peak = 4220.20 (MB)
+   [INFO DRT-0184] Done with 469116 vertical wires in 7 frboxes and 339528 horizontal wires in 5 frboxes.
+       Completing 10% with 0 violations.
+       elapsed time = 00:05:01, memory = 16481.52 (MB).
+
+A further session ran every step of the stage but the detailed route,
+through the fill (96,105 filler cells), global_connect, the second extraction
+and the write, without an error, and with E1's counts. The stage as
+committed (bc65173) is E1's, with the per-corner reports of that session.
+Whether the router keeps the wires of nets without guides, as E2 assumes,
+was not seen, so E2's change stays out.
+
+Not checked: the routed result, the router's violation count, the fill and
+the final stage on the repaired block, and the sign-off run on it, so no
+figure above is a sign-off figure. The hold repair was not limited to the
+port paths that sign-off reports, and TT was not loaded in the stage. The
+stage needs a machine free of other routing, at least 27 GB, and most of an
+hour for the router at four threads.

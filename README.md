@@ -92,7 +92,9 @@ outline it starts at 52.4% utilization.
   legal input gives; the verification plan lists them with that reason, and
   the sign-off command does not prove two of them equivalent.
 * Hold misses by up to 6.9 ps on four `scan_in` paths through the scan port
-  buffers, and 101 pins miss the slew limit; there is no ECO stage yet.
+  buffers, and 101 pins miss the slew limit. The ECO stage (`make eco`)
+  repairs both on the routed block in its own view (E1), but its detailed
+  route needs at least 27 GB and has not yet finished on this block.
 * Static drop is 26.4% and 22.1% against 2%. The banks' Liberty power with
   0.5 mW added gives 60.6 mW, while the specification takes each bank at
   0.5 mW, and the locked limit adds to Liberty rather than replacing it; the
