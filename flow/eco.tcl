@@ -25,9 +25,9 @@ set reports $::env(REPORTS_DIR)
 # Parasitics of the routed wires
 # ----------------------------------------------------------------------
 
-# The kit has one set of extraction rules, as in the final stage. Each
-# corner reads the file under its own name: read once, as the stock final
-# report does, it left fast-corner hold 6 ps off sign-off's.
+# The kit has one set of extraction rules, as in the final stage. The file
+# is read for each corner with -corner, since a single read, as in the stock
+# final report, can leave fast-corner hold off sign-off's.
 define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/5_4_eco_before.spef

@@ -583,8 +583,13 @@ cells               84,185           84,817
 ==================  ===============  ===============
 
 The repaired nets keep their extracted parasitics in that view, and the new
-nets have only wire-load estimates, so the slew misses that remain (loads of
-``place21099``, a ``BUFx10`` with 33 loads, among them) are not yet a result.
+nets have only wire-load estimates, so these figures are not yet a result.
+The repair left the net of ``place21099`` untouched, a ``BUFx10`` whose 33
+loads read 0.40 ns at SS, and most of the remaining pins are loads of such
+nets. With routed parasitics loaded, repair_design warns that it has no
+estimated parasitics (EST-0027), and it probably does not see the slew that a
+long wire adds at its far loads. Splitting those loads by insert_buffer, or a
+repair with global-route estimates, was not tried.
 
 The detailed router did not finish in either run. In E1 it took 13 minutes
 for pin access over all 88,793 instances, then assigned tracks to the guides
