@@ -51,7 +51,6 @@ module issue_queue (
   // Registers
   // ==========================================================================
 
-  logic [6:0]  read_q;
   logic [6:0]  write_q;
   logic        drain_q;
   logic [6:0]  boundary_q;
@@ -59,14 +58,26 @@ module issue_queue (
   logic [6:0]  drain_rob_next;
   logic        dropping_q;
 
-  // The count and its room flags are registers of their own, since
-  // steering reads them early in the cycle
-  logic [6:0]  count_q;
+  // The read pointer and the count are held for both outcomes of the last
+  // pop, and the registered pop picks one of them
+  logic [6:0]  read_kept_q;
+  logic [6:0]  read_popped_q;
+  logic [6:0]  count_kept_q;
+  logic [6:0]  count_popped_q;
+  logic        pointer_select_q;
+  logic [6:0]  read_pointer;
+  logic [6:0]  count;
+
+  assign read_pointer = pointer_select_q ? read_popped_q : read_kept_q;
+  assign count        = pointer_select_q ? count_popped_q : count_kept_q;
+
+  // The room flags are single flops, since steering reads them early in
+  // the cycle
   logic        last_room_q;
   logic        full_q;
   logic        head_valid;
 
-  assign head_valid = count_q != 7'd0;
+  assign head_valid = count != 7'd0;
 
   // ==========================================================================
   // Banks
@@ -93,8 +104,8 @@ module issue_queue (
   logic        even_write;
   logic        odd_write;
 
-  assign even_address = read_q[5:1] + 5'd1;
-  assign odd_address  = read_q[5:1] + 5'(read_q[0]);
+  assign even_address = read_pointer[5:1] + 5'd1;
+  assign odd_address  = read_pointer[5:1] + 5'(read_pointer[0]);
   assign even_write   = append_valid && !write_q[0];
   assign odd_write    = append_valid && write_q[0];
 
@@ -138,7 +149,7 @@ module issue_queue (
   logic [45:0] next_word;
 
   always_comb begin
-    if (read_q[0]) begin
+    if (read_pointer[0]) begin
       next_word = bypass_even_q ? bypass_data_q : even_data;
     end else begin
       next_word = bypass_odd_q ? bypass_data_q : odd_data;
@@ -190,8 +201,8 @@ module issue_queue (
       kept_word   = '0;
       popped_word = '0;
     end else begin
-      kept_word   = (append_valid && count_q == 7'd0) ? append_payload : head;
-      popped_word = count_q > 7'd1 ? next_word : (append_valid ? append_payload : head);
+      kept_word   = (append_valid && count == 7'd0) ? append_payload : head;
+      popped_word = count > 7'd1 ? next_word : (append_valid ? append_payload : head);
     end
   end
 
@@ -223,46 +234,64 @@ module issue_queue (
   // Pointers and flush drain
   // ==========================================================================
 
-  // The pop follows the pins, so both outcomes are formed ahead of it and
-  // kept apart, which stops synthesis from folding the pop into the adders
-  // as a carry.
   logic [6:0]  write_next;
-  (* keep *) logic [6:0]  count_kept;
-  (* keep *) logic [6:0]  count_popped;
-  (* keep *) logic [6:0]  read_kept;
-  (* keep *) logic [6:0]  read_popped;
-  logic        drain_kept;
-  logic        drain_popped;
+  logic [6:0]  count_kept;
+  logic [6:0]  read_popped;
   logic        starts_drain;
 
   assign write_next   = write_q + 7'(append_valid);
+  assign count_kept   = count + 7'(append_valid);
+  assign read_popped  = read_pointer + 7'd1;
   assign starts_drain = flush_valid && !drain_q;
+
+  // Both outcomes of the pop, written at every edge
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_kept_q    <= '0;
+      read_popped_q  <= '0;
+      count_kept_q   <= '0;
+      count_popped_q <= '0;
+    end else begin
+      read_kept_q    <= read_pointer;
+      read_popped_q  <= read_popped;
+      count_kept_q   <= count_kept;
+      count_popped_q <= count_kept - 7'd1;
+    end
+  end
+
+  // The pick runs on the free clock like the words it picks. It has no
+  // reset, because both outcomes are equal after a reset edge, and a reset
+  // gate would follow the pop.
+  always_ff @(posedge clk) begin
+    pointer_select_q <= pop;
+  end
+
+  // The drain and room flags take the pop at their inputs. Reset is folded
+  // into both outcomes, so that the pop selects last.
+  (* keep *) logic  drain_kept;
+  (* keep *) logic  drain_popped;
+  (* keep *) logic  count_kept_63;
+  (* keep *) logic  count_kept_64;
 
   // No append reaches a draining queue, so its boundary is its write pointer
   always_comb begin
     if (reset) begin
-      count_kept   = '0;
-      count_popped = '0;
-      read_kept    = '0;
-      read_popped  = '0;
-      drain_kept   = 1'b0;
-      drain_popped = 1'b0;
+      drain_kept    = 1'b0;
+      drain_popped  = 1'b0;
+      count_kept_63 = 1'b0;
+      count_kept_64 = 1'b0;
     end else begin
-      count_kept   = count_q + 7'(append_valid);
-      count_popped = count_q + 7'(append_valid) - 7'd1;
-      read_kept    = read_q;
-      read_popped  = read_q + 7'd1;
-      drain_kept   = drain_q ? read_kept != boundary_q : starts_drain && count_kept != 7'd0;
-      drain_popped = drain_q ? read_popped != boundary_q : starts_drain && count_popped != 7'd0;
+      drain_kept    = drain_q ? read_pointer != boundary_q : starts_drain && count_kept != 7'd0;
+      drain_popped  = drain_q ? read_popped != boundary_q : starts_drain && count_kept != 7'd1;
+      count_kept_63 = count_kept == 7'd63;
+      count_kept_64 = count_kept == 7'd64;
     end
   end
 
   always_ff @(posedge clk) begin
-    count_q     <= pop ? count_popped : count_kept;
-    read_q      <= pop ? read_popped : read_kept;
     drain_q     <= pop ? drain_popped : drain_kept;
-    last_room_q <= pop ? count_kept == 7'd64 : count_kept == 7'd63;
-    full_q      <= !pop && count_kept == 7'd64;
+    last_room_q <= pop ? count_kept_64 : count_kept_63;
+    full_q      <= !pop && count_kept_64;
   end
 
   // A second flush keeps the older id until the first drop
