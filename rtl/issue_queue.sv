@@ -52,32 +52,31 @@ module issue_queue (
   // ==========================================================================
 
   logic [6:0]  write_q;
-  logic        drain_q;
   logic [6:0]  boundary_q;
   logic [6:0]  drain_rob_q;
   logic [6:0]  drain_rob_next;
   logic        dropping_q;
 
-  // The read pointer and the count are held for both outcomes of the last
-  // pop, and the registered pop picks one of them
+  // Queue state for both outcomes of the last pop, picked by the
+  // registered pop
   logic [6:0]  read_kept_q;
   logic [6:0]  read_popped_q;
   logic [6:0]  count_kept_q;
   logic [6:0]  count_popped_q;
-  logic        pointer_select_q;
+  logic        drain_kept_q;
+  logic        drain_popped_q;
+  logic        count_63_q;
+  logic        count_64_q;
+  logic        state_select_q;
   logic [6:0]  read_pointer;
   logic [6:0]  count;
-
-  assign read_pointer = pointer_select_q ? read_popped_q : read_kept_q;
-  assign count        = pointer_select_q ? count_popped_q : count_kept_q;
-
-  // The room flags are single flops, since steering reads them early in
-  // the cycle
-  logic        last_room_q;
-  logic        full_q;
+  logic        drain;
   logic        head_valid;
 
-  assign head_valid = count != 7'd0;
+  assign read_pointer = state_select_q ? read_popped_q : read_kept_q;
+  assign count        = state_select_q ? count_popped_q : count_kept_q;
+  assign drain        = state_select_q ? drain_popped_q : drain_kept_q;
+  assign head_valid   = !reset && count != 7'd0;
 
   // ==========================================================================
   // Banks
@@ -173,11 +172,12 @@ module issue_queue (
   logic        pop;
 
   // Scoreboard reads come from registers early in the cycle, and only the
-  // tag compare follows the pins
+  // tag compare follows the pins. Reset is taken in the head valid and the
+  // drop, so that the pop needs no reset gate at the select flops.
   assign source1_ready = !head[30] || ready_lookup(ready_bits, head[37:31]) || tag_hit(res_tag, head[37:31]);
   assign source2_ready = !head[22] || ready_lookup(ready_bits, head[29:23]) || tag_hit(res_tag, head[29:23]);
   assign flush_block   = popped_select_q ? popped_flush_q : kept_flush_q;
-  assign drop          = drain_q && (dropping_q || (popped_select_q ? popped_drop_q : kept_drop_q));
+  assign drop          = drain && !reset && (dropping_q || (popped_select_q ? popped_drop_q : kept_drop_q));
   assign head_issue    = head_valid && !drop && !flush_block && source1_ready && source2_ready;
   assign pop           = head_issue || drop;
 
@@ -185,10 +185,9 @@ module issue_queue (
   // Head register
   // ==========================================================================
 
-  // The pop follows the pins. The head register is kept as two words, the
-  // head if kept and the head if popped, both written at every edge, and
-  // the registered pop picks one of them in the next cycle, so the pop
-  // drives one flop instead of the whole word.
+  // The head register is kept as two words, the head if kept and the head
+  // if popped, both written at every edge, and the registered pop picks
+  // one of them in the next cycle.
   logic [45:0] kept_q;
   logic [45:0] popped_q;
   logic [45:0] kept_word;
@@ -209,7 +208,7 @@ module issue_queue (
   always_ff @(posedge queue_clk) begin
     kept_q          <= kept_word;
     popped_q        <= popped_word;
-    popped_select_q <= !reset && pop;
+    popped_select_q <= pop;
   end
 
   // Both head words are compared a cycle ahead, with the flush id on the
@@ -242,56 +241,35 @@ module issue_queue (
   assign write_next   = write_q + 7'(append_valid);
   assign count_kept   = count + 7'(append_valid);
   assign read_popped  = read_pointer + 7'd1;
-  assign starts_drain = flush_valid && !drain_q;
+  assign starts_drain = flush_valid && !drain;
 
-  // Both outcomes of the pop, written at every edge
+  // Both outcomes of the pop, written at every edge. No append reaches a
+  // draining queue, so its boundary is its write pointer.
   always_ff @(posedge clk) begin
     if (reset) begin
       read_kept_q    <= '0;
       read_popped_q  <= '0;
       count_kept_q   <= '0;
       count_popped_q <= '0;
+      drain_kept_q   <= 1'b0;
+      drain_popped_q <= 1'b0;
+      count_63_q     <= 1'b0;
+      count_64_q     <= 1'b0;
     end else begin
       read_kept_q    <= read_pointer;
       read_popped_q  <= read_popped;
       count_kept_q   <= count_kept;
       count_popped_q <= count_kept - 7'd1;
+      drain_kept_q   <= drain ? read_pointer != boundary_q : starts_drain && count_kept != 7'd0;
+      drain_popped_q <= drain ? read_popped != boundary_q : starts_drain && count_kept != 7'd1;
+      count_63_q     <= count_kept == 7'd63;
+      count_64_q     <= count_kept == 7'd64;
     end
   end
 
-  // The pick runs on the free clock like the words it picks. It has no
-  // reset, because both outcomes are equal after a reset edge, and a reset
-  // gate would follow the pop.
+  // The pop is low in reset, so this flop and the head select reset with it
   always_ff @(posedge clk) begin
-    pointer_select_q <= pop;
-  end
-
-  // The drain and room flags take the pop at their inputs. Reset is folded
-  // into both outcomes, so that the pop selects last.
-  (* keep *) logic  drain_kept;
-  (* keep *) logic  drain_popped;
-  (* keep *) logic  count_kept_63;
-  (* keep *) logic  count_kept_64;
-
-  // No append reaches a draining queue, so its boundary is its write pointer
-  always_comb begin
-    if (reset) begin
-      drain_kept    = 1'b0;
-      drain_popped  = 1'b0;
-      count_kept_63 = 1'b0;
-      count_kept_64 = 1'b0;
-    end else begin
-      drain_kept    = drain_q ? read_pointer != boundary_q : starts_drain && count_kept != 7'd0;
-      drain_popped  = drain_q ? read_popped != boundary_q : starts_drain && count_kept != 7'd1;
-      count_kept_63 = count_kept == 7'd63;
-      count_kept_64 = count_kept == 7'd64;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    drain_q     <= pop ? drain_popped : drain_kept;
-    last_room_q <= pop ? count_kept_64 : count_kept_63;
-    full_q      <= !pop && count_kept_64;
+    state_select_q <= pop;
   end
 
   // A second flush keeps the older id until the first drop
@@ -299,7 +277,7 @@ module issue_queue (
     drain_rob_next = drain_rob_q;
     if (reset) begin
       drain_rob_next = '0;
-    end else if (drain_q) begin
+    end else if (drain) begin
       if (flush_valid && !dropping_q && !younger(flush_rob, drain_rob_q)) begin
         drain_rob_next = flush_rob;
       end
@@ -319,7 +297,7 @@ module issue_queue (
       dropping_q  <= 1'b0;
     end else begin
       write_q <= write_next;
-      if (drain_q) begin
+      if (drain) begin
         dropping_q <= dropping_q || drop;
       end else if (flush_valid) begin
         boundary_q  <= write_next;
@@ -328,9 +306,11 @@ module issue_queue (
     end
   end
 
+  // After a pop the queue has its last room where the kept count is 64,
+  // and it is never full
   assign head_payload = head;
-  assign last_room    = last_room_q;
-  assign full         = full_q;
-  assign draining     = drain_q;
+  assign last_room    = state_select_q ? count_64_q : count_63_q;
+  assign full         = !state_select_q && count_64_q;
+  assign draining     = drain;
 
 endmodule
