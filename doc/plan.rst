@@ -314,6 +314,30 @@ issued unless a registered flush is present and the head is younger than the
 flush's ROB id. So an op whose last source tag is on ``res_tag_N`` in cycle
 ``t`` is on its issue port in cycle ``t + 1``.
 
+The scoreboard bits and the flush and drain ages of both candidate heads are
+read from registers, so only the tag compare follows the pins. The pop of a
+queue, an issue or a drain drop, still comes late in the cycle and selects
+no next value directly. The queue state is held for both outcomes of
+the pop, kept and popped, and both are written at every edge. A register of
+the pop picks one of them in the next cycle. The held values are listed
+below.
+
+====================  =====  ==================================================
+Value                 Flops  Pick
+====================  =====  ==================================================
+head word             92     head select, on the queue clock
+read pointer          14     state select, on ``clk``
+count                 14     state select
+drain flag            2      state select
+last room and full    2      state select, from the kept count at 63 and 64
+====================  =====  ==================================================
+
+The queue clock stops only while the queue is empty and takes no append, and
+both head words then hold the same value, so the head select may run on it.
+The state select picks registers on ``clk`` and runs on ``clk`` itself. Both
+selects reset through the pop, which is held low in reset, so that no gate
+follows it. Each pop then drives two flops.
+
 10 Flush
 ========
 

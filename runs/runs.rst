@@ -39,6 +39,7 @@ P15   detail place  5bf557f -208        -154       74,713     -      -      188x
 P16   detail place  b05c700 -318        -294       78,376     -      -      192x120
 P17   detail place  19c1aec -89         -17        79,148     -      -      192x120
 P18   detail place  45ed8e1 -37         -10        79,616     -      -      193x120
+P20   detail place  4ab5902 -300        -50        78,972     -      -      188x118
 ====  ============  =====  ===========  =========  =========  =====  =====  ======
 
 The core is in um, and its outline follows the synthesised area at 50%
@@ -519,3 +520,97 @@ power as specified are the next changes.
 The project's own checks passed: SLVT 11.7% of 84,185 cells, scan 16 chains
 of 407 or 408 flops (+0.18%), the shift run, the floorplan check (55.6%,
 bands 60.5%, 66.0% and 52.8%), the four-state check and the clock report.
+
+14 P20: queue state behind a registered pop
+===========================================
+
+P18 left the in2reg class at -118.8 ps, in the queue pointers behind the
+head check. The result tags reach a queue about 800 ps into the cycle, the
+tag compare and the source-ready terms give the head issue near 950 ps, and
+the pop then selected the next value of 18 flops in each queue: the read
+pointer, the count, the drain, last-room and full flags and the head select.
+The fanout buffer of the pop and the pointer update took the rest of the
+cycle:
+
+::
+
+   GROUP    -118.8     7  u_queue_1.read_q             from res_tag_0[1]
+   GROUP    -112.1     7  u_queue_1.count_q            from res_tag_0[1]
+   GROUP    -107.1     1  u_queue_1.last_room          from res_tag_0[1]
+   GROUP     -64.7     1  u_queue_1.popped_select_q    from res_tag_0[1]
+
+The change was placed in two steps at 2 threads on the frozen outline. The
+first step (commit 9d2ae07) held the read pointer and the count for both
+outcomes of the pop, picked in the next cycle by a pop flop on ``clk``, and
+left the three flags as single flops with the pop at their inputs, so the
+pop drove five flops. The pointers left the worst paths. The flags were
+placed away from the pop, however, which reached them over a wire of 15 to
+25 um and a multiplexer:
+
+::
+
+   GROUP     -76.3     1  u_queue_3.full               from res_tag_0[1]
+   GROUP     -75.9     1  u_queue_4.draining           from res_tag_0[0]
+   GROUP     -64.0     1  u_queue_5.popped_select_q    from res_tag_0[2]
+   GROUP     -41.1     1  u_queue_5.pointer_select_q   from res_tag_0[2]
+
+In the same placement the reads of the flags had +49.1 ps or more
+(``u_steering.tail`` from ``u_queue_5.draining``), against +1.4 ps in P18,
+which left room for a pick behind them. The second step (commit 4ab5902)
+therefore holds the flags for both outcomes as well, as the two drain
+outcomes and the kept count at 63 and at 64, and picks them with the
+pointers (Datasheet 9.3). The reset of the head select moved ahead of the
+pop, into the head valid and the drop, so each pop drives two flops with no
+gate after them. Every endpoint of the pop passes:
+
+::
+
+   GROUP       5.5     1  u_queue_2.state_select_q     from res_tag_0[6]
+   GROUP       5.5     1  u_queue_2.popped_select_q    from res_tag_0[6]
+   GROUP     -33.2     1  u_queue_5.popped_flush_q     from flush_id[0]
+
+The worst queue endpoint is now the flush compare of a head word, which the
+pop does not reach.
+
+The block as a whole did not follow. Global placement put the window at the
+west edge, with its flops at a mean x of 35 um against 159 um in P18, and
+the dispatch buffer and the issue registers moved with it. The paths
+between the window and the issue registers, and the scan enable tree into
+the window, then failed:
+
+::
+
+   class        slack_ps  startpoint                                    endpoint
+   in2reg         -171.7  scan_en                                       u_window.older_q[113]$_SDFFE_PN0P_/SE
+   reg2reg        -299.7  u_window.tag_q[36]$_SDFF_PN0_/QN              u_issue_select.second_q[33]$_SDFF_PN0_/D
+   reg2out        -102.6  u_issue_select.head_select_q[1]$_SDFF_PN0_/QN iss_uop_5[13]
+
+None of these three paths passes through a queue, and the window and the
+issue select are unchanged in the RTL. The figures of both steps are given
+below.
+
+==================  ==========  ==============  ==========
+Class               P18 (ps)    P20 first step  P20 (ps)
+==================  ==========  ==============  ==========
+reg2reg             -37.2       -15.9           -299.7
+in2reg              -118.8      -76.3           -171.7
+reg2out             49.2        72.3            -102.6
+worst queue in2reg  -118.8      -76.3           -33.2
+TNS (ns)            -10         -1.9            -50.5
+Cells               79,616      79,318          78,972
+==================  ==========  ==============  ==========
+
+The reads of the picked flags were not measured on a placement with the
+window in place. In P20 they run at -22.6 to -46.0 ps into
+``u_ready_time.r2_payload``, whose worst path from the steering registers
+(``u_steering.w_bound_q``) reads -46.6 ps in the same placement. The block
+started at 52.4% utilization on the frozen outline and ended placement at
+54.3%, and the floorplan check passed.
+
+``make test`` passed on both commits, with 29 of 30 and 17 of 20 mutants
+caught, one more proved equivalent, and the survivors listed in the
+Verification Plan, section 5. The mutants drawn in the queue were caught.
+``make xcheck`` passed on both. The window was not constrained and the
+placement was not repeated, so the in2reg target of -55 ps is met in the
+queues and missed in the block. Hold, the clock tree and routing were not
+run.
