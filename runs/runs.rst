@@ -601,7 +601,7 @@ Cells               79,616      79,318          78,972
 ==================  ==========  ==============  ==========
 
 The reads of the picked flags were not measured on a placement with the
-window in place. In P20 they run at -22.6 to -46.0 ps into
+window in place. In P20 they run at -5.5 to -46.0 ps into
 ``u_ready_time.r2_payload``, whose worst path from the steering registers
 (``u_steering.w_bound_q``) reads -46.6 ps in the same placement. The block
 started at 52.4% utilization on the frozen outline and ended placement at
