@@ -51,22 +51,32 @@ module issue_queue (
   // Registers
   // ==========================================================================
 
-  logic [6:0]  read_q;
   logic [6:0]  write_q;
-  logic        drain_q;
   logic [6:0]  boundary_q;
   logic [6:0]  drain_rob_q;
   logic [6:0]  drain_rob_next;
   logic        dropping_q;
 
-  // The count and its room flags are registers of their own, since
-  // steering reads them early in the cycle
-  logic [6:0]  count_q;
-  logic        last_room_q;
-  logic        full_q;
+  // Queue state for both outcomes of the last pop, picked by the
+  // registered pop
+  logic [6:0]  read_kept_q;
+  logic [6:0]  read_popped_q;
+  logic [6:0]  count_kept_q;
+  logic [6:0]  count_popped_q;
+  logic        drain_kept_q;
+  logic        drain_popped_q;
+  logic        count_63_q;
+  logic        count_64_q;
+  logic        state_select_q;
+  logic [6:0]  read_pointer;
+  logic [6:0]  count;
+  logic        drain;
   logic        head_valid;
 
-  assign head_valid = count_q != 7'd0;
+  assign read_pointer = state_select_q ? read_popped_q : read_kept_q;
+  assign count        = state_select_q ? count_popped_q : count_kept_q;
+  assign drain        = state_select_q ? drain_popped_q : drain_kept_q;
+  assign head_valid   = !reset && count != 7'd0;
 
   // ==========================================================================
   // Banks
@@ -93,8 +103,8 @@ module issue_queue (
   logic        even_write;
   logic        odd_write;
 
-  assign even_address = read_q[5:1] + 5'd1;
-  assign odd_address  = read_q[5:1] + 5'(read_q[0]);
+  assign even_address = read_pointer[5:1] + 5'd1;
+  assign odd_address  = read_pointer[5:1] + 5'(read_pointer[0]);
   assign even_write   = append_valid && !write_q[0];
   assign odd_write    = append_valid && write_q[0];
 
@@ -138,7 +148,7 @@ module issue_queue (
   logic [45:0] next_word;
 
   always_comb begin
-    if (read_q[0]) begin
+    if (read_pointer[0]) begin
       next_word = bypass_even_q ? bypass_data_q : even_data;
     end else begin
       next_word = bypass_odd_q ? bypass_data_q : odd_data;
@@ -162,11 +172,12 @@ module issue_queue (
   logic        pop;
 
   // Scoreboard reads come from registers early in the cycle, and only the
-  // tag compare follows the pins
+  // tag compare follows the pins. Reset is taken in the head valid and the
+  // drop, so that the pop needs no reset gate at the select flops.
   assign source1_ready = !head[30] || ready_lookup(ready_bits, head[37:31]) || tag_hit(res_tag, head[37:31]);
   assign source2_ready = !head[22] || ready_lookup(ready_bits, head[29:23]) || tag_hit(res_tag, head[29:23]);
   assign flush_block   = popped_select_q ? popped_flush_q : kept_flush_q;
-  assign drop          = drain_q && (dropping_q || (popped_select_q ? popped_drop_q : kept_drop_q));
+  assign drop          = drain && !reset && (dropping_q || (popped_select_q ? popped_drop_q : kept_drop_q));
   assign head_issue    = head_valid && !drop && !flush_block && source1_ready && source2_ready;
   assign pop           = head_issue || drop;
 
@@ -174,10 +185,9 @@ module issue_queue (
   // Head register
   // ==========================================================================
 
-  // The pop follows the pins. The head register is kept as two words, the
-  // head if kept and the head if popped, both written at every edge, and
-  // the registered pop picks one of them in the next cycle, so the pop
-  // drives one flop instead of the whole word.
+  // The head register is kept as two words, the head if kept and the head
+  // if popped, both written at every edge, and the registered pop picks
+  // one of them in the next cycle.
   logic [45:0] kept_q;
   logic [45:0] popped_q;
   logic [45:0] kept_word;
@@ -190,15 +200,15 @@ module issue_queue (
       kept_word   = '0;
       popped_word = '0;
     end else begin
-      kept_word   = (append_valid && count_q == 7'd0) ? append_payload : head;
-      popped_word = count_q > 7'd1 ? next_word : (append_valid ? append_payload : head);
+      kept_word   = (append_valid && count == 7'd0) ? append_payload : head;
+      popped_word = count > 7'd1 ? next_word : (append_valid ? append_payload : head);
     end
   end
 
   always_ff @(posedge queue_clk) begin
     kept_q          <= kept_word;
     popped_q        <= popped_word;
-    popped_select_q <= !reset && pop;
+    popped_select_q <= pop;
   end
 
   // Both head words are compared a cycle ahead, with the flush id on the
@@ -223,46 +233,43 @@ module issue_queue (
   // Pointers and flush drain
   // ==========================================================================
 
-  // The pop follows the pins, so both outcomes are formed ahead of it and
-  // kept apart, which stops synthesis from folding the pop into the adders
-  // as a carry.
   logic [6:0]  write_next;
-  (* keep *) logic [6:0]  count_kept;
-  (* keep *) logic [6:0]  count_popped;
-  (* keep *) logic [6:0]  read_kept;
-  (* keep *) logic [6:0]  read_popped;
-  logic        drain_kept;
-  logic        drain_popped;
+  logic [6:0]  count_kept;
+  logic [6:0]  read_popped;
   logic        starts_drain;
 
   assign write_next   = write_q + 7'(append_valid);
-  assign starts_drain = flush_valid && !drain_q;
+  assign count_kept   = count + 7'(append_valid);
+  assign read_popped  = read_pointer + 7'd1;
+  assign starts_drain = flush_valid && !drain;
 
-  // No append reaches a draining queue, so its boundary is its write pointer
-  always_comb begin
+  // Both outcomes of the pop, written at every edge. No append reaches a
+  // draining queue, so its boundary is its write pointer.
+  always_ff @(posedge clk) begin
     if (reset) begin
-      count_kept   = '0;
-      count_popped = '0;
-      read_kept    = '0;
-      read_popped  = '0;
-      drain_kept   = 1'b0;
-      drain_popped = 1'b0;
+      read_kept_q    <= '0;
+      read_popped_q  <= '0;
+      count_kept_q   <= '0;
+      count_popped_q <= '0;
+      drain_kept_q   <= 1'b0;
+      drain_popped_q <= 1'b0;
+      count_63_q     <= 1'b0;
+      count_64_q     <= 1'b0;
     end else begin
-      count_kept   = count_q + 7'(append_valid);
-      count_popped = count_q + 7'(append_valid) - 7'd1;
-      read_kept    = read_q;
-      read_popped  = read_q + 7'd1;
-      drain_kept   = drain_q ? read_kept != boundary_q : starts_drain && count_kept != 7'd0;
-      drain_popped = drain_q ? read_popped != boundary_q : starts_drain && count_popped != 7'd0;
+      read_kept_q    <= read_pointer;
+      read_popped_q  <= read_popped;
+      count_kept_q   <= count_kept;
+      count_popped_q <= count_kept - 7'd1;
+      drain_kept_q   <= drain ? read_pointer != boundary_q : starts_drain && count_kept != 7'd0;
+      drain_popped_q <= drain ? read_popped != boundary_q : starts_drain && count_kept != 7'd1;
+      count_63_q     <= count_kept == 7'd63;
+      count_64_q     <= count_kept == 7'd64;
     end
   end
 
+  // The pop is low in reset, so this flop and the head select reset with it
   always_ff @(posedge clk) begin
-    count_q     <= pop ? count_popped : count_kept;
-    read_q      <= pop ? read_popped : read_kept;
-    drain_q     <= pop ? drain_popped : drain_kept;
-    last_room_q <= pop ? count_kept == 7'd64 : count_kept == 7'd63;
-    full_q      <= !pop && count_kept == 7'd64;
+    state_select_q <= pop;
   end
 
   // A second flush keeps the older id until the first drop
@@ -270,7 +277,7 @@ module issue_queue (
     drain_rob_next = drain_rob_q;
     if (reset) begin
       drain_rob_next = '0;
-    end else if (drain_q) begin
+    end else if (drain) begin
       if (flush_valid && !dropping_q && !younger(flush_rob, drain_rob_q)) begin
         drain_rob_next = flush_rob;
       end
@@ -290,7 +297,7 @@ module issue_queue (
       dropping_q  <= 1'b0;
     end else begin
       write_q <= write_next;
-      if (drain_q) begin
+      if (drain) begin
         dropping_q <= dropping_q || drop;
       end else if (flush_valid) begin
         boundary_q  <= write_next;
@@ -299,9 +306,11 @@ module issue_queue (
     end
   end
 
+  // After a pop the queue has its last room where the kept count is 64,
+  // and it is never full
   assign head_payload = head;
-  assign last_room    = last_room_q;
-  assign full         = full_q;
-  assign draining     = drain_q;
+  assign last_room    = state_select_q ? count_64_q : count_63_q;
+  assign full         = !state_select_q && count_64_q;
+  assign draining     = drain;
 
 endmodule
