@@ -40,6 +40,7 @@ P16   detail place  b05c700 -318        -294       78,376     -      -      192x
 P17   detail place  19c1aec -89         -17        79,148     -      -      192x120
 P18   detail place  45ed8e1 -37         -10        79,616     -      -      193x120
 P20   detail place  4ab5902 -300        -50        78,972     -      -      188x118
+P21   global place  trial  -138         -57        -          -      -      188x118
 E1    eco, stopped  5bf557f -355 (eco)  -281       84,817     +20    -      188x117
 E2    eco, stopped  5bf557f -           -          84,817     -      -      188x117
 ====  ============  =====  ===========  =========  =========  =====  =====  ======
@@ -712,7 +713,42 @@ started at 52.4% utilization on the frozen outline and ended placement at
 ``make test`` passed on both commits, with 29 of 30 and 17 of 20 mutants
 caught, one more proved equivalent, and the survivors listed in the
 Verification Plan, section 5. The mutants drawn in the queue were caught.
-``make xcheck`` passed on both. The window was not constrained and the
-placement was not repeated, so the in2reg target of -55 ps is met in the
-queues and missed in the block. Hold, the clock tree and routing were not
+``make xcheck`` passed on both. Hold, the clock tree and routing were not
 run.
+
+P20 was placed again at 12 threads, the thread count of the routed passes,
+and gave the same figures to the tenth of a picosecond (-299.7 ps reg2reg,
+-50.5 ns TNS), so the window's move comes from the netlist and not from the
+thread count.
+
+16 P21: placement region for the window
+=======================================
+
+The Datasheet places the window east of centre in the north band, and the
+flow leaves that to the placer. Trial P21 put the 1,016 window registers in
+an inclusive region from 60% of the core width to its east edge and 50 um
+up from the top of the macro band, created by script after the macros. Only
+the registers carry the window's name in the flat netlist, so its logic was
+not in the region.
+
+The placer gives a region a bin grid of its own and takes its area out of
+the rest of the core, so the other cells were spread at a density of 0.65
+instead of 0.62 around it (GPL-0302). The window's registers then stood
+east of centre (x from 117 to 182 um), but the steering loop and the
+ready-time stages around the region lost 100 ps or more, and the detailed
+placer failed on four window registers that it could not legalise inside
+the region (DPL-0008):
+
+::
+
+   GROUP    -138.4    29  u_ready_time.r2_queue_q      from u_dispatch_buffer.row_select_q[13]
+   GROUP    -109.3    24  u_steering.s_prefer_q        from u_steering.w_bound_q[3]
+   GROUP    -104.6    98  u_ready_time.r2_time_q       from u_dispatch_buffer.row_select_q[4]
+   [WARNING DPL-0008] Region placement check failed (4).
+
+The figures are those of the global placement after repair, read on the
+database that the failed detailed placement wrote (TNS -57.3 ns). The
+region was not landed. The window's position stays open, with the RTL of
+P20 on main: its queue paths meet the target, and the block misses it
+wherever the window lands west.
+
