@@ -169,7 +169,9 @@ The sign-off command's mutant check draws 30 mutants over all modules and 20
 in control logic. The run of ``make test`` on commit 45ed8e1 caught 29 of 30
 and 17 of 20, with one more proved equivalent, which passes its bars of 85%
 and 70%. The run on commit d836769, with the room edges in the ``window``
-run, drew the same mutants and gave the same result. The run on commit
+run, drew the same mutants and gave the same result, as did the runs on
+commits 9d2ae07 and 4ab5902, with the queue state behind a registered pop,
+where every mutant drawn in the queue was caught. The run on commit
 130cb3b had caught 29 of 30 and 19 of 20. The survivors are listed below. The one in ``queue_sram.sv`` cannot be shown by
 any test in a zero-delay simulation. Earlier draws also left
 ``ready_time.sv`` lines 128, 139, 168 and 226 and ``issue_window.sv:188``.
