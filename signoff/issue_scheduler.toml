@@ -71,10 +71,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
 
-# The ring_clk segment of chain 7 joins the clk flops through a lockup latch
+# The ring_clk segment joins the clk flops of its chain through a lockup
+# latch, whose chain number follows the stitching by location
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_7"]
+names  = ["scan_lockup_*"]
 reason = "scan lockup latch between the ring_clk and clk segments of one chain"
 
 # ----------------------------------------------------------------------
