@@ -41,6 +41,7 @@ P17   detail place  19c1aec -89         -17        79,148     -      -      192x
 P18   detail place  45ed8e1 -37         -10        79,616     -      -      193x120
 P20   detail place  4ab5902 -300        -50        78,972     -      -      188x118
 P21   global place  trial  -138         -57        -          -      -      188x118
+P19   GDS           e20b157 -150 (SS)   -23        85,169     -24    0      188x118
 E1    eco, stopped  5bf557f -355 (eco)  -281       84,817     +20    -      188x117
 E2    eco, stopped  5bf557f -           -          84,817     -      -      188x117
 ====  ============  =====  ===========  =========  =========  =====  =====  ======
@@ -752,3 +753,94 @@ region was not landed. The window's position stays open, with the RTL of
 P20 on main: its queue paths meet the target, and the block misses it
 wherever the window lands west.
 
+17 P19: third routed pass, steering rework, wider top straps
+============================================================
+
+P19 ran ``make signoff NUM_CORES=12`` in one piece on a fresh clone of commit
+e20b157, from synthesis to the sign-off run and the own checks. Its RTL is
+the steering rework of P18. Against P14 the flow changed in three places:
+setup repair after the tree is on again, since P18 placed within 120 ps with
+10 ns of TNS; the M8 and M9 straps are 1.8 um wide at 7.2 um instead of
+1.6 um at 21.6 um; and each bump of the array feeds every M9 strap of its
+net under a pad of 16 um, on every array site over the core (15 bumps)
+instead of one point on each of 8 bumps.
+
+The pad model was tried first on the P14 layout, with the P14 grid, by
+``signoff run --only ir``. The drop fell from 26.4% to 6.1% on VDD and from
+22.1% to 8.7% on VSS. The worst tiles stayed in the bank band along the south
+edge, where VSS lay 45 mV up over its whole width, so the straps were widened
+as well.
+
+The stages read:
+
+==============  ==========  =================================================
+Stage           Time        Result
+==============  ==========  =================================================
+synth           10 min      79,616 cells
+place           18 min      reg2reg -25.3 ps, in2reg -127.3 ps, TNS -10.5 ns
+cts             48 min      setup repair to -53.9 ps (12 min), 4,679 hold
+                            buffers (30 min)
+global route    8 min       no overflow, M2 63.4%, M7 4.3%, total 40.4%
+detailed route  3 h 26 min  0 violations after the eighth iteration, 32.3 GB
+final           10 min     fill, final report, GDS
+sign-off        24 min     SIGNOFF FAIL, 24 checks passed
+==============  ==========  =================================================
+
+::
+
+   [INFO DRT-0199]   Number of violations = 34827.
+   [INFO DRT-0199]   Number of violations = 6985.
+   [INFO DRT-0199]   Number of violations = 6178.
+   [INFO DRT-0199]   Number of violations = 151.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 0.
+
+After the tree, with estimated parasitics, the worst paths were the result
+tags into the queue pointers, which P20 changes, and the R1 to R2 stage of
+the ready-time prediction:
+
+::
+
+   GROUP     -47.3     1  u_queue_4.draining           from res_tag_0[5]
+   GROUP     -43.4     7  u_queue_4.count_q            from res_tag_0[5]
+   GROUP     -33.4    88  u_ready_time.r2_time_q       from u_dispatch_buffer.row_select_q[11]
+   GROUP     -27.1    24  u_steering.s_fits_q          from u_steering.s_dest_time[34]
+
+The clock gate enables of the ready-time rows, the worst class of P14, were
+no longer among them. The global router used M7 for 4.3% of its capacity
+and M2 for 63.4%, and the detailed router took 34 minutes longer than in
+P14, most of it in the first two iterations.
+
+Against P14, the sign-off changed as follows:
+
+==============  ============================  ================================
+Item            P14                           P19
+==============  ============================  ================================
+setup, SS       -359 ps, 2,590 endpoints      -150 ps, 988 endpoints
+setup, TT       -29 ps                        pass
+hold            -6.9 ps, scan_in port paths   -23.6 ps, scan_in[15], 1 path
+slew, SS        101 pins, worst 0.403 ns      44 pins, worst 0.344 ns
+IR drop         26.4% VDD, 22.1% VSS          3.2% VDD, 3.1% VSS
+power           83.2 mW                       83.8 mW
+cells           84,185                        85,169
+routing, DRC    pass                          pass
+LVS             pass                          pass
+structure       pass                          fail, lockup latch name
+==============  ============================  ================================
+
+::
+
+   fail setup/func/SS: -0.15015 ns (at least 0), u_dispatch_buffer.row_select_q[2]$_DFF_P_/QN to u_ready_time.r2_time_q[82]$_SDFF_PN0_/D; 988 of 13915 endpoints miss, by 23.4 ns in all
+   fail drop/VDD: 3.2031 % (at most 2), 22.4 mV at u_queue_1.u_bank_even.u_sram (43.92, 24.72)
+   fail drop/VSS: 3.1249 % (at most 2), 21.9 mV at u_queue_5.u_bank_odd.u_sram (182.328, 23.952)
+   SIGNOFF FAIL issue_scheduler (not signed off): 24 passed; failed: structure, slack, record; open: ir, electrical
+
+The structure check failed because the lockup latch of the ring segment
+came in chain 6 this time, while the configuration allowed it under its P14
+name in chain 7. With the name as a pattern (commit 268e58e) the check passes
+on the P19 layout (``signoff run --only structure``). The record check failed
+because the figures moved from those of P14, and the ``--record`` run that
+renews them was not made in this pass. The flow's own drop analysis in its
+final report read 2.0% on VDD and 1.9% on VSS, with its own feed points. The
+own checks ran after the sign-off run and were not read before this record
+was written.

@@ -18,21 +18,21 @@ port, the logic above them, and the M8 and M9 straps.
 
 ## Status
 
-The block is not signed off. The function is closed on RTL. Run P14 was one
-`make signoff` on a fresh clone of commit a845171, from synthesis through
-GDS, the views, the full `signoff run` in both modes and every corner, and
-the own checks. Its layout holds the frozen RTL of commit 5bf557f, and the
-run failed setup, hold, slew and IR drop. Routing, DRC and LVS now pass.
-Every failed item stands in signoff/pending with its figure, and the run is
-recorded in runs/runs.rst, section 13. With those rows, the run with
-`--record` on the P14 layout gives SIGNOFF OPEN (25 checks pass; slack,
-electrical and ir open) and wrote runs/signoff.csv.
+The block is not signed off. The function is closed on RTL. Run P19 was one
+`make signoff NUM_CORES=12` on a fresh clone of commit e20b157, from
+synthesis through GDS, the views, the full `signoff run` in both modes and
+every corner, and the own checks. Its layout holds the steering rework
+(commits b05c700 to 45ed8e1), the new M8 and M9 straps and bump pads, and
+setup repair after the tree. The run failed setup at SS, hold on one scan input, slew and IR drop, and its structure check failed on the lockup latch's name; routing, DRC, LVS, the gate-level bench, equivalence, crossings and clocks pass. Every failed item stands in
+signoff/pending with its figure, and the run is recorded in runs/runs.rst,
+section 17.
 
-Since P14, main holds a rework of the steering loop (commits b05c700 to
-45ed8e1, from the P10 and P14 report lines). Placed alone in trial P18 it
-reads -37 ps reg2reg and -119 ps in2reg, against -208 and -174 ps for the
-frozen RTL, and it has not been routed. Bench figures in the table come from
-the landed commit, layout figures from P14.
+Since P19, main holds the queue state behind a registered pop (P20, commit
+4ab5902) and the ECO stage between routing and the finish. P20 meets the
+in2reg target in every queue, but its placement put the window at the west
+edge, and the block placed at -300 ps reg2reg; neither change has been
+routed. Bench figures in the table come from the landed commit, layout
+figures from P19.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -42,23 +42,23 @@ the landed commit, layout figures from P14.
 | Issue peak | 6 per cycle | 6 | bench `workload` |
 | Dispatch-to-issue latency | at most 8 cycles | 6 | bench `workload` |
 | Line and branch coverage | sign-off bars | pass | `signoff --only coverage` |
-| Mutants caught | 85% of all, 70% of control | 29 of 30, 17 of 20 | `make test`, commit d836769 |
-| Gate-level bench, equivalence | pass | pass | P14 `signoff run` |
-| Setup, slow corner, routed | 0 ps | -359 ps, 2,590 endpoints | P14 `signoff run` |
-| Setup, placed, with OCV | within 55 ps | -208 ps (P14); -37 reg2reg, -119 in2reg (P18) | detailed placement |
-| Hold, both modes | 0 ps | -6.9 ps at FF on 4 scan_in paths | P14 `signoff run` |
-| Slew | Liberty, 0.32 ns | 101 pins over, worst 0.403 ns | P14 `signoff run` |
+| Mutants caught | 85% of all, 70% of control | 29 of 30, 17 of 20 | `make test`, commit 4ab5902 |
+| Gate-level bench, equivalence | pass | pass | P19 `signoff run` |
+| Setup, slow corner, routed | 0 ps | -150 ps, 988 endpoints (TT passes) | P19 `signoff run` |
+| Setup, placed, with OCV | within 55 ps | -25 reg2reg, -127 in2reg (P19); queues -33, block -300 with the window moved west (P20) | detailed placement |
+| Hold, both modes | 0 ps | -23.6 ps at SS on one scan_in path | P19 `signoff run` |
+| Slew | Liberty, 0.32 ns | 44 pins over at SS, worst 0.344 ns | P19 `signoff run` |
 | Clock pin slew | 60 ps at TT | 34 ps | P14 `signoff run` |
-| Static IR drop | 2% of the supply | 26.4% VDD, 22.1% VSS | P14 `signoff run` |
-| Router violations, DRC, LVS | none | 0, pass, pass | P14 `signoff run` |
-| Power, sustained workload | none set | 83.2 mW, 60.6 mW of it in the banks | P14 `signoff run` |
+| Static IR drop | 2% of the supply | 3.2% VDD, 3.1% VSS | P19 `signoff run` |
+| Router violations, DRC, LVS | none | 0, pass, pass | P19 `signoff run` |
+| Power, sustained workload | none set | 83.8 mW, 60.6 mW of it in the banks | P19 `signoff run` |
 | SLVT share | at most 28% of cells | 11.7% of 84,185 | P14, `make check-vt-final` |
 | Scan chains | 16, balanced within 10% | 16 of 407 or 408 flops (+0.18%) | P14, `make check-scan` |
 | Scan shift through every chain | pattern seen at `scan_out` | pass | P14, `make scan-sim` |
 | Outline and pins | 1.6:1, 50% starting, pin sides and order | pass, 55.6% at the end | P14, `make check-floorplan-final` |
 | Four-state reset check | no unknown control output | pass, fails on its fault patch | `make xcheck` |
 | Withdrawn 64x64 shape | build fails if present | fails on the fault patch | `make check-macros`, `[[fault]]` |
-| Cells | about 48,000 | 74,713 synthesised, 84,185 final (P14); 79,616 synthesised (P18) | P14, P18 |
+| Cells | about 48,000 | 79,628 synthesised, 85,169 final | P19 `signoff run` |
 
 The own checks of the routed block run as `make own-checks`. The clock
 report (`make clock-report`) gives an insertion delay of 303 to 363 ps at the
@@ -75,15 +75,32 @@ flow keeps this outline from commit 9090fb6 on; P11 and P14 still computed
 it at synthesis and stood 0.27 um lower. Later RTL changes need a reason from
 a report, a review or a failing test, and each names it in runs/runs.rst.
 The steering rework after P14 is the first such change, and on the frozen
-outline it starts at 52.4% utilization.
+outline it starts at 52.4% utilization. The queue state behind a registered
+pop (P20) is the second, from the in2reg report lines of P18.
 
 ## Open items
 
-* Setup misses by 359 ps at SS after routing (P14, frozen RTL), in the clock
-  gate enables of the ready-time rows, which take the gate's early clock.
-  The steering rework on main places at -37 ps reg2reg but -119 ps in2reg
-  (P18, target within 55 ps); the result tags into the queue pointers are
-  not yet changed in the RTL, and the rework has not been routed.
+* Setup misses by 150 ps at SS after routing (P19), from the R1 to R2 stage
+  of the ready-time prediction and the result tags into the queue pointers.
+  After the tree these read -33 and -47 ps, and the routed wires add about
+  100 ps. The queue change of P20 meets the in2reg target in the queues but
+  has not been routed.
+* The window's position is left to the placer, and after the queue change it
+  moved to the west edge (P20, -300 ps reg2reg). A placement region for it
+  (P21) took its area from the other cells and cost the steering loop 100 ps,
+  so it was not landed.
+* Hold misses by up to 23.6 ps on one `scan_in` path through its scan port
+  buffer, and 44 pins miss the slew limit (P19). The ECO stage repairs both on
+  the routed block in its own view (E1), but its detailed route needs about
+  30 GB and has not yet run to the end on a routed block.
+* Static drop is 3.2% on VDD and 3.1% on VSS against 2% (P19, from 26.4%
+  and 22.1% in P14), at the banks. The banks' Liberty power with 0.5 mW added
+  gives 60.6 mW of the 83.8 mW, while the specification takes each bank at
+  0.5 mW, and the locked limit adds to Liberty rather than replacing it.
+* P19 ran with the lockup latch allowed under its P14 name, and its
+  structure check failed because stitching gave it chain 6. The
+  configuration allows it by pattern since commit 268e58e, and the structure
+  check then passes on the P19 layout.
 * The steering rework was not proved equivalent to the frozen RTL; the bench
   is its only check. Its stall logic leaves three new mutant survivors
   (`steering.sv` lines 248 and 255). The window run now reaches every
@@ -91,17 +108,8 @@ outline it starts at 52.4% utilization.
   line, but these three need a group with a gap in its valid slots, which no
   legal input gives; the verification plan lists them with that reason, and
   the sign-off command does not prove two of them equivalent.
-* Hold misses by up to 6.9 ps on four `scan_in` paths through the scan port
-  buffers, and 101 pins miss the slew limit. The ECO stage (`make eco`)
-  repairs both on the routed block in its own view (E1), but its detailed
-  route needs at least 27 GB and has not yet finished on this block.
-* Static drop is 26.4% and 22.1% against 2%. The banks' Liberty power with
-  0.5 mW added gives 60.6 mW, while the specification takes each bank at
-  0.5 mW, and the locked limit adds to Liberty rather than replacing it; the
-  M8 and M9 straps (1.6 um, 0.401 ohm per square in sign-off) and four feed
-  points per net do not carry the current.
-* `make signoff` ran in one piece from a clean checkout for P14, with the
-  RTL of 5bf557f; the current main has not been through it.
+* CI takes about 35 minutes against an aim of 20, most of it in global
+  placement (15 minutes) and the mutants (7 minutes).
 * The design is about 1.55 times the planned 48,000 cells, at the lowest
   window size the plan allows, and the rework adds 6.6%.
 * A stream of independent class-4 ops is held to 3.5 dispatches per cycle by
