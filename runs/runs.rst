@@ -841,6 +841,14 @@ name in chain 7. With the name as a pattern (commit 268e58e) the check passes
 on the P19 layout (``signoff run --only structure``). The record check failed
 because the figures moved from those of P14, and the ``--record`` run that
 renews them was not made in this pass. The flow's own drop analysis in its
-final report read 2.0% on VDD and 1.9% on VSS, with its own feed points. The
-own checks ran after the sign-off run and were not read before this record
-was written.
+final report read 2.0% on VDD and 1.9% on VSS, with its own feed points.
+
+The project's own checks passed: SLVT 12.4% of 85,169 cells, scan 16 chains
+of 404 or 405 flops (+0.12%), the shift run, the floorplan check (56.5%,
+bands 59.6%, 65.8% and 54.2%), the four-state check and the clock report:
+
+::
+
+   clk        flops       6396     298.1     342.0     375.8      77.7
+   clk        macros        24     311.5     344.6     356.0      44.4
+   ring_clk   flops         85     106.4     110.3     117.1      10.7

@@ -52,18 +52,18 @@ figures from P19.
 | Static IR drop | 2% of the supply | 3.2% VDD, 3.1% VSS | P19 `signoff run` |
 | Router violations, DRC, LVS | none | 0, pass, pass | P19 `signoff run` |
 | Power, sustained workload | none set | 83.8 mW, 60.6 mW of it in the banks | P19 `signoff run` |
-| SLVT share | at most 28% of cells | 11.7% of 84,185 | P14, `make check-vt-final` |
-| Scan chains | 16, balanced within 10% | 16 of 407 or 408 flops (+0.18%) | P14, `make check-scan` |
-| Scan shift through every chain | pattern seen at `scan_out` | pass | P14, `make scan-sim` |
-| Outline and pins | 1.6:1, 50% starting, pin sides and order | pass, 55.6% at the end | P14, `make check-floorplan-final` |
+| SLVT share | at most 28% of cells | 12.4% of 85,169 | P19, `make check-vt-final` |
+| Scan chains | 16, balanced within 10% | 16 of 404 or 405 flops (+0.12%) | P19, `make check-scan` |
+| Scan shift through every chain | pattern seen at `scan_out` | pass | P19, `make scan-sim` |
+| Outline and pins | 1.6:1, 50% starting, pin sides and order | pass, 56.5% at the end | P19, `make check-floorplan-final` |
 | Four-state reset check | no unknown control output | pass, fails on its fault patch | `make xcheck` |
 | Withdrawn 64x64 shape | build fails if present | fails on the fault patch | `make check-macros`, `[[fault]]` |
 | Cells | about 48,000 | 79,628 synthesised, 85,169 final | P19 `signoff run` |
 
-The own checks of the routed block run as `make own-checks`. The clock
-report (`make clock-report`) gives an insertion delay of 303 to 363 ps at the
-flops of `clk` and 336 to 360 ps at the bank clock pins, 61 ps of skew over
-all 6,464 sinks (P14, SS).
+The own checks of the routed block run as `make own-checks`, and all passed
+on P19. The clock report (`make clock-report`) gives an insertion delay of
+298 to 376 ps at the flops of `clk` and 312 to 356 ps at the bank clock pins,
+78 ps of skew over all 6,420 sinks (P19, SS).
 
 ## RTL freeze
 
