@@ -128,6 +128,12 @@ route: cts
 # failed ECO leaves 5_route.odb as it was, so the route stage is not rerun.
 ROUTE_BASE := $(RESULTS)/5_route_base
 
+# With ECO_ROUTE = 0 a repair that needs new wires is listed in the stage's
+# log and not kept, since the router's first iteration on the routed block
+# outgrew this machine's memory (runs, E3). A repair that changes nothing
+# passes the routed block on either way.
+ECO_ROUTE ?= 0
+
 eco: route
 	@$(STAGE) eco $(STAMPS) --inputs $(STAMPS)/route.sha256 flow/eco.tcl $(SETTINGS) flow/cts.mk flow/route.mk \
 	    --outputs $(RESULTS)/5_route.odb -- \
@@ -138,9 +144,14 @@ eco: route
 	            echo "eco: $(ROUTE_BASE).odb is gone, run the route stage again"; exit 1; \
 	        fi; \
 	        rm -f $(RESULTS)/5_4_eco.odb; \
-	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT_ODB=5_route_base.odb; \
-	        grep -q "^eco: 0 router violations" $(LOGS)/5_4_eco.log; \
-	        mv $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
+	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT_ODB=5_route_base.odb \
+	            ECO_ROUTE=$(ECO_ROUTE); \
+	        if grep -q "^eco: repair not routed" $(LOGS)/5_4_eco.log; then \
+	            cp $(ROUTE_BASE).odb $(RESULTS)/5_route.odb; \
+	        else \
+	            grep -q "^eco: 0 router violations" $(LOGS)/5_4_eco.log; \
+	            mv $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb; \
+	        fi'
 
 final: eco
 	@$(STAGE) final $(STAMPS) --inputs $(STAMPS)/eco.sha256 flow/final_report_pre.tcl flow/check_withdrawn.py $(SETTINGS) flow/route.mk \

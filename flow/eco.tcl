@@ -76,11 +76,19 @@ log_cmd global_route -start_incremental
 # Repair
 # ----------------------------------------------------------------------
 
-repair_design_helper
+# Margins of the repair on the routed block, against the 20% and 20 ps of
+# placement, the tree and global routing: the parasitics are now extracted
+# from the wires themselves, and what is left is the difference to the
+# sign-off extraction and to the block seen inside a top, a few ps of hold.
+# A repair that finds nothing to do leaves the block as routed.
+set eco_slew_margin 5
+set eco_cap_margin  5
+set eco_hold_margin 6
+log_cmd repair_design -verbose -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # No hold buffer may take a setup slack below zero, so that setup, which
 # misses at SS in the RTL, is not made worse by the repair.
-log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+log_cmd repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -verbose
 
 # ----------------------------------------------------------------------
 # Placement of new and resized cells
@@ -205,6 +213,20 @@ dict for {name net} $changed_nets {
 puts "eco: [llength $added] cells added, [llength $resized] resized, $removed removed,\
     [dict size $changed_nets] nets to route again"
 
+# The router's first iteration on a routed block of this size visits every
+# clip of the die and outgrew the machine's memory (E3). With ECO_ROUTE = 0
+# a repair that needs new wires is not kept: the stage lists what it would
+# have changed and leaves the routed block as it was, so that the misses
+# stay open in the sign-off run.
+set change [expr {[llength $added] + [llength $resized] + $removed + [dict size $changed_nets]}]
+if {$change > 0 && !$::env(ECO_ROUTE)} {
+    foreach inst [concat $added $resized] {
+        puts "eco: not routed: [$inst getName] [[$inst getMaster] getName]"
+    }
+    puts "eco: repair not routed (ECO_ROUTE = 0), the routed block is kept as it was"
+    exit 0
+}
+
 log_cmd global_route -end_incremental \
     -congestion_report_file $reports/congestion_eco.rpt
 
@@ -228,11 +250,28 @@ foreach net [$block getNets] {
 # Since the unchanged nets have wires, the router takes its first three
 # iterations in incremental mode, which routes the nets without wires and
 # leaves the others out.
+#
+# A repair that changed no cell and no net leaves the wires as routed. The
+# router is then not run, since its first iteration visits every clip of the
+# die whatever the number of changed nets (E3), and the count of violations
+# is read from the route stage's own report, which lists one "violation
+# type" line for each. A missing report fails the stage.
 set drc_report $reports/5_4_eco_drc.rpt
 file delete $drc_report
-log_cmd detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -verbose 1 {*}$pin_access
-set violations [detailed_route_num_drvs]
+if {[llength $added] == 0 && [llength $resized] == 0 && $removed == 0 && [dict size $changed_nets] == 0} {
+    set route_report $reports/5_route_drc.rpt
+    if {![file exists $route_report]} {
+        error "eco: no change to route, and the route stage's report $route_report is missing"
+    }
+    set stream [open $route_report]
+    set violations [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    puts "eco: no change, router not run; $violations violations in $route_report"
+} else {
+    log_cmd detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+        -verbose 1 {*}$pin_access
+    set violations [detailed_route_num_drvs]
+}
 
 # ----------------------------------------------------------------------
 # Routed nets
