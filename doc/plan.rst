@@ -657,9 +657,11 @@ came with it, and takes the copy again only when that stamp changes. A change
 to the ECO therefore reruns the ECO and the finish but not the router, and the
 route stage keeps its own stamp. The routed wires are extracted with the
 kit's rules, as in the final stage, and the result is read for the slow and
-the fast corner. Slew and capacitance are then repaired 20% inside the
-Liberty limits, as after placement and after the tree, and hold to a margin
-of 20 ps, while no hold buffer may take a setup slack below zero. The repair
+the fast corner. Slew and capacitance are then repaired 5% inside the
+Liberty limits, against 20% after placement, after the tree and at global
+route, and hold to a margin of 6 ps against 20 ps, since the parasitics now
+come from the wires themselves; no hold buffer may take a setup slack below
+zero. The repair
 uses only masters that are already placed in the block. Unchanged cells are
 locked while the new and resized cells are legalised, and each new or resized
 cell then takes the pin access that the router stored for placed cells of its
@@ -672,4 +674,10 @@ violation that the detailed router leaves, on an unchanged net that lost its
 wires and on a changed net left without wires, and a failed ECO leaves
 ``5_route.odb`` as it was. The detailed router's first iteration still visits
 the whole die, which needs more memory than this machine has beside other
-runs (Run record, section 18).
+runs (Run record, section 18). Two rules keep the stage within the machine.
+A repair that changes no cell and no net leaves the wires as routed: the
+router is not run, and the router's violation count is read from the route
+stage's own report, whose absence fails the stage. A repair that needs new
+wires is kept only with ``ECO_ROUTE = 1``. With the default of 0 the stage
+lists the cells it would add, leaves ``5_route.odb`` as routed, and the
+misses it saw stay open in the sign-off run (Run record, section 20).
