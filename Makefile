@@ -240,6 +240,9 @@ picture-final: final
 # ----------------------------------------------------------------------
 
 SIGNOFF_OUT := build/signoff/full
+# --record renews runs/signoff.csv from the run, to be committed after a
+# change that moves the main figures
+SIGNOFF_FLAGS ?=
 OWN_REPORT  := build/signoff/own.txt
 
 # Bump feed points from the routed layout, written into the configuration
@@ -269,7 +272,7 @@ check-floorplan-final: final
 
 # Every check of the command in both modes, then the project's own checks
 signoff: views bumps
-	signoff run $(SIGNOFF_CONFIG) -D work=$(WORK_HOME) -j $(NUM_CORES) --out $(SIGNOFF_OUT); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -D work=$(WORK_HOME) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	    $(MAKE) --no-print-directory own-checks; own=$$?; \
 	    exit $$(( status || own ))
 

@@ -4,16 +4,3 @@ issue_scheduler,bench_dispatch_rate,4
 issue_scheduler,bench_issue_peak,6
 issue_scheduler,bench_latency_cycles,6
 issue_scheduler,bench_mismatches,0
-issue_scheduler,cell_area_um2,10930.1
-issue_scheduler,core_area_um2,22071.2
-issue_scheduler,die_area_um2,23724.7
-issue_scheduler,excepted_endpoints,134
-issue_scheduler,exceptions,11
-issue_scheduler,hold_slack_ns,-0.006859
-issue_scheduler,max_delays_ns,1.111
-issue_scheduler,period_ns,1.111
-issue_scheduler,power_mw,83.2462
-issue_scheduler,setup_slack_ns,-0.358977
-issue_scheduler,synth_cells,74725
-issue_scheduler,timed_endpoints,28610
-issue_scheduler,wire_length_um,733369
