@@ -97,8 +97,11 @@ pop (P20) is the second, from the in2reg report lines of P18.
   step (P22). Without the anchors the window went to the west edge on the
   queue change (P20, -300 ps), and neither a placement region (P21) nor a
   seeded start held it. The timing-driven placer reports a worst slack of
-  -444.4 ps in every trial, which no path of the placed block shows; its
-  source was not traced.
+  -444.4 ps in every trial, which no path of the placed block shows: on the
+  global placement result of P22 the flow's timing with placement estimates
+  reads -57.7 ps (`u_steering.w_bound_q` to `u_ready_time.r2_time_q`). The
+  figure equals the 444.4 ps input budget of the ports, but its source
+  inside the placer was not traced.
 * Hold misses by up to 23.6 ps on one `scan_in` path through its scan port
   buffer, and 44 pins miss the slew limit (P19). The ECO stage repairs both on
   the routed block in its own view (E1, E3), but its detailed route has not
