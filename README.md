@@ -10,35 +10,34 @@ otherwise a window pick. Each queue holds 64 entries in two
 shape was withdrawn. The block is one flat level, `issue_scheduler`, on
 ASAP7 at 900 MHz.
 
-![Routed block, run P14](doc/layout.png)
+![Routed block, run P23](doc/layout.png)
 
-The picture shows the routed block of run P14, from the flow's final report:
-the twelve banks in pairs along the south edge, each pair above its issue
-port, the logic above them, and the M8 and M9 straps.
+The picture shows the routed block of run P23, from the flow's final report:
+the M8 and M9 straps cover the core, the issue-port pins stand along the
+south edge below the twelve banks, and the ring and test pins on the west
+edge.
 
 ## Status
 
-The block is not signed off. The function is closed on RTL. Run P19 was one
-`make signoff NUM_CORES=12` on a fresh clone of commit e20b157, from
-synthesis through GDS, the views, the full `signoff run` in both modes and
-every corner, and the own checks. Its layout holds the steering rework
-(commits b05c700 to 45ed8e1), the new M8 and M9 straps and bump pads, and
-setup repair after the tree. The run failed setup at SS, hold on one scan input, slew and IR drop, and its structure check failed on the lockup latch's name; routing, DRC, LVS, the gate-level bench, equivalence, crossings and clocks pass. Every failed item stands in
-signoff/pending with its figure, and the run is recorded in runs/runs.rst,
-section 17.
-
-Since P19, main holds the queue state behind a registered pop (P20, commit
-4ab5902), the ECO stage between routing and the finish, and a global
-placement step of its own that anchors the window east of centre in the
-north band. That placement (P22, `make place` on a fresh clone of commit
-e14c36c, runs/runs.rst section 19) meets the placed target in every class,
-at -45.9 ps reg2reg and
--25.3 ps in2reg. After the tree it reads -9.7 ps on placement estimates
-(P19: -47.3 ps). At global route the stage's estimate read -103.4 ps, and
-its repair, now part of the routed flow, brought that to -0.05 ps without
-overflow (trial g1). None of these changes has been routed in detail. Bench figures in the
-table come from the landed commit, placed figures from P22 and routed
-figures from P19.
+The block is not signed off. The function is closed on RTL. Run P23 is the
+first routed pass of main's design: the queue state behind a registered pop
+(P20), the window anchored by the flow's own global placement (P22), setup
+and hold repair at global route, and the ECO stage. It ran
+`make signoff NUM_CORES=12` in the clone that made P22, whose synthesis,
+placement and tree the stage stamps found current, with the route stage on
+commit e3a3f20 and the ECO, finish, views and the full `signoff run` (both
+modes, every corner, `--record`) on commit ea7fe9e; runs/runs.rst, section
+21. Routing, DRC, LVS, the gate-level bench, equivalence, crossings, clocks,
+structure, hold and the own checks pass. Setup misses by 47.4 ps at SS on
+184 endpoints (P19: 150 ps on 988), 6 pins miss the slew limit at SS and
+11 at FF by up to 15 ps, and static drop is 3.2%; these three stand in
+signoff/pending with their figures, and with that list the verdict of the
+timing, electrical and drop checks on P23 is OPEN. The ECO stage saw the
+slew pins and would add one buffer on two nets, but it keeps no repair that
+needs the router (`ECO_ROUTE = 0`, runs/runs.rst section 20), since the
+router's first iteration on a routed block of this size outgrew the
+machine's memory (section 18). Bench figures in the table come from the
+landed commit, placed figures from P22 and routed figures from P23.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -49,27 +48,27 @@ figures from P19.
 | Dispatch-to-issue latency | at most 8 cycles | 6 | bench `workload` |
 | Line and branch coverage | sign-off bars | pass | `signoff --only coverage` |
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 17 of 20 | `make test`, commit 4ab5902 |
-| Gate-level bench, equivalence | pass | pass | P19 `signoff run` |
-| Setup, slow corner, routed | 0 ps | -150 ps, 988 endpoints (TT passes) | P19 `signoff run` |
+| Gate-level bench, equivalence | pass | pass | P23 `signoff run` |
+| Setup, slow corner, routed | 0 ps | -47.4 ps, 184 endpoints, 2.2 ns (TT, FF pass) | P23 `signoff run` |
 | Setup, placed, with OCV | within 55 ps | -45.9 reg2reg, -25.3 in2reg, +15.5 reg2out | P22 detailed placement |
-| Hold, both modes | 0 ps | -23.6 ps at SS on one scan_in path | P19 `signoff run` |
-| Slew | Liberty, 0.32 ns | 44 pins over at SS, worst 0.344 ns | P19 `signoff run` |
-| Clock pin slew | 60 ps at TT | 34 ps | P14 `signoff run` |
-| Static IR drop | 2% of the supply | 3.2% VDD, 3.1% VSS | P19 `signoff run` |
-| Router violations, DRC, LVS | none | 0, pass, pass | P19 `signoff run` |
-| Power, sustained workload | none set | 83.8 mW, 60.6 mW of it in the banks | P19 `signoff run` |
-| SLVT share | at most 28% of cells | 12.4% of 85,169 | P19, `make check-vt-final` |
-| Scan chains | 16, balanced within 10% | 16 of 404 or 405 flops (+0.12%) | P19, `make check-scan` |
-| Scan shift through every chain | pattern seen at `scan_out` | pass | P19, `make scan-sim` |
-| Outline and pins | 1.6:1, 50% starting, pin sides and order | pass, 56.5% at the end | P19, `make check-floorplan-final` |
+| Hold, both modes | 0 ps | pass, +13.4 ps at FF | P23 `signoff run` |
+| Slew | Liberty, 0.32 ns | 6 pins over at SS (0.326 ns), 11 at FF (0.335 ns) | P23 `signoff run` |
+| Clock pin slew | 60 ps at TT | 32.2 ps | P23 `signoff run` |
+| Static IR drop | 2% of the supply | 3.2% VDD, 3.1% VSS | P23 `signoff run` |
+| Router violations, DRC, LVS | none | 0, pass, pass | P23 `signoff run` |
+| Power, sustained workload | none set | 84.0 mW, 60.6 mW of it in the banks | P23 `signoff run` |
+| SLVT share | at most 28% of cells | 12.4% of 85,972 | P23, `make check-vt-final` |
+| Scan chains | 16, balanced within 10% | 16 of 410 or 411 flops (+0.12%) | P23, `make check-scan` |
+| Scan shift through every chain | pattern seen at `scan_out` | pass | P23, `make scan-sim` |
+| Outline and pins | 1.6:1, 50% starting, pin sides and order | pass, 57.1% at the end | P23, `make check-floorplan-final` |
 | Four-state reset check | no unknown control output | pass, fails on its fault patch | `make xcheck` |
 | Withdrawn 64x64 shape | build fails if present | fails on the fault patch | `make check-macros`, `[[fault]]` |
-| Cells | about 48,000 | 79,628 synthesised, 85,169 final | P19 `signoff run` |
+| Cells | about 48,000 | 78,984 synthesised, 85,972 final | P23 `signoff run` |
 
 The own checks of the routed block run as `make own-checks`, and all passed
-on P19. The clock report (`make clock-report`) gives an insertion delay of
-298 to 376 ps at the flops of `clk` and 312 to 356 ps at the bank clock pins,
-78 ps of skew over all 6,420 sinks (P19, SS).
+on P23. The clock report (`make clock-report`) gives an insertion delay of
+303 to 380 ps at the flops of `clk` and 332 to 355 ps at the bank clock pins,
+77 ps of skew over all 6,516 sinks (P23, SS).
 
 ## RTL freeze
 
@@ -86,13 +85,11 @@ pop (P20) is the second, from the in2reg report lines of P18.
 
 ## Open items
 
-* Setup misses by 150 ps at SS after routing (P19), from the R1 to R2 stage
-  of the ready-time prediction and the result tags into the queue pointers.
-  After the tree these read -33 and -47 ps, and the routed wires add about
-  100 ps. With the queue change and the window anchors, P22 reads -9.7 ps
-  after the tree, and -0.05 ps on global-route estimates after the repair at
-  global route, which the routed flow now runs. It has not been routed in
-  detail.
+* Setup misses by 47.4 ps at SS after routing (P23, 184 endpoints, 2.2 ns),
+  from the R1 to R2 stage of the ready-time prediction (-47.4 ps) and the
+  steering loop's `s_fits_q` and `s_prefer_q` (-24 ps). The repair at global
+  route left -0.05 ps on its own estimates, so the routed wires cost about
+  47 ps on these paths. TT and FF pass.
 * The window's registers are anchored by the flow's own global placement
   step (P22). Without the anchors the window went to the west edge on the
   queue change (P20, -300 ps), and neither a placement region (P21) nor a
@@ -102,21 +99,19 @@ pop (P20) is the second, from the in2reg report lines of P18.
   reads -57.7 ps (`u_steering.w_bound_q` to `u_ready_time.r2_time_q`). The
   figure equals the 444.4 ps input budget of the ports, but its source
   inside the placer was not traced.
-* Hold misses by up to 23.6 ps on one `scan_in` path through its scan port
-  buffer, and 44 pins miss the slew limit (P19). The ECO stage repairs both on
-  the routed block in its own view (E1, E3), but its detailed route has not
-  yet run to the end. The router's first iteration visits the whole die even
-  with only the 1,307 changed nets to route, and passed 22 GB in E3, beyond
-  what the machine leaves beside other runs. The stage is in the path of
-  `make signoff` and is untested there.
-* Static drop is 3.2% on VDD and 3.1% on VSS against 2% (P19, from 26.4%
-  and 22.1% in P14), at the banks. The banks' Liberty power with 0.5 mW added
-  gives 60.6 mW of the 83.8 mW, while the specification takes each bank at
-  0.5 mW, and the locked limit adds to Liberty rather than replacing it.
-* P19 ran with the lockup latch allowed under its P14 name, and its
-  structure check failed because stitching gave it chain 6. The
-  configuration allows it by pattern since commit 268e58e, and the structure
-  check then passes on the P19 layout.
+* 6 pins miss the slew limit at SS and 11 at FF, by up to 15 ps (P23).
+  The ECO stage sees them and would add one buffer on two nets, but keeps no
+  repair that needs the router: with `ECO_ROUTE = 0`, the default, it lists
+  the cells and passes the routed block on as it was. The router's first
+  iteration on the routed block visits the whole die even for a few changed
+  nets, and passed 22 GB in E3; `ECO_ROUTE = 1` keeps the repair and runs
+  the router, and has not run to the end on this machine. Hold now passes
+  at every corner without the ECO (P23).
+* Static drop is 3.2% on VDD and 3.1% on VSS against 2% (P23 as P19, from
+  26.4% and 22.1% in P14), at the banks. The banks' Liberty power with 0.5 mW
+  added gives 60.6 mW of the 84.0 mW, while the specification takes each
+  bank at 0.5 mW, and the locked limit adds to Liberty rather than replacing
+  it.
 * The steering rework was not proved equivalent to the frozen RTL; the bench
   is its only check. Its stall logic leaves three new mutant survivors
   (`steering.sv` lines 248 and 255). The window run now reaches every
@@ -124,10 +119,13 @@ pop (P20) is the second, from the in2reg report lines of P18.
   line, but these three need a group with a gap in its valid slots, which no
   legal input gives; the verification plan lists them with that reason, and
   the sign-off command does not prove two of them equivalent.
-* CI takes about 28 minutes against an aim of 20 (1,689 s for `.ci/run` on
-  a fresh clone of commit ad390c0 on an otherwise idle machine). The test
-  command now runs beside the flow, and the flow through placement, most of
-  it global placement, sets the length.
+* CI takes about 40 minutes against an aim of 20: the CI run of commit
+  e3a3f20 took 2,376 s, and `.ci/run` on a fresh clone of commit ad390c0 on
+  an otherwise idle machine 1,689 s. In that local run the test command
+  ended after 4 minutes beside the flow, and the flow set the length:
+  synthesis 7 minutes (Yosys on one thread), floorplan 2, placement 13 (10
+  of them global placement at eight threads), and the floorplan checks and
+  the early sign-off 5.
 * The design is about 1.55 times the planned 48,000 cells, at the lowest
   window size the plan allows, and the rework adds 6.6%.
 * A stream of independent class-4 ops is held to 3.5 dispatches per cycle by
