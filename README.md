@@ -31,8 +31,9 @@ modes, every corner, `--record`) on commit ea7fe9e; runs/runs.rst, section
 structure, hold and the own checks pass. Setup misses by 47.4 ps at SS on
 184 endpoints (P19: 150 ps on 988), 6 pins miss the slew limit at SS and
 11 at FF by up to 15 ps, and static drop is 3.2%; these three stand in
-signoff/pending with their figures, and with that list the verdict of the
-timing, electrical and drop checks on P23 is OPEN. The ECO stage saw the
+signoff/pending with their figures. The full run ended SIGNOFF FAIL only
+because the list still held two hold rows that nothing failed under; with
+those rows removed, the timing, electrical and drop checks on P23 read OPEN. The ECO stage saw the
 slew pins and would add one buffer on two nets, but it keeps no repair that
 needs the router (`ECO_ROUTE = 0`, runs/runs.rst section 20), since the
 router's first iteration on a routed block of this size outgrew the
