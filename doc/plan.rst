@@ -651,6 +651,12 @@ because the window anchors (section 16) must be set between the quadratic
 start and the spreading, which the stock step runs as one command. Its
 settings are those of the stock step.
 
+Global routing derates the lower layers harder than the upper ones (0.50 on
+M2, 0.40 on M3, 0.30 on M4, 0.15 on M5 to M7), so that longer wires move up.
+Its setup repair works to 45 ps above the clock's edge, where the other
+stages repair to zero: in P23 the routed wires took the worst group 47 ps
+below the global-route estimate (Run record, section 21).
+
 The ECO stage repairs what the estimates before routing missed. It keeps the
 router's output as ``5_route_base.odb``, together with the route stamp that
 came with it, and takes the copy again only when that stamp changes. A change
