@@ -18,6 +18,7 @@ module issue_scheduler_tb;
   localparam int CREDITS         = 16;
   localparam int NEVER           = 32'h7fff_ffff;
   localparam int PREROLL_CYCLES  = 40;
+  localparam int QUEUE_MACROS    = 12;
 
   // Digits of the cycle record fields after the C
   localparam int FIELD_DIGITS [20] = '{1, 13, 13, 13, 13, 2, 2, 2, 2, 2, 2, 2, 1, 1,
@@ -196,12 +197,21 @@ module issue_scheduler_tb;
     return distance >= 1 && distance <= 63;
   endfunction
 
+  function automatic void report_clock_faults();
+    while (fakeregfile_clock::faults.size() > 0)
+      error({fakeregfile_clock::faults.pop_front(), ", away from a rising edge of clk"});
+  endfunction
+
   task automatic finish_run();
     real rate;
     if (finished) return;
     finished = 1;
     for (int id = 0; id < 128; id++)
       if (marked[id]) error($sformatf("marked op rob=%h never issued", id[6:0]));
+    report_clock_faults();
+    if (fakeregfile_clock::clocked_macros != QUEUE_MACROS)
+      error($sformatf("%0d of %0d queue banks saw both clock pins rise", fakeregfile_clock::clocked_macros,
+                      QUEUE_MACROS));
     rate = 0.0;
     if (ops_offered > 0) begin
       rate = real'(ops_offered) / real'(last_offer - first_offer + 1);
@@ -236,11 +246,20 @@ module issue_scheduler_tb;
     high_ps   = period_ps / 2;
     low_ps    = period_ps - high_ps;
     clk = 0;
+    fakeregfile_clock::armed = 1;
     forever begin
-      #(low_ps * 1ps)  clk = 1;
+      #(low_ps * 1ps);
+      fakeregfile_clock::reference_rise = $realtime;
+      clk = 1;
       #(high_ps * 1ps) clk = 0;
     end
   end
+
+  // The queue banks are clocked through clock gates, so an edge may be
+  // missing, but one at another time than a rising edge of clk reads or
+  // writes half a cycle early. The write bypass hides that on the pins, so
+  // the bank models check their own clock pins and the bench reports here.
+  always @(negedge clk) report_clock_faults();
 
   // The edge count moves before the edge, so a process woken by the edge
   // reads its own edge number.

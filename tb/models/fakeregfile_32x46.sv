@@ -6,6 +6,19 @@
 // being written on the same edge, or with the read disabled, returns X, as
 // the macro does not define it.
 
+// A bench arms the clock pin check and marks each rising edge of its own
+// clock. Synthesis and the elaboration of the reset check do not read it.
+`ifndef SYNTHESIS
+package fakeregfile_clock;
+
+  bit      armed          = 0;
+  realtime reference_rise = 0;
+  int      clocked_macros = 0;
+  string   faults [$];
+
+endpackage
+`endif
+
 module fakeregfile_32x46 (
   output logic [45:0] rdata_out,
   input  logic [4:0]  raddr_in,
@@ -37,5 +50,29 @@ module fakeregfile_32x46 (
       rdata_out <= 'x;
     end
   end
+
+`ifndef SYNTHESIS
+  // Clock pin check
+  import fakeregfile_clock::*;
+
+  bit read_seen  = 0;
+  bit write_seen = 0;
+
+  always @(posedge rclk) begin
+    if (armed) begin
+      if (!read_seen && write_seen) clocked_macros++;
+      read_seen = 1;
+      if ($realtime != reference_rise) faults.push_back($sformatf("%m.rclk rises at %0t", $realtime));
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (armed) begin
+      if (!write_seen && read_seen) clocked_macros++;
+      write_seen = 1;
+      if ($realtime != reference_rise) faults.push_back($sformatf("%m.wclk rises at %0t", $realtime));
+    end
+  end
+`endif
 
 endmodule
