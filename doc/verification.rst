@@ -172,8 +172,10 @@ and 70%. The run on commit d836769, with the room edges in the ``window``
 run, drew the same mutants and gave the same result, as did the runs on
 commits 9d2ae07 and 4ab5902, with the queue state behind a registered pop,
 where every mutant drawn in the queue was caught. The run on commit
-130cb3b had caught 29 of 30 and 19 of 20. The survivors are listed below. The one in ``queue_sram.sv`` cannot be shown by
-any test in a zero-delay simulation. Earlier draws also left
+130cb3b had caught 29 of 30 and 19 of 20. The run on the tree of commit
+e56b994, with the bank clock check of the macro model, caught 30 of 30 and
+17 of 20, with one more proved equivalent. The survivors are listed below.
+Earlier draws also left
 ``ready_time.sv`` lines 128, 139, 168 and 226 and ``issue_window.sv:188``.
 The dependence sequences of the ``deps`` run now kill the ones at lines 128,
 168 and 226. The earlier survivor in the W valid bit of the R2 forward select
@@ -188,6 +190,15 @@ queues decides whether it may need the window. The mutants drawn at lines
 248 and 255 act on other thresholds. Each was applied by hand to a copy of
 the RTL, and every run still passed.
 
+The survivor of earlier draws in ``queue_sram.sv`` line 17 inverted the
+write clock of one bank. The write then moves half a cycle earlier with
+settled data, and a word read at the edge it is written comes from the
+bypass either way, so no output of the block shows it. The macro model now
+checks that each rising edge of its clock pins falls on a rising edge of
+``clk``, and the bench fails the run otherwise. That mutant fails the
+``flush`` run, and every run fails with the write or the read clock of one
+bank inverted by hand in a copy of the RTL.
+
 A stall mutant on a deciding threshold is seen only at the room edge, where
 the window room equals the number of ops that may need the window, so one
 more such op would stall the group. The ``window`` run reaches this edge for
@@ -199,11 +210,6 @@ met by any run. A hand-applied line 248 stuck at 0 on op 2's set of queues
 ==========================  ===================================================
 Survivor                    Change and reason
 ==========================  ===================================================
-``queue_sram.sv:17``        Write clock of one bank inverted. The write moves
-                            half a cycle earlier with settled data, and a word
-                            read at the edge it is written comes from the
-                            bypass either way. Only a bench with delays or one
-                            that watches the macro's pins would see it.
 ``steering.sv:248``         Op 2's term for the set of queues 0, 3, 4 and 5
                             stuck at 0. The threshold of four queues is read
                             only with three older ops, and op 2 has at most

@@ -48,7 +48,7 @@ landed commit, placed figures from P22 and routed figures from P23.
 | Issue peak | 6 per cycle | 6 | bench `workload` |
 | Dispatch-to-issue latency | at most 8 cycles | 6 | bench `workload` |
 | Line and branch coverage | sign-off bars | pass | `signoff --only coverage` |
-| Mutants caught | 85% of all, 70% of control | 29 of 30, 17 of 20 | `make test`, commit 4ab5902 |
+| Mutants caught | 85% of all, 70% of control | 30 of 30, 17 of 20 | `signoff --only mutants`, tree of commit e56b994 |
 | Gate-level bench, equivalence | pass | pass | P23 `signoff run` |
 | Setup, slow corner, routed | 0 ps | -47.4 ps, 184 endpoints, 2.2 ns (TT, FF pass) | P23 `signoff run` |
 | Setup, placed, with OCV | within 55 ps | -45.9 reg2reg, -25.3 in2reg, +15.5 reg2out | P22 detailed placement |
