@@ -121,7 +121,7 @@ pop (P20) is the second, from the in2reg report lines of P18.
   legal input gives; the verification plan lists them with that reason, and
   the sign-off command does not prove two of them equivalent.
 * CI takes about 40 minutes against an aim of 20: the CI run of commit
-  e3a3f20 took 2,376 s; `.ci/run` on a fresh clone took 1,689 s for commit
+  aca57bb passed in 2,305 s and that of e3a3f20 took 2,376 s; `.ci/run` on a fresh clone took 1,689 s for commit
   ad390c0 on an otherwise idle machine and 2,306 s for commit 82988e0, which
   passed. In that local run the test command
   ended after 4 minutes beside the flow, and the flow set the length:
