@@ -135,7 +135,7 @@ ROUTE_BASE := $(RESULTS)/5_route_base
 ECO_ROUTE ?= 0
 
 eco: route
-	@$(STAGE) eco $(STAMPS) --inputs $(STAMPS)/route.sha256 flow/eco.tcl $(SETTINGS) flow/cts.mk flow/route.mk \
+	@$(STAGE) eco $(STAMPS) --inputs $(STAMPS)/route.sha256 flow/eco.tcl flow/eco_extract.tcl $(SETTINGS) flow/cts.mk flow/route.mk \
 	    --outputs $(RESULTS)/5_route.odb -- \
 	    bash -c 'set -e -o pipefail; \
 	        if ! cmp -s $(STAMPS)/route.sha256 $(ROUTE_BASE).sha256; then \
@@ -143,10 +143,12 @@ eco: route
 	        elif [ ! -f $(ROUTE_BASE).odb ]; then \
 	            echo "eco: $(ROUTE_BASE).odb is gone, run the route stage again"; exit 1; \
 	        fi; \
-	        rm -f $(RESULTS)/5_4_eco.odb; \
+	        rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_before.spef; \
+	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	            ECO_INPUT_ODB=5_route_base.odb; \
 	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT_ODB=5_route_base.odb \
 	            ECO_ROUTE=$(ECO_ROUTE); \
-	        if grep -q "^eco: repair not routed" $(LOGS)/5_4_eco.log; then \
+	        if grep -q "^eco: repair not routed\|^eco: no change, the routed block is kept" $(LOGS)/5_4_eco.log; then \
 	            cp $(ROUTE_BASE).odb $(RESULTS)/5_route.odb; \
 	        else \
 	            grep -q "^eco: 0 router violations" $(LOGS)/5_4_eco.log; \

@@ -25,12 +25,10 @@ set reports $::env(REPORTS_DIR)
 # Parasitics of the routed wires
 # ----------------------------------------------------------------------
 
-# The kit has one set of extraction rules, as in the final stage. The file
-# is read for each corner with -corner, since a single read, as in the stock
-# final report, can leave fast-corner hold off sign-off's.
-define_process_corner -ext_model_index 0 X
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/5_4_eco_before.spef
+# Extracted by eco_extract.tcl in a session of its own, with the kit's one
+# set of rules. The file is read for each corner with -corner, since a
+# single read, as in the stock final report, can leave fast-corner hold off
+# sign-off's.
 foreach corner $::env(CORNERS) {
     log_cmd read_spef -corner $corner $results/5_4_eco_before.spef
 }
@@ -267,6 +265,11 @@ if {[llength $added] == 0 && [llength $resized] == 0 && $removed == 0 && [dict s
     set violations [regexp -all -line {^violation type:} [read $stream]]
     close $stream
     puts "eco: no change, router not run; $violations violations in $route_report"
+    if {$violations > 0} {
+        error "eco: the routed block has violations"
+    }
+    puts "eco: no change, the routed block is kept as it was"
+    exit 0
 } else {
     log_cmd detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
         -verbose 1 {*}$pin_access
@@ -309,15 +312,17 @@ log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# The database is written before the extraction, which drops the patches
+if {$violations > 0 || $lost > 0 || $unrouted > 0 || !$routed} {
+    write_db $results/5_4_eco_failed.odb
+    error "eco: the routed block has violations or unrouted nets"
+}
+write_db $results/5_4_eco.odb
+
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/5_4_eco_after.spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $results/5_4_eco_after.spef
 }
 report_corners
-
-if {$violations > 0 || $lost > 0 || $unrouted > 0 || !$routed} {
-    write_db $results/5_4_eco_failed.odb
-    error "eco: the routed block has violations or unrouted nets"
-}
-write_db $results/5_4_eco.odb
