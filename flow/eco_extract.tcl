@@ -7,7 +7,6 @@
 # writes its database.
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
