@@ -10,35 +10,35 @@ otherwise a window pick. Each queue holds 64 entries in two
 shape was withdrawn. The block is one flat level, `issue_scheduler`, on
 ASAP7 at 900 MHz.
 
-![Routed block, run P23](doc/layout.png)
+![Routed block, run P24](doc/layout.png)
 
-The picture shows the routed block of run P23, from the flow's final report:
+The picture shows the routed block of run P24, from the flow's final report:
 the M8 and M9 straps cover the core, the issue-port pins stand along the
 south edge below the twelve banks, and the ring and test pins on the west
 edge.
 
 ## Status
 
-The block is not signed off. The function is closed on RTL. Run P23 is the
-first routed pass of main's design: the queue state behind a registered pop
-(P20), the window anchored by the flow's own global placement (P22), setup
-and hold repair at global route, and the ECO stage. It ran
-`make signoff NUM_CORES=12` in the clone that made P22, whose synthesis,
-placement and tree the stage stamps found current, with the route stage on
-commit e3a3f20 and the ECO, finish, views and the full `signoff run` (both
-modes, every corner, `--record`) on commit ea7fe9e; runs/runs.rst, section
-21. Routing, DRC, LVS, the gate-level bench, equivalence, crossings, clocks,
-structure, hold and the own checks pass. Setup misses by 47.4 ps at SS on
-184 endpoints (P19: 150 ps on 988), 6 pins miss the slew limit at SS and
-11 at FF by up to 15 ps, and static drop is 3.2%; these three stand in
+The block is not signed off. The function is closed on RTL. Run P24 is the
+routed pass of main's design: the queue state behind a registered pop (P20),
+the window anchored by the flow's own global placement (P22), setup repair
+at global route to a 45 ps margin, and the ECO stage. It ran from an empty
+build folder, `make cts NUM_CORES=12` on commit aca57bb and then
+`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`, with the route stage on
+commit 7accdc2 and the ECO, finish, views and the full `signoff run` (both
+modes, every corner) on commit 616fe3e; runs/runs.rst, section 22. Routing,
+DRC, LVS, the gate-level bench, equivalence, crossings, clocks, structure,
+hold, slew and the own checks pass. Setup misses by 45.1 ps at SS on 72
+endpoints (P23: 47.4 ps on 184), and static drop is 3.2%; both stand in
 signoff/pending with their figures. The full run ended SIGNOFF FAIL only
-because the list still held two hold rows that nothing failed under; with
-those rows removed, the timing, electrical and drop checks on P23 read OPEN. The ECO stage saw the
-slew pins and would add one buffer on two nets, but it keeps no repair that
-needs the router (`ECO_ROUTE = 0`, runs/runs.rst section 20), since the
-router's first iteration on a routed block of this size outgrew the
-machine's memory (section 18). Bench figures in the table come from the
-landed commit, placed figures from P22 and routed figures from P23.
+because the list still held the slew row, which nothing failed under any
+more. With that row removed (this commit's list), `signoff run --only
+slack,electrical,ir` on P24 read OPEN for slack and drop and PASS for the
+electrical check. The first sign-off run on P24 had failed
+routing, DRC and LVS, because the ECO stage wrote a database whose wires had
+lost their patches to an extraction; the stage now extracts in a session of
+its own (section 22). Bench figures in the table come from the landed
+commit, placed figures from P22 and routed figures from P24.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -49,27 +49,27 @@ landed commit, placed figures from P22 and routed figures from P23.
 | Dispatch-to-issue latency | at most 8 cycles | 6 | bench `workload` |
 | Line and branch coverage | sign-off bars | pass | `signoff --only coverage` |
 | Mutants caught | 85% of all, 70% of control | 30 of 30, 17 of 20 | `signoff --only mutants`, tree of commit e56b994 |
-| Gate-level bench, equivalence | pass | pass | P23 `signoff run` |
-| Setup, slow corner, routed | 0 ps | -47.4 ps, 184 endpoints, 2.2 ns (TT, FF pass) | P23 `signoff run` |
+| Gate-level bench, equivalence | pass | pass | P24 `signoff run` |
+| Setup, slow corner, routed | 0 ps | -45.1 ps, 72 endpoints, 0.63 ns (TT, FF pass) | P24 `signoff run` |
 | Setup, placed, with OCV | within 55 ps | -45.9 reg2reg, -25.3 in2reg, +15.5 reg2out | P22 detailed placement |
-| Hold, both modes | 0 ps | pass, +13.4 ps at FF | P23 `signoff run` |
-| Slew | Liberty, 0.32 ns | 6 pins over at SS (0.326 ns), 11 at FF (0.335 ns) | P23 `signoff run` |
-| Clock pin slew | 60 ps at TT | 32.2 ps | P23 `signoff run` |
-| Static IR drop | 2% of the supply | 3.2% VDD, 3.1% VSS | P23 `signoff run` |
-| Router violations, DRC, LVS | none | 0, pass, pass | P23 `signoff run` |
-| Power, sustained workload | none set | 84.0 mW, 60.6 mW of it in the banks | P23 `signoff run` |
-| SLVT share | at most 28% of cells | 12.4% of 85,972 | P23, `make check-vt-final` |
-| Scan chains | 16, balanced within 10% | 16 of 410 or 411 flops (+0.12%) | P23, `make check-scan` |
-| Scan shift through every chain | pattern seen at `scan_out` | pass | P23, `make scan-sim` |
-| Outline and pins | 1.6:1, 50% starting, pin sides and order | pass, 57.1% at the end | P23, `make check-floorplan-final` |
+| Hold, both modes | 0 ps | pass, +12.8 ps at FF | P24 `signoff run` |
+| Slew | Liberty, 0.32 ns | pass at every corner | P24 `signoff run` |
+| Clock pin slew | 60 ps at TT | 33.6 ps | P24 `signoff run` |
+| Static IR drop | 2% of the supply | 3.2% VDD, 3.1% VSS | P24 `signoff run` |
+| Router violations, DRC, LVS | none | 0, pass, pass | P24 `signoff run` |
+| Power, sustained workload | none set | 84.1 mW, 60.6 mW of it in the banks | P24 `signoff run` |
+| SLVT share | at most 28% of cells | 15.4% of 86,084 | P24, `make check-vt-final` |
+| Scan chains | 16, balanced within 10% | 16 of 410 or 411 flops (+0.12%) | P24, `make check-scan` |
+| Scan shift through every chain | pattern seen at `scan_out` | pass | P24, `make scan-sim` |
+| Outline and pins | 1.6:1, 50% starting, pin sides and order | pass, 57.2% at the end | P24, `make check-floorplan-final` |
 | Four-state reset check | no unknown control output | pass, fails on its fault patch | `make xcheck` |
 | Withdrawn 64x64 shape | build fails if present | fails on the fault patch | `make check-macros`, `[[fault]]` |
-| Cells | about 48,000 | 78,984 synthesised, 85,972 final | P23 `signoff run` |
+| Cells | about 48,000 | 78,984 synthesised, 86,084 final | P24 `signoff run` |
 
 The own checks of the routed block run as `make own-checks`, and all passed
-on P23. The clock report (`make clock-report`) gives an insertion delay of
-303 to 380 ps at the flops of `clk` and 332 to 355 ps at the bank clock pins,
-77 ps of skew over all 6,516 sinks (P23, SS).
+on P24. The clock report (`make clock-report`) gives an insertion delay of
+303 to 381 ps at the flops of `clk` and 333 to 355 ps at the bank clock pins,
+78 ps of skew over all 6,516 sinks (P24, SS).
 
 ## RTL freeze
 
@@ -86,11 +86,17 @@ pop (P20) is the second, from the in2reg report lines of P18.
 
 ## Open items
 
-* Setup misses by 47.4 ps at SS after routing (P23, 184 endpoints, 2.2 ns),
-  from the R1 to R2 stage of the ready-time prediction (-47.4 ps) and the
-  steering loop's `s_fits_q` and `s_prefer_q` (-24 ps). The repair at global
-  route left -0.05 ps on its own estimates, so the routed wires cost about
-  47 ps on these paths. TT and FF pass.
+* Setup misses by 45.1 ps at SS after routing (P24, 72 endpoints, 0.63
+  ns), in the R1 to R2 stage of the ready-time prediction (-45.1 ps), the
+  window entries (-21 ps) and the steering loop's `s_fits_q` (-13 ps). TT and
+  FF pass. The repair at global route, set to a 45 ps margin, stopped at
+  -2.3 ps on its estimate. Timed through the same pins, the worst paths read
+  +18 to +25 ps on the global-route estimate and -37 to -45 ps as routed, and
+  one buffered net of 36 loads accounts for about 45 ps of that: 94 ps of
+  wire delay to its far load as routed against 49 ps estimated. The
+  estimate's total wire capacitance matches the extraction, so the loss lies
+  in the resistance of the routed trees of large nets. A fanout limit before
+  routing, or a setup repair on the routed parasitics, was not run.
 * The window's registers are anchored by the flow's own global placement
   step (P22). Without the anchors the window went to the west edge on the
   queue change (P20, -300 ps), and neither a placement region (P21) nor a
@@ -100,17 +106,16 @@ pop (P20) is the second, from the in2reg report lines of P18.
   reads -57.7 ps (`u_steering.w_bound_q` to `u_ready_time.r2_time_q`). The
   figure equals the 444.4 ps input budget of the ports, but its source
   inside the placer was not traced.
-* 6 pins miss the slew limit at SS and 11 at FF, by up to 15 ps (P23).
-  The ECO stage sees them and would add one buffer on two nets, but keeps no
-  repair that needs the router: with `ECO_ROUTE = 0`, the default, it lists
-  the cells and passes the routed block on as it was. The router's first
-  iteration on the routed block visits the whole die even for a few changed
-  nets, and passed 22 GB in E3; `ECO_ROUTE = 1` keeps the repair and runs
-  the router, and has not run to the end on this machine. Hold now passes
-  at every corner without the ECO (P23).
-* Static drop is 3.2% on VDD and 3.1% on VSS against 2% (P23 as P19, from
-  26.4% and 22.1% in P14), at the banks. The banks' Liberty power with 0.5 mW
-  added gives 60.6 mW of the 84.0 mW, while the specification takes each
+* The ECO stage keeps no repair that needs the router: with
+  `ECO_ROUTE = 0`, the default, it lists the cells and passes the routed
+  block on as it was. The router's first iteration on the routed block
+  visits the whole die even for a few changed nets, and passed 22 GB in E3;
+  `ECO_ROUTE = 1` keeps the repair and runs the router, and has not run to
+  the end on this machine. On P24 the stage found nothing to repair, and
+  hold and slew pass at every corner without it.
+* Static drop is 3.2% on VDD and 3.1% on VSS against 2% (P24 as P19 and
+  P23, from 26.4% and 22.1% in P14), at the banks. The banks' Liberty power
+  with 0.5 mW added gives 60.6 mW of the 84.1 mW, while the specification takes each
   bank at 0.5 mW, and the locked limit adds to Liberty rather than replacing
   it.
 * The steering rework was not proved equivalent to the frozen RTL; the bench
