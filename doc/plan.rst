@@ -662,8 +662,10 @@ router's output as ``5_route_base.odb``, together with the route stamp that
 came with it, and takes the copy again only when that stamp changes. A change
 to the ECO therefore reruns the ECO and the finish but not the router, and the
 route stage keeps its own stamp. The routed wires are extracted with the
-kit's rules, as in the final stage, and the result is read for the slow and
-the fast corner. Slew and capacitance are then repaired 5% inside the
+kit's rules, as in the final stage, in a session of its own, because
+extraction drops the patches of the wires from the database in memory. The
+result is read for the slow and the fast corner, and a repaired database is
+written before the stage's last extraction. Slew and capacitance are then repaired 5% inside the
 Liberty limits, against 20% after placement, after the tree and at global
 route, and hold to a margin of 6 ps against 20 ps, since the parasitics now
 come from the wires themselves; no hold buffer may take a setup slack below
@@ -681,7 +683,7 @@ wires and on a changed net left without wires, and a failed ECO leaves
 ``5_route.odb`` as it was. The detailed router's first iteration still visits
 the whole die, which needs more memory than this machine has beside other
 runs (Run record, section 18). Two rules keep the stage within the machine.
-A repair that changes no cell and no net leaves the wires as routed: the
+A repair that changes no cell and no net keeps the router's database: the
 router is not run, and the router's violation count is read from the route
 stage's own report, whose absence fails the stage. A repair that needs new
 wires is kept only with ``ECO_ROUTE = 1``. With the default of 0 the stage
