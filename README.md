@@ -95,8 +95,13 @@ pop (P20) is the second, from the in2reg report lines of P18.
   one buffered net of 36 loads accounts for about 45 ps of that: 94 ps of
   wire delay to its far load as routed against 49 ps estimated. The
   estimate's total wire capacitance matches the extraction, so the loss lies
-  in the resistance of the routed trees of large nets. A fanout limit before
-  routing, or a setup repair on the routed parasitics, was not run.
+  in the resistance of the routed trees of large nets. A fanout limit of 16
+  on every net at global route (trial f1) made setup worse and was stopped.
+  A setup repair on P24's routed parasitics (trial e5, not committed) took
+  the ECO stage's view from -45.1 to -5.0 ps by resizing 107 cells and
+  adding one buffer, before the 329 changed nets were routed again; its
+  router had not ended when this was written, so no routed or signed-off
+  figure of it exists (runs/runs.rst, section 22).
 * The window's registers are anchored by the flow's own global placement
   step (P22). Without the anchors the window went to the west edge on the
   queue change (P20, -300 ps), and neither a placement region (P21) nor a
@@ -111,7 +116,8 @@ pop (P20) is the second, from the in2reg report lines of P18.
   block on as it was. The router's first iteration on the routed block
   visits the whole die even for a few changed nets, and passed 22 GB in E3;
   `ECO_ROUTE = 1` keeps the repair and runs the router, and has not run to
-  the end on this machine. On P24 the stage found nothing to repair, and
+  the end on this machine: in trial e5 its iterations took 10 to 14 minutes
+  each at 35 GB, with 1,411 violations left after the third. On P24 the stage found nothing to repair, and
   hold and slew pass at every corner without it.
 * Static drop is 3.2% on VDD and 3.1% on VSS against 2% (P24 as P19 and
   P23, from 26.4% and 22.1% in P14), at the banks. The banks' Liberty power
