@@ -129,10 +129,11 @@ route: cts
 ROUTE_BASE := $(RESULTS)/5_route_base
 
 # With ECO_ROUTE = 0 a repair that needs new wires is listed in the stage's
-# log and not kept, since the router's first iteration on the routed block
-# outgrew this machine's memory (runs, E3). A repair that changes nothing
-# passes the routed block on either way.
-ECO_ROUTE ?= 0
+# log and not kept. The router's first iteration on the routed block visits
+# the whole die and needs about 35 GB (runs, trial e5), so a machine with
+# less memory, or one shared with other runs, needs ECO_ROUTE = 0. A repair
+# that changes nothing passes the routed block on either way.
+ECO_ROUTE ?= 1
 
 eco: route
 	@$(STAGE) eco $(STAMPS) --inputs $(STAMPS)/route.sha256 flow/eco.tcl flow/eco_extract.tcl $(SETTINGS) flow/cts.mk flow/route.mk \

@@ -657,7 +657,8 @@ Its setup repair works to 45 ps above the clock's edge, where the other
 stages repair to zero: in P23 the routed wires took the worst group 47 ps
 below the global-route estimate (Run record, section 21).
 
-The ECO stage repairs what the estimates before routing missed. It keeps the
+The ECO stage repairs what the estimates before routing missed, setup
+included. It keeps the
 router's output as ``5_route_base.odb``, together with the route stamp that
 came with it, and takes the copy again only when that stamp changes. A change
 to the ECO therefore reruns the ECO and the finish but not the router, and the
@@ -681,11 +682,12 @@ detail, and the filler cells are inserted anew. The stage fails on any
 violation that the detailed router leaves, on an unchanged net that lost its
 wires and on a changed net left without wires, and a failed ECO leaves
 ``5_route.odb`` as it was. The detailed router's first iteration still visits
-the whole die, which needs more memory than this machine has beside other
-runs (Run record, section 18). Two rules keep the stage within the machine.
-A repair that changes no cell and no net keeps the router's database: the
-router is not run, and the router's violation count is read from the route
-stage's own report, whose absence fails the stage. A repair that needs new
-wires is kept only with ``ECO_ROUTE = 1``. With the default of 0 the stage
-lists the cells it would add, leaves ``5_route.odb`` as routed, and the
-misses it saw stay open in the sign-off run (Run record, section 20).
+the whole die and needs about 35 GB, and its iterations take 10 to 14
+minutes each at twelve threads (Run record, section 22). A repair that
+changes no cell and no net keeps the router's database: the router is not
+run, and the router's violation count is read from the route stage's own
+report, whose absence fails the stage. A repair that needs new wires is
+kept with ``ECO_ROUTE = 1``, the default. With 0, for a machine with less
+memory, the stage lists the cells it would add, leaves ``5_route.odb`` as
+routed, and the misses it saw stay open in the sign-off run (Run record,
+section 20).

@@ -84,6 +84,10 @@ set eco_cap_margin  5
 set eco_hold_margin 6
 log_cmd repair_design -verbose -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
+# Setup is repaired on the extracted wires, because the global-route
+# estimate misses the resistance of the routed trees of large nets (P24).
+log_cmd repair_timing -setup -setup_margin 0 -repair_tns 25 -verbose
+
 # No hold buffer may take a setup slack below zero, so that setup, which
 # misses at SS in the RTL, is not made worse by the repair.
 log_cmd repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -verbose
@@ -212,7 +216,7 @@ puts "eco: [llength $added] cells added, [llength $resized] resized, $removed re
     [dict size $changed_nets] nets to route again"
 
 # The router's first iteration on a routed block of this size visits every
-# clip of the die and outgrew the machine's memory (E3). With ECO_ROUTE = 0
+# clip of the die and needs about 35 GB (E3, e5). With ECO_ROUTE = 0
 # a repair that needs new wires is not kept: the stage lists what it would
 # have changed and leaves the routed block as it was, so that the misses
 # stay open in the sign-off run.

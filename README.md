@@ -97,11 +97,14 @@ pop (P20) is the second, from the in2reg report lines of P18.
   estimate's total wire capacitance matches the extraction, so the loss lies
   in the resistance of the routed trees of large nets. A fanout limit of 16
   on every net at global route (trial f1) made setup worse and was stopped.
-  A setup repair on P24's routed parasitics (trial e5, not committed) took
-  the ECO stage's view from -45.1 to -5.0 ps by resizing 107 cells and
-  adding one buffer, before the 329 changed nets were routed again; its
-  router had not ended when this was written, so no routed or signed-off
-  figure of it exists (runs/runs.rst, section 22).
+  A setup repair on P24's routed parasitics (trial e5) resized 107 cells,
+  added one buffer and routed 329 nets again in 63 minutes, and a full
+  sign-off run on its block read -1.9 ps on 2 endpoints (a `res_tag_0`
+  port path), with routing, DRC, LVS and the other checks passing but the
+  drop, which stays open, and the record check, which compared against
+  P24's figures (runs/runs.rst, section 22). The ECO stage now holds that repair and
+  routes it by default (`ECO_ROUTE = 1`), but no `make signoff` has run
+  with it, so the table keeps P24's figures.
 * The window's registers are anchored by the flow's own global placement
   step (P22). Without the anchors the window went to the west edge on the
   queue change (P20, -300 ps), and neither a placement region (P21) nor a
@@ -111,14 +114,12 @@ pop (P20) is the second, from the in2reg report lines of P18.
   reads -57.7 ps (`u_steering.w_bound_q` to `u_ready_time.r2_time_q`). The
   figure equals the 444.4 ps input budget of the ports, but its source
   inside the placer was not traced.
-* The ECO stage keeps no repair that needs the router: with
-  `ECO_ROUTE = 0`, the default, it lists the cells and passes the routed
-  block on as it was. The router's first iteration on the routed block
-  visits the whole die even for a few changed nets, and passed 22 GB in E3;
-  `ECO_ROUTE = 1` keeps the repair and runs the router, and has not run to
-  the end on this machine: in trial e5 its iterations took 10 to 14 minutes
-  each at 35 GB, with 1,411 violations left after the third. On P24 the stage found nothing to repair, and
-  hold and slew pass at every corner without it.
+* The ECO stage's router visits the whole die in each iteration even for a
+  few changed nets: in trial e5 it took 57 minutes and peaked at 36.5 GB.
+  `ECO_ROUTE = 1`, now the default, keeps a repair that needs it; a machine
+  with less memory needs `ECO_ROUTE = 0`, which lists the repair and passes
+  the routed block on as it was. On P24 the stage, then without the setup
+  repair, found nothing to repair, and hold and slew pass at every corner.
 * Static drop is 3.2% on VDD and 3.1% on VSS against 2% (P24 as P19 and
   P23, from 26.4% and 22.1% in P14), at the banks. The banks' Liberty power
   with 0.5 mW added gives 60.6 mW of the 84.1 mW, while the specification takes each
