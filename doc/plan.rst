@@ -670,14 +670,18 @@ written before the stage's last extraction. Slew and capacitance are then repair
 Liberty limits, against 20% after placement, after the tree and at global
 route, and hold to a margin of 6 ps against 20 ps, since the parasitics now
 come from the wires themselves; no hold buffer may take a setup slack below
-zero. The repair
+zero. Setup is repaired to 10 ps above the clock's edge on every violating
+endpoint, by sizing, threshold-voltage swaps and swaps of equivalent pins
+only, so that no net is split or joined and only the nets on changed cells
+need new wires; the margin covers those new wires (Run record, section 23).
+The repair
 uses only masters that are already placed in the block. Unchanged cells are
 locked while the new and resized cells are legalised, and each new or resized
 cell then takes the pin access that the router stored for placed cells of its
 master, orientation and track offsets, so that the router needs no pin access
 pass of its own. A cell without such a placed cell makes the router run that
 pass. The wires of every net on a new or resized cell, and of every
-net whose pin count changed, are removed and routed again, globally and in
+net whose pin count changed or that moved to another pin of its cell, are removed and routed again, globally and in
 detail, and the filler cells are inserted anew. The stage fails on any
 violation that the detailed router leaves, on an unchanged net that lost its
 wires and on a changed net left without wires, and a failed ECO leaves

@@ -49,6 +49,21 @@ foreach inst [$block getInsts] {
     dict set placed_master $master 1
 }
 
+# The net on each pin, so that a pin swap, which changes no master and no
+# pin count, still sends its nets to the router.
+proc pin_nets {inst} {
+    set conn {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend conn [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $conn
+}
+set routed_conn [dict create]
+foreach inst [$block getInsts] {
+    dict set routed_conn [$inst getName] [pin_nets $inst]
+}
+
 set routed_pins [dict create]
 foreach net [$block getNets] {
     dict set routed_pins [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
@@ -86,7 +101,17 @@ log_cmd repair_design -verbose -slew_margin $eco_slew_margin -cap_margin $eco_ca
 
 # Setup is repaired on the extracted wires, because the global-route
 # estimate misses the resistance of the routed trees of large nets (P24).
-log_cmd repair_timing -setup -setup_margin 0 -repair_tns 25 -verbose
+# The repair only sizes cells, swaps their threshold voltage and swaps
+# equivalent pins: no net is split or joined, so the wires of every net
+# stay usable and only the nets on changed cells are routed again. Buffering
+# on this block also stops on nets whose incremental global routes don't
+# reach every pin (RSZ-0074, trial g1). The margin of 10 ps covers the new
+# wires of those nets: on P24's wires the repair read -5.0 ps with a margin
+# of 0 and sign-off then read -1.9 ps (trial e5), and with 10 ps it read
+# +10.1 ps on every endpoint (trial g2).
+set eco_setup_margin 10
+log_cmd repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 
 # No hold buffer may take a setup slack below zero, so that setup, which
 # misses at SS in the RTL, is not made worse by the repair.
@@ -193,6 +218,21 @@ foreach inst [concat $added $resized] {
     }
 }
 
+# A pin swap moves nets between the pins of one cell
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed_conn $name] && [pin_nets $inst] ne [dict get $routed_conn $name]} {
+        incr swapped
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set changed_nets [$net getName] $net
+            }
+        }
+    }
+}
+
 # A removed buffer joins its two nets, which shows as a new pin count
 foreach net [$block getNets] {
     set name [$net getName]
@@ -213,14 +253,14 @@ dict for {name net} $changed_nets {
 }
 
 puts "eco: [llength $added] cells added, [llength $resized] resized, $removed removed,\
-    [dict size $changed_nets] nets to route again"
+    $swapped with new pin connections, [dict size $changed_nets] nets to route again"
 
 # The router's first iteration on a routed block of this size visits every
 # clip of the die and needs about 35 GB (E3, e5). With ECO_ROUTE = 0
 # a repair that needs new wires is not kept: the stage lists what it would
 # have changed and leaves the routed block as it was, so that the misses
 # stay open in the sign-off run.
-set change [expr {[llength $added] + [llength $resized] + $removed + [dict size $changed_nets]}]
+set change [expr {[llength $added] + [llength $resized] + $removed + $swapped + [dict size $changed_nets]}]
 if {$change > 0 && !$::env(ECO_ROUTE)} {
     foreach inst [concat $added $resized] {
         puts "eco: not routed: [$inst getName] [[$inst getMaster] getName]"
@@ -260,7 +300,7 @@ foreach net [$block getNets] {
 # type" line for each. A missing report fails the stage.
 set drc_report $reports/5_4_eco_drc.rpt
 file delete $drc_report
-if {[llength $added] == 0 && [llength $resized] == 0 && $removed == 0 && [dict size $changed_nets] == 0} {
+if {[llength $added] == 0 && [llength $resized] == 0 && $removed == 0 && $swapped == 0 && [dict size $changed_nets] == 0} {
     set route_report $reports/5_route_drc.rpt
     if {![file exists $route_report]} {
         error "eco: no change to route, and the route stage's report $route_report is missing"
