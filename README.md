@@ -132,16 +132,15 @@ pop (P20) is the second, from the in2reg report lines of P18.
   line, but these three need a group with a gap in its valid slots, which no
   legal input gives; the verification plan lists them with that reason, and
   the sign-off command does not prove two of them equivalent.
-* CI has taken 38 to 40 minutes on the CI machine against an aim of 20: the
-  CI run of commit aca57bb passed in 2,305 s and that of e3a3f20 took
-  2,376 s. On this machine `.ci/run` on a fresh clone of commit aa33b25,
+* CI time: the CI run of commit de26018 passed in 1,076 s, within the aim
+  of 20 minutes; the runs of commits aca57bb and e3a3f20 had taken 2,305 s
+  and 2,376 s. On this machine `.ci/run` on a fresh clone of commit aa33b25,
   with an empty HOME and one other flow run beside it, passed in 991 s:
   synthesis 5 minutes (Yosys on one thread), floorplan 1, placement 9 (6 of
   them global placement at eight threads), and the floorplan checks and the
   early sign-off 2, with the test command ending after 4 minutes beside the
-  flow. Earlier fresh-clone runs took 1,689 s (commit ad390c0) and 2,306 s
-  (commit 82988e0) beside heavier runs. Whether the CI machine comes within
-  20 minutes is seen only on its next run.
+  flow. The time depends on the CI machine's load, and nothing in CI holds
+  it to 20 minutes.
 * The design is about 1.55 times the planned 48,000 cells, at the lowest
   window size the plan allows, and the rework adds 6.6%.
 * A stream of independent class-4 ops is held to 3.5 dispatches per cycle by
