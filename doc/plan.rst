@@ -673,7 +673,9 @@ come from the wires themselves; no hold buffer may take a setup slack below
 zero. Setup is repaired to 10 ps above the clock's edge on every violating
 endpoint, by sizing, threshold-voltage swaps and swaps of equivalent pins
 only, so that no net is split or joined and only the nets on changed cells
-need new wires; the margin covers those new wires (Run record, section 23).
+need new wires. The margin is meant for those new wires, but in P25 they
+took 21 ps from the repair's view, and setup missed by 13.5 ps at sign-off
+(Run record, section 23).
 The repair
 uses only masters that are already placed in the block. Unchanged cells are
 locked while the new and resized cells are legalised, and each new or resized

@@ -10,35 +10,30 @@ otherwise a window pick. Each queue holds 64 entries in two
 shape was withdrawn. The block is one flat level, `issue_scheduler`, on
 ASAP7 at 900 MHz.
 
-![Routed block, run P24](doc/layout.png)
+![Routed block, run P25](doc/layout.png)
 
-The picture shows the routed block of run P24, from the flow's final report:
+The picture shows the routed block of run P25, from the flow's final report:
 the M8 and M9 straps cover the core, the issue-port pins stand along the
 south edge below the twelve banks, and the ring and test pins on the west
 edge.
 
 ## Status
 
-The block is not signed off. The function is closed on RTL. Run P24 is the
+The block is not signed off. The function is closed on RTL. Run P25 is the
 routed pass of main's design: the queue state behind a registered pop (P20),
 the window anchored by the flow's own global placement (P22), setup repair
-at global route to a 45 ps margin, and the ECO stage. It ran from an empty
-build folder, `make cts NUM_CORES=12` on commit aca57bb and then
-`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`, with the route stage on
-commit 7accdc2 and the ECO, finish, views and the full `signoff run` (both
-modes, every corner) on commit 616fe3e; runs/runs.rst, section 22. Routing,
-DRC, LVS, the gate-level bench, equivalence, crossings, clocks, structure,
-hold, slew and the own checks pass. Setup misses by 45.1 ps at SS on 72
-endpoints (P23: 47.4 ps on 184), and static drop is 3.2%; both stand in
-signoff/pending with their figures. The full run ended SIGNOFF FAIL only
-because the list still held the slew row, which nothing failed under any
-more. With that row removed (this commit's list), `signoff run --only
-slack,electrical,ir` on P24 read OPEN for slack and drop and PASS for the
-electrical check. The first sign-off run on P24 had failed
-routing, DRC and LVS, because the ECO stage wrote a database whose wires had
-lost their patches to an extraction; the stage now extracts in a session of
-its own (section 22). Bench figures in the table come from the landed
-commit, placed figures from P22 and routed figures from P24.
+at global route to a 45 ps margin, and an ECO stage that repairs setup on
+the extracted wires of the routed block and routes the changed nets again.
+It ran `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` from an empty
+build folder, through the route stage on commit de26018 and from the ECO
+stage on commit 4a4a5ef, with the full `signoff run` (both modes, every
+corner); runs/runs.rst, section 23. The verdict was SIGNOFF OPEN: 27 checks
+passed, and slack and drop are open with their rows in signoff/pending.
+Routing, DRC, LVS, the gate-level bench, equivalence, crossings, clocks,
+structure, hold, slew and all six own checks pass. Setup misses by 13.5 ps
+at SS on 10 endpoints (P24: 45.1 ps on 72), and static drop is 3.2%. Bench
+figures in the table come from the landed commit, placed figures from P22
+and routed figures from P25.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -49,27 +44,27 @@ commit, placed figures from P22 and routed figures from P24.
 | Dispatch-to-issue latency | at most 8 cycles | 6 | bench `workload` |
 | Line and branch coverage | sign-off bars | pass | `signoff --only coverage` |
 | Mutants caught | 85% of all, 70% of control | 30 of 30, 17 of 20 | `signoff --only mutants`, tree of commit e56b994 |
-| Gate-level bench, equivalence | pass | pass | P24 `signoff run` |
-| Setup, slow corner, routed | 0 ps | -45.1 ps, 72 endpoints, 0.63 ns (TT, FF pass) | P24 `signoff run` |
+| Gate-level bench, equivalence | pass | pass | P25 `signoff run` |
+| Setup, slow corner, routed | 0 ps | -13.5 ps, 10 endpoints, 0.036 ns (TT +98.3, FF +151.0) | P25 `signoff run` |
 | Setup, placed, with OCV | within 55 ps | -45.9 reg2reg, -25.3 in2reg, +15.5 reg2out | P22 detailed placement |
-| Hold, both modes | 0 ps | pass, +12.8 ps at FF | P24 `signoff run` |
-| Slew | Liberty, 0.32 ns | pass at every corner | P24 `signoff run` |
-| Clock pin slew | 60 ps at TT | 33.6 ps | P24 `signoff run` |
-| Static IR drop | 2% of the supply | 3.2% VDD, 3.1% VSS | P24 `signoff run` |
-| Router violations, DRC, LVS | none | 0, pass, pass | P24 `signoff run` |
-| Power, sustained workload | none set | 84.1 mW, 60.6 mW of it in the banks | P24 `signoff run` |
-| SLVT share | at most 28% of cells | 15.4% of 86,084 | P24, `make check-vt-final` |
-| Scan chains | 16, balanced within 10% | 16 of 410 or 411 flops (+0.12%) | P24, `make check-scan` |
-| Scan shift through every chain | pattern seen at `scan_out` | pass | P24, `make scan-sim` |
-| Outline and pins | 1.6:1, 50% starting, pin sides and order | pass, 57.2% at the end | P24, `make check-floorplan-final` |
+| Hold, both modes | 0 ps | pass, +12.5 ps at FF | P25 `signoff run` |
+| Slew | Liberty, 0.32 ns | pass at every corner | P25 `signoff run` |
+| Clock pin slew | 60 ps at TT | 33.5 ps | P25 `signoff run` |
+| Static IR drop | 2% of the supply | 3.2% VDD, 3.1% VSS | P25 `signoff run` |
+| Router violations, DRC, LVS | none | 0, pass, pass | P25 `signoff run` |
+| Power, sustained workload | none set | 84.1 mW, 60.9 mW of it in the banks | P25 `signoff run` |
+| SLVT share | at most 28% of cells | 15.5% of 86,084 | P25, `make check-vt-final` |
+| Scan chains | 16, balanced within 10% | 16 of 410 or 411 flops (+0.12%) | P25, `make check-scan` |
+| Scan shift through every chain | pattern seen at `scan_out` | pass | P25, `make scan-sim` |
+| Outline and pins | 1.6:1, 50% starting, pin sides and order | pass, 57.2% at the end | P25, `make check-floorplan-final` |
 | Four-state reset check | no unknown control output | pass, fails on its fault patch | `make xcheck` |
 | Withdrawn 64x64 shape | build fails if present | fails on the fault patch | `make check-macros`, `[[fault]]` |
-| Cells | about 48,000 | 78,984 synthesised, 86,084 final | P24 `signoff run` |
+| Cells | about 48,000 | 78,984 synthesised, 86,084 final | P25 `signoff run` |
 
 The own checks of the routed block run as `make own-checks`, and all passed
-on P24. The clock report (`make clock-report`) gives an insertion delay of
-303 to 381 ps at the flops of `clk` and 333 to 355 ps at the bank clock pins,
-78 ps of skew over all 6,516 sinks (P24, SS).
+on P25. The clock report (`make clock-report`) gives an insertion delay of
+303 to 381 ps at the flops of `clk` and 334 to 356 ps at the bank clock pins,
+78 ps of skew over all 6,516 sinks (P25, SS).
 
 ## RTL freeze
 
@@ -86,25 +81,24 @@ pop (P20) is the second, from the in2reg report lines of P18.
 
 ## Open items
 
-* Setup misses by 45.1 ps at SS after routing (P24, 72 endpoints, 0.63
-  ns), in the R1 to R2 stage of the ready-time prediction (-45.1 ps), the
-  window entries (-21 ps) and the steering loop's `s_fits_q` (-13 ps). TT and
-  FF pass. The repair at global route, set to a 45 ps margin, stopped at
-  -2.3 ps on its estimate. Timed through the same pins, the worst paths read
-  +18 to +25 ps on the global-route estimate and -37 to -45 ps as routed, and
-  one buffered net of 36 loads accounts for about 45 ps of that: 94 ps of
-  wire delay to its far load as routed against 49 ps estimated. The
-  estimate's total wire capacitance matches the extraction, so the loss lies
-  in the resistance of the routed trees of large nets. A fanout limit of 16
-  on every net at global route (trial f1) made setup worse and was stopped.
-  A setup repair on P24's routed parasitics (trial e5) resized 107 cells,
-  added one buffer and routed 329 nets again in 63 minutes, and a full
-  sign-off run on its block read -1.9 ps on 2 endpoints (a `res_tag_0`
-  port path), with routing, DRC, LVS and the other checks passing but the
-  drop, which stays open, and the record check, which compared against
-  P24's figures (runs/runs.rst, section 22). The ECO stage now holds that repair and
-  routes it by default (`ECO_ROUTE = 1`), but no `make signoff` has run
-  with it, so the table keeps P24's figures.
+* Setup misses by 13.5 ps at SS after routing (P25, 10 endpoints, 0.036
+  ns): a dispatch port path, `disp_uop_3[49]` into
+  `u_dispatch_buffer.buffer_q[384]`, whose last stage is a `BUFx24` net of
+  56 loads, and the R1 to R2 stage of the ready-time prediction (-4.9 ps).
+  TT and FF pass. Before the ECO stage the routed block read -45.1 ps on 72
+  endpoints (P24; the same wires in P25), because the global-route estimate
+  misses the resistance of the routed trees of large nets: one buffered net
+  of 36 loads reads 94 ps of wire delay to its far load as routed against 49
+  ps estimated, while the estimate's total wire capacitance matches the
+  extraction. A fanout limit of 16 on every net at global route (trial f1)
+  made setup worse and was stopped. The ECO stage now repairs setup on the
+  extracted wires to a 10 ps margin by sizing and Vt and pin swaps, and
+  routes the changed nets again. In P25 it read +10.1 ps on every endpoint
+  on the old wires, but the 543 rerouted nets took 21 ps of that back (the
+  stage's own extraction read -10.8 ps) and sign-off read -13.5 ps. Trial
+  e5, a smaller repair that routed 329 nets, had reached -1.9 ps on 2
+  endpoints. Which rerouted nets lost the time was not traced
+  (runs/runs.rst, sections 22 and 23).
 * The window's registers are anchored by the flow's own global placement
   step (P22). Without the anchors the window went to the west edge on the
   queue change (P20, -300 ps), and neither a placement region (P21) nor a
@@ -115,14 +109,13 @@ pop (P20) is the second, from the in2reg report lines of P18.
   figure equals the 444.4 ps input budget of the ports, but its source
   inside the placer was not traced.
 * The ECO stage's router visits the whole die in each iteration even for a
-  few changed nets: in trial e5 it took 57 minutes and peaked at 36.5 GB.
-  `ECO_ROUTE = 1`, now the default, keeps a repair that needs it; a machine
+  few hundred changed nets: in P25 it took 60 minutes and peaked at 36.6 GB.
+  `ECO_ROUTE = 1`, the default, keeps a repair that needs it; a machine
   with less memory needs `ECO_ROUTE = 0`, which lists the repair and passes
-  the routed block on as it was. On P24 the stage, then without the setup
-  repair, found nothing to repair, and hold and slew pass at every corner.
-* Static drop is 3.2% on VDD and 3.1% on VSS against 2% (P24 as P19 and
-  P23, from 26.4% and 22.1% in P14), at the banks. The banks' Liberty power
-  with 0.5 mW added gives 60.6 mW of the 84.1 mW, while the specification takes each
+  the routed block on as it was, with setup then at P24's -45.1 ps.
+* Static drop is 3.2% on VDD and 3.1% on VSS against 2% (P25 as P19, P23
+  and P24, from 26.4% and 22.1% in P14), at the banks. The banks' Liberty
+  power with 0.5 mW added gives 60.9 mW of the 84.1 mW (P25), while the specification takes each
   bank at 0.5 mW, and the locked limit adds to Liberty rather than replacing
   it.
 * The steering rework was not proved equivalent to the frozen RTL; the bench
