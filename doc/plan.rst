@@ -682,12 +682,9 @@ locked while the new and resized cells are legalised, and each new or resized
 cell then takes the pin access that the router stored for placed cells of its
 master, orientation and track offsets, so that the router needs no pin access
 pass of its own. A cell without such a placed cell makes the router run that
-pass. The wires of every net on a new cell or a cell resized to another outline, and of every
+pass. The wires of every net on a new or resized cell, and of every
 net whose pin count changed or that moved to another pin of its cell, are removed and routed again, globally and in
-detail, and the filler cells are inserted anew. A swap of threshold voltage keeps
-the wires of its cell, since the kit's L and SL views of a cell differ only
-in their implant layers, and a repair of Vt swaps alone is kept without the
-router. The stage fails on any
+detail, and the filler cells are inserted anew. The stage fails on any
 violation that the detailed router leaves, on an unchanged net that lost its
 wires and on a changed net left without wires, and a failed ECO leaves
 ``5_route.odb`` as it was. The detailed router's first iteration still visits

@@ -42,12 +42,10 @@ report_corners
 log_cmd remove_fillers
 
 set routed_master [dict create]
-set routed_place [dict create]
 set placed_master [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     dict set routed_master [$inst getName] $master
-    dict set routed_place [$inst getName] "[$inst getLocation] [$inst getOrient]"
     dict set placed_master $master 1
 }
 
@@ -210,29 +208,8 @@ if {[llength $ungrouped] > 0} {
 # Wires of changed nets
 # ----------------------------------------------------------------------
 
-# A swap of threshold voltage keeps the cell's outline, pins and
-# obstructions: the kit's L and SL views of one cell differ only in their
-# implant layers. Its wires therefore stay, unless the cell was moved, and
-# the repair's view of them holds after routing. Any other resize changes
-# the pin shapes.
-proc vt_family {master} {
-    regsub {_ASAP7_75t_(L|SL|R)$} $master "" family
-    return $family
-}
-set vt_swapped {}
-set rewired $added
-foreach inst $resized {
-    set name [$inst getName]
-    if {[vt_family [dict get $routed_master $name]] eq [vt_family [[$inst getMaster] getName]]
-        && [dict get $routed_place $name] eq "[$inst getLocation] [$inst getOrient]"} {
-        lappend vt_swapped $inst
-    } else {
-        lappend rewired $inst
-    }
-}
-
 set changed_nets [dict create]
-foreach inst $rewired {
+foreach inst [concat $added $resized] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -275,21 +252,16 @@ dict for {name net} $changed_nets {
     }
 }
 
-puts "eco: [llength $added] cells added, [llength $resized] resized ([llength $vt_swapped] of them\
-    Vt swaps, whose wires stay), $removed removed, $swapped with new pin connections,\
-    [dict size $changed_nets] nets to route again"
-
-# Wires are needed for added cells, for removed ones and for every changed
-# net; Vt swaps alone need none.
-set needs_route [expr {[llength $added] + $removed + [dict size $changed_nets] > 0}]
-set unchanged [expr {[llength $added] + [llength $resized] + $removed + $swapped + [dict size $changed_nets] == 0}]
+puts "eco: [llength $added] cells added, [llength $resized] resized, $removed removed,\
+    $swapped with new pin connections, [dict size $changed_nets] nets to route again"
 
 # The router's first iteration on a routed block of this size visits every
-# clip of the die and needs about 35 GB (E3, e5, P25). With ECO_ROUTE = 0
+# clip of the die and needs about 35 GB (E3, e5). With ECO_ROUTE = 0
 # a repair that needs new wires is not kept: the stage lists what it would
 # have changed and leaves the routed block as it was, so that the misses
 # stay open in the sign-off run.
-if {$needs_route && !$::env(ECO_ROUTE)} {
+set change [expr {[llength $added] + [llength $resized] + $removed + $swapped + [dict size $changed_nets]}]
+if {$change > 0 && !$::env(ECO_ROUTE)} {
     foreach inst [concat $added $resized] {
         puts "eco: not routed: [$inst getName] [[$inst getMaster] getName]"
     }
@@ -321,31 +293,27 @@ foreach net [$block getNets] {
 # iterations in incremental mode, which routes the nets without wires and
 # leaves the others out.
 #
-# A repair that needs no new wires leaves the wires as routed. The router is
-# then not run, since its first iteration visits every clip of the die
-# whatever the number of changed nets (E3), and the count of violations is
-# read from the route stage's own report, which lists one "violation type"
-# line for each. A missing report fails the stage. With no change at all
-# the routed block is kept as it was; with Vt swaps alone the swapped block
-# is written below.
+# A repair that changed no cell and no net leaves the wires as routed. The
+# router is then not run, since its first iteration visits every clip of the
+# die whatever the number of changed nets (E3), and the count of violations
+# is read from the route stage's own report, which lists one "violation
+# type" line for each. A missing report fails the stage.
 set drc_report $reports/5_4_eco_drc.rpt
 file delete $drc_report
-if {!$needs_route} {
+if {[llength $added] == 0 && [llength $resized] == 0 && $removed == 0 && $swapped == 0 && [dict size $changed_nets] == 0} {
     set route_report $reports/5_route_drc.rpt
     if {![file exists $route_report]} {
-        error "eco: no wires to route, and the route stage's report $route_report is missing"
+        error "eco: no change to route, and the route stage's report $route_report is missing"
     }
     set stream [open $route_report]
     set violations [regexp -all -line {^violation type:} [read $stream]]
     close $stream
-    puts "eco: no wires to route, router not run; $violations violations in $route_report"
+    puts "eco: no change, router not run; $violations violations in $route_report"
     if {$violations > 0} {
         error "eco: the routed block has violations"
     }
-    if {$unchanged} {
-        puts "eco: no change, the routed block is kept as it was"
-        exit 0
-    }
+    puts "eco: no change, the routed block is kept as it was"
+    exit 0
 } else {
     log_cmd detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
         -verbose 1 {*}$pin_access

@@ -98,11 +98,14 @@ pop (P20) is the second, from the in2reg report lines of P18.
   stage's own extraction read -10.8 ps) and sign-off read -13.5 ps. Trial
   e5, a smaller repair that routed 329 nets, had reached -1.9 ps on 2
   endpoints. Which rerouted nets lost the time was not traced
-  (runs/runs.rst, sections 22 and 23). Since commit d23167b the stage keeps
-  the wires of cells whose repair only swapped their threshold voltage,
-  whose outlines and pins the kit's views show to be the same, and routes
-  250 nets on P25's repair instead of 543; run P26 takes that path, and
-  this README holds its figures only if a later commit says so.
+  (runs/runs.rst, sections 22 and 23). Run P26 tried to keep the wires
+  of cells whose repair only swapped their threshold voltage (the kit's L
+  and SL views of a cell differ only in implant layers), but the
+  incremental global route, started before the repair, took the wires off
+  every net that the repair touched, and P26's ECO stage read exactly
+  P25's -10.8 ps; the change was reverted. Vt swaps made outside the
+  incremental global route, or a second repair round on the new wires,
+  are the next steps; neither was run to the end.
 * The window's registers are anchored by the flow's own global placement
   step (P22). Without the anchors the window went to the west edge on the
   queue change (P20, -300 ps), and neither a placement region (P21) nor a
