@@ -105,7 +105,8 @@ pop (P20) is the second, from the in2reg report lines of P18.
   every net that the repair touched, and P26's ECO stage read exactly
   P25's -10.8 ps; the change was reverted. Vt swaps made outside the
   incremental global route, or a second repair round on the new wires,
-  are the next steps; neither was run to the end.
+  are the next steps; neither was run to the end (trial e8, the second
+  round, reached +10.0 ps before its router and was stopped).
 * The window's registers are anchored by the flow's own global placement
   step (P22). Without the anchors the window went to the west edge on the
   queue change (P20, -300 ps), and neither a placement region (P21) nor a
