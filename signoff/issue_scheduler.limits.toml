@@ -5,7 +5,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size 48,000 cells, held at twice that
+# Planned at 48,000 cells and held at twice that; 79,000 measured at the
+# smallest window (16 entries), which this ceiling still covers
 cells = 96000
 
 [limits]
@@ -107,3 +108,20 @@ max    = 8
 [[goal]]
 figure = "bench_mismatches"
 max    = 0
+
+# ----------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------
+
+# 50% starting utilization of the frozen netlist at 1.6:1 gives a die of
+# 194.886 x 122.040 um
+[[goal]]
+figure = "die_area_um2"
+min    = 23783.0
+max    = 23785.0
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.59
+max    = 1.61
