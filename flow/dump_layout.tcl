@@ -32,12 +32,61 @@ foreach bterm [$block getBTerms] {
 }
 puts $out "  \"pins\": \[\n    [join $items ",\n    "]\n  \],"
 
+# Unit of each cell
+# Synthesis flattened the netlist, so only the registers and the banks keep
+# their unit's prefix. Logic cells ("_123_", clones) are given the unit of the
+# nearest named cell through signal nets of at most 16 pins, so that resets,
+# scan enables and broadcasts do not carry one unit across the block.
+# Buffers of the flow and the clock tree stay "other".
+set frontier {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(u_[a-z0-9_]+?)[./]} $name -> prefix]} {
+        set unit($inst) $prefix
+        lappend frontier $inst
+    } elseif {[regexp {^(_[0-9]+_|clone[0-9]+|split[0-9]*)$} $name]} {
+        set traced($inst) 1
+    }
+}
+
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2 || [llength $iterms] > 16} continue
+    set members [lmap iterm $iterms {$iterm getInst}]
+    foreach inst $members {
+        lappend peers($inst) $members
+    }
+}
+
+while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+        if {![info exists peers($inst)]} continue
+        foreach members $peers($inst) {
+            foreach peer $members {
+                if {![info exists unit($peer)]} {
+                    set unit($peer) $unit($inst)
+                    lappend next $peer
+                }
+            }
+        }
+    }
+    set frontier $next
+}
+array unset peers
+
 # Instances
 set items {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    lappend items [format {{"name": "%s", "master": "%s", "type": "%s", "orient": "%s", "status": "%s", "box": %s}} \
-        [string map {\\ \\\\ \" \\\"} [$inst getName]] [$master getName] [$master getType] \
+    set name [$inst getName]
+    set cell_unit other
+    if {[info exists unit($inst)] && ([info exists traced($inst)] || [string match u_* $name])} {
+        set cell_unit $unit($inst)
+    }
+    lappend items [format {{"name": "%s", "master": "%s", "type": "%s", "unit": "%s", "orient": "%s", "status": "%s", "box": %s}} \
+        [string map {\\ \\\\ \" \\\"} $name] [$master getName] [$master getType] $cell_unit \
         [$inst getOrient] [$inst getPlacementStatus] [box_json [$inst getBBox]]]
 }
 puts $out "  \"instances\": \[\n    [join $items ",\n    "]\n  \],"
@@ -58,18 +107,25 @@ foreach net [$block getNets] {
 set quoted [lmap name [dict keys $supply] {format {"%s"} $name}]
 puts $out "  \"supply_layers\": \[[join $quoted {, }]\],"
 
-# Top straps, where the bumps feed the grid
-set items {}
+# Straps from M5 up, the top ones being where the bumps feed the grid
+set top {}
+set straps {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach swire [$net getSWires] {
         foreach shape [$swire getWires] {
-            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M9"} continue
-            lappend items [format {{"net": "%s", "box": %s}} [$net getName] [box_json $shape]]
+            if {[$shape isVia]} continue
+            set layer [[$shape getTechLayer] getName]
+            if {$layer ni {M5 M6 M7 M8 M9}} continue
+            lappend straps [format {{"net": "%s", "layer": "%s", "box": %s}} [$net getName] $layer [box_json $shape]]
+            if {$layer eq "M9"} {
+                lappend top [format {{"net": "%s", "box": %s}} [$net getName] [box_json $shape]]
+            }
         }
     }
 }
-puts $out "  \"top_straps\": \[\n    [join $items ",\n    "]\n  \]"
+puts $out "  \"straps\": \[\n    [join $straps ",\n    "]\n  \],"
+puts $out "  \"top_straps\": \[\n    [join $top ",\n    "]\n  \]"
 puts $out "\}"
 close $out
 puts "dump_layout: [llength [$block getInsts]] instances to $::env(LAYOUT_JSON)"
