@@ -192,7 +192,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/issue_scheduler.toml
 TEST_CHECKS    := lock,design,bench,coverage,mutants
 
-.PHONY: test early check-macros check-vt picture picture-final ci ci-flow bumps own-checks check-vt-final check-floorplan-final signoff
+.PHONY: test early check-macros check-vt picture picture-final layout-final ci ci-flow bumps own-checks check-vt-final check-floorplan-final signoff
 
 # Four-state reset check under Icarus
 include tb/xcheck/xcheck.mk
@@ -223,20 +223,25 @@ check-vt: synth
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/early
 
-# Picture of the placed block for the README
+# Picture of a placed block by unit
 PICTURE_STAGE ?= 3_place
 
 picture:
 	@mkdir -p $(BUILD)/picture
-	ODB=$(RESULTS)/$(PICTURE_STAGE).odb DEF=$(BUILD)/picture/$(PICTURE_STAGE).def \
-	    openroad -exit -no_init -no_splash flow/write_def.tcl
-	klayout -zz -r flow/layout_picture.py -rd layout_def=$(BUILD)/picture/$(PICTURE_STAGE).def \
-	    -rd lefs=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(KIT_DIR)/fakeregfile_32x46.lef \
-	    -rd png=$(BUILD)/picture/$(PICTURE_STAGE).png
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dump_layout.tcl RUN_LOG_NAME_STEM=$(PICTURE_STAGE)_picture \
+	    CHECK_ODB=$(PICTURE_STAGE).odb LAYOUT_JSON=$(BUILD)/picture/$(PICTURE_STAGE).json
+	$(PYTHON) flow/layout_picture.py $(BUILD)/picture/$(PICTURE_STAGE).json $(BUILD)/picture/$(PICTURE_STAGE).png \
+	    --title "Stage $(PICTURE_STAGE): placed cells by unit"
 
-# Picture of the routed block, from the final report's own image
-picture-final: final
-	convert $(WORK_HOME)/reports/asap7/issue_scheduler/base/final_all.webp.png -resize 900x -colors 64 doc/layout.png
+# Pictures of the routed block for the README and the plan, named after the run
+PICTURE_RUN ?=
+
+picture-final: layout-final
+	@test -n "$(PICTURE_RUN)" || { echo "picture-final: set PICTURE_RUN to the run's name"; exit 1; }
+	$(PYTHON) flow/layout_picture.py $(WORK_HOME)/final_layout.json doc/layout.png \
+	    --title "Run $(PICTURE_RUN), routed block (6_final.odb): placed cells by unit, wires not drawn"
+	$(PYTHON) flow/layout_picture.py $(WORK_HOME)/final_layout.json doc/power_grid.png --power \
+	    --title "Run $(PICTURE_RUN), routed block (6_final.odb): power straps M5 to M9"
 
 # ----------------------------------------------------------------------
 # Full sign-off of the routed block
@@ -248,10 +253,13 @@ SIGNOFF_OUT := build/signoff/full
 SIGNOFF_FLAGS ?=
 OWN_REPORT  := build/signoff/own.txt
 
-# Bump feed points from the routed layout, written into the configuration
-bumps: final
+# Routed layout as JSON, for the bumps and the pictures
+layout-final: final
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dump_layout.tcl RUN_LOG_NAME_STEM=6_dump \
 	    CHECK_ODB=6_final.odb LAYOUT_JSON=$(WORK_HOME)/final_layout.json
+
+# Bump feed points from the routed layout, written into the configuration
+bumps: layout-final
 	$(PYTHON) flow/bumps.py $(WORK_HOME)/final_layout.json signoff/issue_scheduler.bumps.toml
 
 # The project's own checks of the routed block, one verdict line each
