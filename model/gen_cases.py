@@ -648,6 +648,19 @@ def run_reset_core():
         wait_for_offer(harness)
         assert harness.model.age == 17, 'first group not at cycle 17 after the reset'
         traffic(harness, mix, 300 + rng.randrange(50))
+
+    # A word loaded over the ring while a core reset in mid-traffic lasts.
+    # The request waits through the reset with the ring busy, and the core
+    # takes the word, not the default, once it leaves reset.
+    harness.dispatcher_delay = 0
+    harness.tick(rst_n=0)
+    harness.ring_load(config_word((2, 1, 3, 2, 5, 4, 7, 9), 0x3F & ~(1 << 2), 1))
+    harness.record('R BUSY 1')
+    core_reset(harness, 600, rng)
+    wait_for_offer(harness)
+    assert harness.model.age == 17, 'first group not at cycle 17 after the reset'
+    traffic(harness, mix, 300)
+    harness.record('R IDLE')
     harness.drain()
     return harness
 
@@ -675,6 +688,27 @@ def run_reset_ring():
         harness.idle(LOAD_IDLE + extra)
         harness.record('R IDLE')
         traffic(harness, mix, 300)
+
+    # Ring reset four edges after an accepted load, while the acknowledge is
+    # still on its way back. The core took the word at the handshake, so the
+    # update completes.
+    harness.drain()
+    harness.ring_load(config_word((3, 2, 2, 4, 6, 5, 9, 10), 0x3F & ~(1 << 4), 1))
+    extra = harness.ring_reset(3, 'early')
+    harness.idle(LOAD_IDLE + extra)
+    harness.record('R IDLE')
+    traffic(harness, mix, 300)
+
+    # Ring reset in the middle of a word while the core runs. The chain is
+    # cleared, no load follows the part word, and the next load, from the
+    # fourth edge, is taken whole.
+    extra = harness.ring_shift(config_word((15,) * 8, 0x3F, 1), 21)
+    extra += harness.ring_reset(2, 'late')
+    traffic(harness, mix, 150)
+    harness.ring_load(config_word((2, 2, 1, 3, 4, 5, 7, 8), 0x3F, 1), idle=LOAD_IDLE + extra)
+    harness.idle(LOAD_IDLE + extra)
+    harness.record('R IDLE')
+    traffic(harness, mix, 300)
     harness.drain()
     return harness
 

@@ -260,6 +260,13 @@ class Harness:
         else:
             self.config_due = (self.cycle + idle, word)
 
+    def ring_shift(self, word, bits):
+        """Shift the first bits of a word with no load edge; return the core cycles it may take."""
+        assert 0 < bits < 39
+        self.ring_start()
+        self.record('R SHIFT %x %010x' % (bits, word))
+        return (bits + 3) * RING_PERIOD
+
     def ring_reset(self, cycles, outcome):
         self.ring_start()
         self.record('R RESET %x %s' % (cycles, outcome))

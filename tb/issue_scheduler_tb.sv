@@ -182,6 +182,8 @@ module issue_scheduler_tb;
     if (words.size() < 2 || words[0] != "R") return 0;
     case (words[1])
       "LOAD":  return words.size() == 3 && hex_field(words[2], 10, value) && value < 64'h80_0000_0000;
+      "SHIFT": return words.size() == 4 && hex_field(words[2], 2, value) && value > 0 && value < RING_BITS
+                      && hex_field(words[3], 10, value) && value < 64'h80_0000_0000;
       "RESET": return words.size() == 4 && hex_field(words[2], 8, value) && value > 0
                       && (words[3] == "early" || words[3] == "late");
       "IDLE":  return words.size() == 2;
@@ -645,6 +647,29 @@ module issue_scheduler_tb;
     ring_chain = word;
   endtask
 
+  // Part of a word, with no load edge. The chain then holds the first
+  // bits of the word above the older bits that remain.
+  task automatic ring_shift_bits(input logic [RING_BITS-1:0] word, input int count, input int number);
+    logic [RING_BITS-1:0] shifted;
+    while (ring_edges < ring_ready_edge - 2) @(posedge ring_clk);
+    for (int bit_index = 0; bit_index < count; bit_index++) begin
+      ring_slot();
+      ring_shift = 1;
+      ring_si    = word[bit_index];
+      #((2 * RING_HALF_PS - RING_DRIVE_PS - 1000) * 1ps);
+      if (ring_so !== ring_chain[bit_index])
+        error($sformatf("line %0d: ring_so %b while shifting bit %0d, chain held %b", number,
+                        ring_so, bit_index, ring_chain[bit_index]));
+    end
+    ring_slot();
+    ring_shift = 0;
+    ring_si    = ring_idle_si;
+    shifted    = ring_chain;
+    for (int bit_index = 0; bit_index < count; bit_index++)
+      shifted = {word[bit_index], shifted[RING_BITS-1:1]};
+    ring_chain = shifted;
+  endtask
+
   task automatic ring_check_so(input logic expected, input int number);
     repeat (2) ring_slot();
     if (ring_so !== expected)
@@ -656,6 +681,7 @@ module issue_scheduler_tb;
     words_t words;
     int     number;
     logic [63:0] value;
+    logic [63:0] word;
 
     ring_rst_n      = 0;
     ring_si         = 0;
@@ -680,6 +706,10 @@ module issue_scheduler_tb;
       if (words.size() > 2) void'(hex_field(words[2], 10, value));
       case (words[1])
         "LOAD":  ring_load_word(value[RING_BITS-1:0], number);
+        "SHIFT": begin
+          void'(hex_field(words[3], 10, word));
+          ring_shift_bits(word[RING_BITS-1:0], int'(value), number);
+        end
         "RESET": ring_reset(int'(value), words[3] == "late");
         "IDLE":  ring_check_so(1'b0, number);
         "BUSY":  ring_check_so(value[0], number);
