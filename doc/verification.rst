@@ -63,9 +63,11 @@ Run              Contents
                  and a younger op in W bound for a queue and for the window;
                  a second flush while a queue drains old ids; credits counted
 ``reset_core``   core reset in mid-traffic, first group in the first cycle the
-                 credits allow; a dispatcher released late
+                 credits allow; a dispatcher released late; a ring load during
+                 a core reset in mid-traffic
 ``reset_ring``   ring reset in mid-traffic with both synchroniser outcomes, then
-                 a load from the fourth edge
+                 a load from the fourth edge; a ring reset just after an
+                 accepted load and one in the middle of a word
 ``ring``         loads while the core is in reset, back-to-back loads, the busy
                  flag, and busy passed along a daisy chain
 ``window``       window full and credit exhaustion; stalls in S; the room
@@ -127,6 +129,7 @@ ring action completes: every load is followed by idle core cycles, at least
 Record                 Action
 =====================  ========================================================
 ``R LOAD word``        shift the 39-bit word in, bit 0 first, then one load edge
+``R SHIFT n word``     shift in bits 0 to ``n - 1`` of the word, with no load edge
 ``R RESET n early``    hold ``ring_rst_n`` low for ``n`` ring cycles and release
                        it 1 ns before a ``ring_clk`` edge E1
 ``R RESET n late``     as above, but release it 1 ns after edge E1
@@ -222,3 +225,71 @@ Survivor                    Change and reason
 ``steering.sv:255``         Op 2's select of three older ops stuck at 0. Op 2
                             has at most two, so the mutant is equivalent.
 ==========================  ===================================================
+
+6 Resets and first accesses
+===========================
+
+Each reset is tested alone, in mid-traffic, and with an access in the first
+cycle that the Datasheet allows after it ends (sections 5, 14.2 and 14.3).
+For the core that is the first group that the returned credits allow, in
+cycle 17 after the reset ends, and for the ring the first shift at the fourth
+``ring_clk`` edge after ``ring_rst_n`` rises. The cases and the runs that
+hold them are listed below.
+
+=========================  ================  ==================================
+Case                       Run               Stimulus and check
+=========================  ================  ==================================
+Core reset alone           ``reset_core``    ``rst_n`` low with the ring idle
+                                             and ``ring_rst_n`` high; no issue
+                                             and no credit from the third
+                                             cycle, and no op from before the
+                                             reset issues after it
+Core reset in              ``reset_core``    three resets with ops in the
+mid-traffic                                  buffer, the pipeline, the queues
+                                             and the window, and tags and
+                                             flushes on the pins during the
+                                             reset; a fourth while a word is
+                                             shifted in and loaded, with
+                                             ``ring_so`` checked busy during
+                                             the reset and the word active
+                                             after it
+First access after a       ``reset_core``    first group in cycle 17 after
+core reset                                   each reset, with the dispatcher
+                                             released 0, 7 and 16 cycles after
+                                             the block; the model asserts the
+                                             cycle and the bench checks every
+                                             offer against its credit count
+Ring reset alone           ``reset_ring``    ring resets while the core
+                                             dispatches, with every core output
+                                             compared and the configuration
+                                             kept
+Ring reset in              ``reset_ring``    a reset during core traffic; one
+mid-traffic                                  that reaches the ring registers
+                                             four edges after an accepted
+                                             load, while the ring is still
+                                             busy, after which the loaded word
+                                             is in use; one after 21 bits of a
+                                             word, after which the chain reads
+                                             0 and the next load is taken whole
+First access after a       ``reset_ring``    the next load's first shift at
+ring reset                                   edge E4, after a release 1 ns
+                                             before and 1 ns after edge E1 (the
+                                             two synchroniser outcomes) and
+                                             after the reset in mid-word
+=========================  ================  ==================================
+
+The sign-off command's gate-level bench runs every bench run, all nine, on
+the synthesised netlist and on the final netlist, each from three random
+starts and from all ones, with no cell delays. Each case above therefore
+runs on both netlists. Run P25 passed all 72, with ``reset_core`` and
+``reset_ring`` as they stood before the resets in mid-traffic of the other
+domain were added.
+
+Two outcomes are not run. An update in flight is dropped whole by a ring
+reset only when the core cannot take the request before the reset reaches
+the ring registers, which needs the core held in its own reset, so both
+resets at once. A running core takes the request within three ``clk``
+cycles, and the bench's case therefore ends with the update complete.
+Metastability is not simulated, and the late outcome of a synchroniser is
+made by the release time alone. The four-state check (``make xcheck``)
+covers unknown outputs after each reset.
