@@ -37,7 +37,7 @@ File                             Contents
 ``issue_scheduler_slow.lib``     timing model at SS, 0.63 V, 100 C
 ``issue_scheduler_fast.lib``     timing model at FF
 ``issue_scheduler.v``            final netlist
-``issue_scheduler.sdc``          functional constraints as the block was timed
+``issue_scheduler.sdc``          functional constraints of the timing models
 ``pin_order.txt``                pin order, as committed in ``flow/``
 ===============================  ================================================
 
@@ -225,8 +225,9 @@ least two ``clk`` edges, so that the first flop samples it low with margin.
 The testbench holds it for four cycles or more.
 
 The reset ends in cycle 0, the first cycle in which the second flop holds 1.
-If ``rst_n`` is high at edge k, cycle 0 starts at edge k + 1. The sequence
-that follows is given below, with cycles counted from cycle 0.
+If ``rst_n`` is high at edge k, cycle 0 starts at edge k + 1, or one edge
+later when the first flop misses the rise at edge k. The sequence that
+follows is given below, with cycles counted from cycle 0.
 
 ========  ==================================================================
 Cycle     Event

@@ -283,7 +283,9 @@ the synthesised netlist and on the final netlist, each from three random
 starts and from all ones, with no cell delays. Each case above therefore
 runs on both netlists. Run P25 passed all 72, with ``reset_core`` and
 ``reset_ring`` as they stood before the resets in mid-traffic of the other
-domain were added.
+domain were added. With those cases in, the gate-level bench alone
+(``signoff run --only gatesim``) was run again on the netlists of P25, whose
+RTL is unchanged, and passed all 72.
 
 Two outcomes are not run. An update in flight is dropped whole by a ring
 reset only when the core cannot take the request before the reset reaches
