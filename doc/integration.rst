@@ -31,8 +31,8 @@ routed block. The views of P25 come from a run that is not signed off.
 ===============================  ================================================
 File                             Contents
 ===============================  ================================================
-``6_final.gds``                  layout; the banks are empty cells, since the
-                                 kit has no layout for them
+``6_final.gds``                  layout, with the banks as empty cells, since
+                                 the kit has no layout for them
 ``issue_scheduler.lef``          abstract, pins and obstructions
 ``issue_scheduler_slow.lib``     timing model at SS, 0.63 V, 100 C
 ``issue_scheduler_fast.lib``     timing model at FF
@@ -54,7 +54,7 @@ applies itself.
 
 The die is 194.886 x 122.040 um (1.6 to 1), and the core inside it is
 187.974 x 117.720 um, inset by 3.456 um on the west and east and 2.160 um on
-the south and north. The outline was fixed at RTL freeze and will not change.
+the south and north. The outline has been fixed since RTL freeze.
 Signals use M1 to M7 inside the block, and M8 and M9 carry power only.
 
 3.2 Pin edges and order
@@ -93,7 +93,7 @@ west       ``ring_clk``, ``ring_rst_n``,    6      0.192       y 89.964-90.924
            ``ring_load``, ``ring_so``
 =========  ===============================  =====  ==========  ================
 
-The south order is the spine's: each issue port stands with its tag under
+The south order is the spine's. Each issue port stands with its tag under
 its own pair of banks, and the dispatch slots lie between the ports. The
 core's dispatch and execution spine must present the buses in this order,
 because the result tags have their fixed budget of 610 ps and are not
@@ -106,8 +106,8 @@ regrouped inside the block (Design Review, row 13).
 -----------------
 
 The block has one supply pair, VDD and VSS, and no power domains. Its grid
-ends in vertical M9 straps 1.8 um wide, which are the block's power pins:
-26 for each net, VDD centred at x = 8.856 + 7.2k um and VSS at
+ends in vertical M9 straps 1.8 um wide, which are the block's power pins.
+Each net has 26 of them, VDD centred at x = 8.856 + 7.2k um and VSS at
 x = 5.256 + 7.2k um (k = 0 to 25), running from y = 2.151 um to 119.889 um
 (VDD) and 120.060 um (VSS). Horizontal M8 straps of the same width and pitch
 lie under them. The core's grid or bumps must connect to these M9 straps.
@@ -164,8 +164,8 @@ Clock         ``func``     ``shift``    Relation
 In ``func`` mode ``scan_en`` is held at 0, and in ``shift`` mode at 1 with
 both clocks from the tester. The uncertainty is 30 ps for setup and 8 ps for
 hold, and 5% derates are applied to cells and wires (10% to the banks,
-whose views are typical only). The two clocks meet only in the ring
-handshake, which is synchronised both ways (section 8).
+whose views are typical only). In ``func`` mode the two clocks meet only in
+the ring handshake, which is synchronised both ways (section 8).
 
 5.2 Port budgets
 ----------------
@@ -173,6 +173,7 @@ handshake, which is synchronised both ways (section 8).
 An input budget is the external arrival after the clock edge, and an output
 budget the external requirement before the next edge. Every input is taken
 as driven by a ``BUFx2_ASAP7_75t_L`` and every output as loaded with 4 fF.
+The budgets of each mode are listed below.
 
 =================================  ====  =============  =====================
 Ports                              Dir   ``func``       ``shift``
@@ -232,12 +233,12 @@ follows is given below, with cycles counted from cycle 0.
 ========  ==================================================================
 Cycle     Event
 ========  ==================================================================
-0 to 15   ``cred_return`` is 0; ``now`` counts from 0
-2         a ring request left pending through the reset is seen; the word
-          is active from cycle 3
-16        ``cred_return`` = 7, the first credits
-17        ``cred_return`` = 7; the first group may be offered
-18        ``cred_return`` = 2, all 16 credits returned
+0 to 15   ``cred_return`` is 0, and ``now`` counts from 0
+2         a ring request left pending through the reset is seen, and the
+          word is active from cycle 3
+16        ``cred_return`` is 7, the first credits
+17        ``cred_return`` is 7, and the first group may be offered
+18        ``cred_return`` is 2, the last of the 16 credits
 ========  ==================================================================
 
 The dispatcher must leave its own reset with no credits and be counting
@@ -402,24 +403,24 @@ The limits below hold for every use of the block.
 ========================================  ====================================
 Limit                                     Cause
 ========================================  ====================================
-A stream of independent class-4 ops with  each queue takes one such op every
-ready sources dispatches at 3.5 ops per   four cycles (1.5 per cycle over six
-cycle, at any window size                 queues) and the window picks two per
-                                          cycle; the steering rule of the
+A stream of independent class-4 ops with  Each queue takes one such op every
+ready sources dispatches at 3.5 ops per   four cycles, 1.5 per cycle over six
+cycle, at any window size                 queues, and the window picks two per
+                                          cycle. The steering rule of the
                                           specification sets this, and it
                                           needs the customer's decision
-                                          (Design Review, row 15)
-Four ops per cycle need every op to       a reorder buffer of 64 ops at four
-retire within 16 cycles of dispatch       per cycle; with six cycles to issue,
-                                          latencies above about 9 cycles
-                                          cannot be sustained, so the default
-                                          class 7 latency of 12 cannot run at
-                                          full rate with any scheduler
-At most 64 ops in flight, latencies of    the ROB id and time stamp compares
-at most 15 cycles                         assume them
-A flush does not stop the op issued in    the flush is registered at the pin
+                                          (Design Review, row 15).
+Four ops per cycle need every op to       The reorder buffer holds 64 ops.
+retire within 16 cycles of dispatch       With six cycles to issue, latencies
+                                          above about 9 cycles cannot be
+                                          sustained, so the default class 7
+                                          latency of 12 cannot run at full
+                                          rate with any scheduler.
+At most 64 ops in flight, latencies of    The ROB id and time stamp compares
+at most 15 cycles                         assume them.
+A flush does not stop the op issued in    The flush is registered at the pin.
 the cycle after its pin cycle
-Valid slots form a prefix                 slot order is program order
+Valid slots form a prefix                 Slot order is program order.
 ========================================  ====================================
 
 12 Open and waived items
@@ -428,42 +429,49 @@ Valid slots form a prefix                 slot order is program order
 The block is not signed off. The items below are open, in the pending list
 of the sign-off (``signoff/pending``) or in the project's own record.
 
-================================  ============================================
-Item                              State and reason
-================================  ============================================
-Setup at SS, ``func``             open; a dispatch port path into the buffer
-                                  through a ``BUFx24`` net of 56 loads, and
-                                  the R1 to R2 stage of the ready-time
-                                  prediction; the ECO stage's new wires took
-                                  back the margin of its repair; TT and FF
-                                  pass (section 13)
-Static drop, both rails           open; 2% per rail against the figure of
-                                  section 13, at the banks, whose power rests
-                                  on the estimate of section 10
-Placed timing of ``res_tag_*``    open in the Design Review, row 14, which
-                                  asks for it after placement; on the routed
-                                  block these paths are in the setup check
-Dispatch with independent         open; no bench run holds such a stream
-class-4 ops                       (Design Review, row 15)
-Steering rework                   not proved equivalent to the frozen RTL;
-                                  the bench is its only check, and three
-                                  mutants in its stall logic survive, which
-                                  no legal input reaches (Verification Plan,
-                                  section 5)
-Cell count                        about 1.55 times the first estimate of
-                                  48,000 cells at the smallest window size;
-                                  the plan now takes 79,000 cells at 16
-                                  entries, within the limit of 96,000
-Placer's worst slack              the timing-driven placer reports -444.4 ps,
-                                  which no placed path shows; its source was
-                                  not traced
-ECO routing                       the ECO stage's router needs about 35 GB;
-                                  with ``ECO_ROUTE = 0`` the repair is only
-                                  listed and setup stays at its value before
-                                  the ECO stage (Run Record, section 22)
-CI time                           aimed at 20 minutes, and nothing in CI
-                                  holds it there
-================================  ============================================
+================================  ========  ==================================
+Item                              State     Reason
+================================  ========  ==================================
+Setup at SS, ``func``             open      A dispatch port path into the
+                                            buffer through a ``BUFx24`` net
+                                            of 56 loads, and the R1 to R2
+                                            stage of the ready-time
+                                            prediction. The ECO stage's new
+                                            wires took back the margin of its
+                                            repair. TT and FF pass.
+Static drop, both rails           open      Over 2% per rail at the banks,
+                                            whose power rests on the estimate
+                                            of section 10.
+Placed timing of ``res_tag_*``    open      Design Review, row 14, asks for it
+                                            after placement. On the routed
+                                            block these paths are in the
+                                            setup check.
+Independent class-4 ops           open      No bench run holds such a stream
+                                            (Design Review, row 15).
+Steering rework                   unproved  Not proved equivalent to the
+                                            frozen RTL, so the bench is its
+                                            only check. Three mutants in its
+                                            stall logic survive, and no legal
+                                            input reaches them (Verification
+                                            Plan, section 5).
+Cell count                        noted     About 1.55 times the first
+                                            estimate of 48,000 cells at the
+                                            smallest window size. The plan
+                                            now takes 79,000 cells at 16
+                                            entries, within the limit of
+                                            96,000.
+Placer's worst slack              open      The timing-driven placer reports
+                                            -444.4 ps, which no placed path
+                                            shows. Its source was not traced.
+ECO routing                       noted     The ECO stage's router needs
+                                            about 35 GB. With
+                                            ``ECO_ROUTE = 0`` the repair is
+                                            only listed, and setup stays at
+                                            its value before the ECO stage
+                                            (Run Record, section 22).
+CI time                           open      Aimed at 20 minutes, and nothing
+                                            in CI holds it there.
+================================  ========  ==================================
 
 No check is waived in the sign-off configuration. The sign-off run of P25
 left the checks below not applicable or only partly judged.
@@ -471,24 +479,28 @@ left the checks below not applicable or only partly judged.
 ================================  ============================================
 Check                             What was left out and why
 ================================  ============================================
-Antenna                           not applicable, the kit has no antenna rules
-DRC                               the deck ran on 52 of the die's 260
-                                  windows; markers of 15 rules that stock
-                                  blocks also break are not judged; the banks
-                                  are black boxes taken as their LEF pins
-LVS                               the kit has no LVS deck; the metal and vias
-                                  were traced to the cells' pins and no device
-                                  was extracted; banks as their LEF pins
-Equivalence                       compared with ``scan_en`` at 0 only, and
-                                  ``scan_out`` not compared
+Antenna                           Not applicable, since the kit has no
+                                  antenna rules.
+DRC                               The deck ran on 52 of the die's 260
+                                  windows. Markers of 15 rules that stock
+                                  blocks also break are not judged, and the
+                                  banks are black boxes taken as their LEF
+                                  pins.
+LVS                               The kit has no LVS deck. The metal and vias
+                                  were traced to the cells' pins, no device
+                                  was extracted, and the banks stand as their
+                                  LEF pins.
+Equivalence                       Compared with ``scan_en`` at 0 only, and
+                                  ``scan_out`` not compared.
 Crossings                         ``shift`` mode not searched, since it only
-                                  shifts the chains
-Bank timing and power             estimates from typical-only views
-Power                             activity from a run without cell delays,
-                                  so glitch power is left out
-Frozen, rebuilt, levels           not applicable: no frozen design, no
-                                  rebuilt view and no hardened sub-block
-Flat timing across levels         not applicable, the block is one level
+                                  shifts the chains.
+Bank timing and power             Estimates from typical-only views.
+Power                             Activity from a run without cell delays,
+                                  so glitch power is left out.
+Frozen, rebuilt, levels           Not applicable, with no frozen design, no
+                                  rebuilt view and no hardened sub-block.
+Flat timing across levels         Not applicable, since the block is one
+                                  level.
 ================================  ============================================
 
 13 Run figures
@@ -521,9 +533,10 @@ which the budgets assume                    188.6 ps (FF)
 Mean ``ring_clk`` arrival at the            101.3 ps (SS), 75.1 ps (TT),
 registers, which the budgets assume         60.6 ps (FF)
 ``ring_shift`` to ``ring_so``, SS           0.27 ns, pin to pin
-Scan chain lengths                          410 or 411 flops; chain 6 holds
-                                            the 80 ``ring_clk`` flops, the
-                                            lockup latch and 331 ``clk`` flops
+Scan chain lengths                          410 or 411 flops, with the 80
+                                            ``ring_clk`` flops, the lockup
+                                            latch and 331 ``clk`` flops in
+                                            chain 6
 Cells                                       86,084 placed, 15.5% SLVT
 ==========================================  ==================================
 
