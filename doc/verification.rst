@@ -138,8 +138,9 @@ Record                 Action
 ``R SI v``             drive ``ring_si`` with ``v`` while not shifting
 =====================  ========================================================
 
-After ``R RESET``, the next ``R LOAD`` starts shifting at edge E4 in both cases,
-which is the first edge that the Datasheet allows in the late outcome.
+After ``R RESET``, the next ``R LOAD`` or ``R SHIFT`` starts shifting at edge E4
+in both cases, which is the first edge that the Datasheet allows in the late
+outcome.
 
 3.3 Marker record
 -----------------
