@@ -288,7 +288,13 @@ domain were added. With those cases in, the gate-level bench alone
 (``signoff run --only gatesim``) was run again on the netlists of P25, whose
 RTL is unchanged, and passed all 72.
 
-Two outcomes are not run. An update in flight is dropped whole by a ring
+Two faults were applied by hand to a copy of the RTL. With the ring reset
+also driven by the core reset, the load during the core reset finds the ring
+idle and the default configuration in use, which fails ``reset_core`` (and
+``ring``). With a ring chain that a ring reset leaves as it was, the first
+load after each ring reset fails the ``ring_so`` check of ``reset_ring``.
+
+Two cases are not run. An update in flight is dropped whole by a ring
 reset only when the core cannot take the request before the reset reaches
 the ring registers, which needs the core held in its own reset, so both
 resets at once. A running core takes the request within three ``clk``
