@@ -291,8 +291,8 @@ RTL is unchanged, and passed all 72.
 Two faults were applied by hand to a copy of the RTL. With the ring reset
 also driven by the core reset, the load during the core reset finds the ring
 idle and the default configuration in use, which fails ``reset_core`` (and
-``ring``). With a ring chain that a ring reset leaves as it was, the first
-load after each ring reset fails the ``ring_so`` check of ``reset_ring``.
+``ring``). With a ring chain that a ring reset leaves as it was, ``reset_ring``
+fails the ``ring_so`` check at the first load after a ring reset.
 
 Two cases are not run. An update in flight is dropped whole by a ring
 reset only when the core cannot take the request before the reset reaches
