@@ -219,15 +219,14 @@ clocks, and the skew among the port registers, are given in section 13.
 ``rst_n`` is asynchronous at the pin and passes through a two-flop
 synchroniser on ``clk``. Every core register resets synchronously at each
 edge at which the second flop holds 0, so the assertion also acts two
-cycles late. A
-cycle in which ``rst_n`` is low is followed, three cycles later, by a cycle
-with no valid issue port and no credit. ``rst_n`` should be held low for at
+cycles late. A cycle in which ``rst_n`` is low is followed, three cycles
+later, by a cycle with no valid issue port and no credit. ``rst_n`` should be held low for at
 least two ``clk`` edges, so that the first flop samples it low with margin.
 The testbench holds it for four cycles or more.
 
 The reset ends in cycle 0, the first cycle in which the second flop holds 1.
-If ``rst_n`` is high at edge k, cycle 0 starts at edge k + 1, or one edge
-later when the first flop misses the rise at edge k. The sequence that
+If ``rst_n`` rises before edge k, cycle 0 starts at edge k + 1, or at edge
+k + 2 when the first flop misses the rise at edge k. The sequence that
 follows is given below, with cycles counted from cycle 0.
 
 ========  ==================================================================
@@ -269,7 +268,7 @@ misses the rise at edge 1. The master may therefore raise ``ring_shift`` or
 ``ring_load`` for edge 4 and must hold both low at edges 1 to 3. The first
 bits shifted out of ``ring_so`` after a ring reset are 0. ``ring_rst_n``
 should be held low for at least two ``ring_clk`` edges, and the testbench
-holds it for two to five.
+holds it for two to five edges.
 
 Each reset may be applied alone, with the other domain running. The bench
 runs that cover both resets alone, in mid-traffic and with the first access
@@ -290,8 +289,7 @@ offered with a credit is accepted, and there is no other back-pressure.
 The block holds 16 credits. A credit on ``cred_return`` in cycle t may be
 spent from cycle t + 1. An op's credit is freed when the op leaves the
 buffer or the port register, or when a flush squashes it there, and the
-block returns at most 7
-per cycle from a pending count. The loop from an op on the pins to its
+block returns at most 7 per cycle from a pending count. The loop from an op on the pins to its
 credit being spent again is three cycles, which sustains four ops per cycle
 with one group of slack.
 
