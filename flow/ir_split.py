@@ -2,13 +2,15 @@
 # ----------------------------------------------------------------------
 # ir_split.py   Static drop to one instance, by layer and via
 # ----------------------------------------------------------------------
-"""ir_split.py IR_DIR NET NETLIST INSTANCE [INSTANCE ...]
+"""ir_split.py IR_DIR NET NETLIST INSTANCE [INSTANCE ...] [--bumps TOML]
 
 Splits the static drop from the feed points to each INSTANCE by metal
 layer and via level. IR_DIR is the ir/ folder of a sign-off run, which
 holds NET.tcl (supply voltage and feed points), NET.current.csv (current
 magnitude in every resistor of the grid) and NET.voltage.csv (voltage at
-every instance terminal). NETLIST is the same grid written by
+every instance terminal). For a folder written by flow/ir_check.py, which
+has no NET.tcl, --bumps names the feed points and the supply is 0.7 V.
+NETLIST is the same grid written by
 write_pg_spice (flow/ir_check.py with IR_NETLIST_DIR set, on the same
 database and feed points), read only for each resistor's resistance.
 
@@ -30,6 +32,7 @@ from collections import defaultdict
 
 # Resistors that pdnsim adds to tie terminals and feed points to the grid
 TIE_OHMS = 0.0011
+OWN_SUPPLY_V = 0.7
 
 
 def fail(message):
@@ -74,6 +77,18 @@ def read_script(path):
     if not points:
         fail(f"{path}: feed point list unparsed")
     return float(volts[1]), points
+
+
+def read_bumps(path, net):
+    text = open(path).read()
+    match = re.search(rf"^sources\.{net} = \[(.*)\]$", text, re.M)
+    if not match:
+        fail(f"{path}: no sources.{net}")
+    points = [(layer, round(float(x) * 1000), round(float(y) * 1000))
+              for layer, x, y in re.findall(r'\["(M\d+)", ([-0-9.]+), ([-0-9.]+)\]', match[1])]
+    if not points:
+        fail(f"{path}: sources.{net} unparsed")
+    return OWN_SUPPLY_V, points
 
 
 def read_netlist(path):
@@ -236,14 +251,20 @@ def order(kind):
 
 
 def main():
-    if len(sys.argv) < 5:
+    args = sys.argv[1:]
+    bumps = None
+    if "--bumps" in args:
+        position = args.index("--bumps")
+        bumps = args[position + 1]
+        del args[position:position + 2]
+    if len(args) < 4:
         sys.exit(__doc__)
-    folder, net, netlist = sys.argv[1:4]
-    for path in (f"{folder}/{net}.tcl", f"{folder}/{net}.current.csv",
-                 f"{folder}/{net}.voltage.csv", netlist):
+    folder, net, netlist = args[0:3]
+    setup = bumps or f"{folder}/{net}.tcl"
+    for path in (setup, f"{folder}/{net}.current.csv", f"{folder}/{net}.voltage.csv", netlist):
         if not os.path.isfile(path):
             fail(f"missing {path}")
-    volts, sources = read_script(f"{folder}/{net}.tcl")
+    volts, sources = read_bumps(bumps, net) if bumps else read_script(setup)
     ohms, ties = read_netlist(netlist)
     edges = read_currents(f"{folder}/{net}.current.csv", ohms)
     terminals = read_voltages(f"{folder}/{net}.voltage.csv")
@@ -267,7 +288,7 @@ def main():
     if worst_error > 2e-4:
         fail(f"{net}: rebuilt drops differ from the voltage file by {worst_error * 1e3:.3f} mV")
 
-    for name in sys.argv[4:]:
+    for name in args[3:]:
         if name not in terminals:
             fail(f"{name} not in {net}.voltage.csv")
         term, voltage = terminals[name]
