@@ -22,20 +22,20 @@ add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -of
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.000
 
-# M8 and M9 read 0.4 ohm per square in the drop analysis, and P14 dropped
-# 26% through straps of 1.6 um at 21.6 um. These straps stay just under
-# the width (1.805 um) above which the rules ask for double cuts, at a
-# third of that pitch, and cover half of both layers.
-add_pdn_stripe -grid core -layer M8 -width 1.800 -spacing 1.800 -pitch 7.20  -offset 1.800
-add_pdn_stripe -grid core -layer M9 -width 1.800 -spacing 1.800 -pitch 7.20  -offset 1.800
+# M8 and M9 read 0.4 ohm per square in the drop analysis. These straps are
+# at the layers' maximum width (2.0 um) and minimum spacing for long wires
+# (1.0 um), a third of each layer per net. Above 1.805 um every cut from
+# below and above must be at least double, which the arrays give.
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch 6.00  -offset 1.800
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.000 -pitch 6.00  -offset 1.800
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Default V6 arrays stand 34 nm apart where the deck wants 45 nm
+# V6 and V7 arrays at 46 nm spacing, where the deck wants 45 nm
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 
 # Default V8 arrays break the GDS wire check
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -44,12 +44,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Register file grid
 # ----------------------------------------------------------------------
 
-# M5 straps over each macro join its M4 supply stripes to the M6 straps.
-# They stay 1 um clear of both side edges to keep the M4 pin escapes free.
+# Over each macro, M5 straps join its M4 supply bars to M6 straps at a
+# third of the core pitch, and one M7 pair over its middle drops the M8
+# current straight onto them. In P25 each bank drew 7.3 mA sideways along
+# core M6 from M7 straps up to 5 um away, half of its 22 mV drop. The M5
+# straps stay 1 um clear of both side edges to keep the M4 pin escapes free.
 define_pdn_grid -name sram -macro -cells fakeregfile_32x46 -voltage_domains CORE \
     -halo {1.08 1.62 1.08 1.62}
 
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 1.80 -offset 1.30
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 1.80 -offset 0.900
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.544 -pitch 6.08 -offset 2.500
 
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch 0.078
