@@ -46,9 +46,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Over each macro, M5 straps join its M4 supply bars to M6 straps at a
 # third of the core pitch, and one M7 pair over its middle drops the M8
-# current straight onto them. In P25 each bank drew 7.3 mA sideways along
-# core M6 from M7 straps up to 5 um away, half of its 22 mV drop. The M5
-# straps stay 1 um clear of both side edges to keep the M4 pin escapes free.
+# current straight onto them. In P25 each bank drew its 7.3 mA sideways
+# along core M6 from M7 straps up to 5 um away, and M6 took 6 of its 22 mV.
+# The M5 straps stay 1 um clear of both side edges to keep the M4 pin
+# escapes free.
 define_pdn_grid -name sram -macro -cells fakeregfile_32x46 -voltage_domains CORE \
     -halo {1.08 1.62 1.08 1.62}
 
