@@ -258,7 +258,7 @@ bumps: final
 own-checks: final
 	@mkdir -p $(dir $(OWN_REPORT))
 	@: > $(OWN_REPORT)
-	@for target in check-vt-final check-floorplan-final check-scan scan-sim xcheck clock-report; do \
+	@for target in check-vt-final check-floorplan-final check-ir-final check-scan scan-sim xcheck clock-report; do \
 	    if $(MAKE) --no-print-directory $$target > build/signoff/own_$$target.log 2>&1; then \
 	        echo "pass  $$target" | tee -a $(OWN_REPORT); \
 	    else \
@@ -272,6 +272,15 @@ check-vt-final: final
 
 check-floorplan-final: final
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=6_final.odb
+
+# Static drop with each bank at the specification's power and the cells at
+# sign-off's, fed at the bumps, within the limit on each net
+IR_BUMPS ?= signoff/issue_scheduler.bumps.toml
+IR_FLAGS ?=
+
+check-ir-final: final
+	$(PYTHON) flow/ir_check.py $(RESULTS)/6_final.odb $(IR_BUMPS) signoff/issue_scheduler.limits.toml \
+	    $(SIGNOFF_OUT)/power/instances.tsv $(BUILD)/ir $(IR_FLAGS)
 
 # Every check of the command in both modes, then the project's own checks
 signoff: views bumps

@@ -126,7 +126,8 @@ def main():
                 fail(f"{net}: openroad timed out after {TIMEOUT_S} s")
         text = open(f"{stem}.log").read()
         if status != 0 or "Error" in text or not os.path.isfile(f"{stem}.voltage.csv"):
-            fail(f"{net}: openroad failed, see {stem}.log")
+            errors = [line for line in text.splitlines() if "Error" in line or "ERROR" in line]
+            fail(f"{net}: openroad failed ({errors[-1] if errors else f'exit {status}'}), see {stem}.log")
 
         (drop, where), rows = worst_drop(f"{stem}.voltage.csv", 0.0 if net == "VSS" else SUPPLY_V)
         percent = drop / SUPPLY_V * 100
