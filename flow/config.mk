@@ -72,6 +72,9 @@ export MAX_ROUTING_LAYER   = M7
 
 export PLACE_DENSITY         = 0.62
 
+# Placement estimates with the wire values fitted to routed wires
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Window registers spread over the east of the north band before global
 # placement (fractions of the core width and of the band above the banks),
 # one in four held there while the block spreads
