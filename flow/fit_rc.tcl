@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------
 
 # Runs through the ORFS run target on a build holding 5_1_grt.odb. The
-# layer values come from the flow's own load step, or from FIT_RC_LAYERS
-# when a candidate file is tried.
+# estimates take the kit's values, which fit_rc.py scales, whatever the
+# flow sets, or those of FIT_RC_LAYERS when a candidate file is tried.
 foreach name {FIT_RC_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "fit_rc: $name is not set"
@@ -15,6 +15,7 @@ file mkdir $out
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(FIT_RC_LAYERS)] && $::env(FIT_RC_LAYERS) ne ""} {
     source $::env(FIT_RC_LAYERS)
 }
