@@ -192,7 +192,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/issue_scheduler.toml
 TEST_CHECKS    := lock,design,bench,coverage,mutants
 
-.PHONY: test early check-macros check-vt picture picture-final layout-final ci ci-flow bumps own-checks check-vt-final check-floorplan-final signoff
+.PHONY: test early check-macros check-vt picture picture-final layout-final ci ci-flow bumps own-checks check-vt-final check-floorplan-final check-ir-final signoff
 
 # Four-state reset check under Icarus
 include tb/xcheck/xcheck.mk

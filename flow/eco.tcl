@@ -101,9 +101,14 @@ log_cmd repair_design -verbose -slew_margin $eco_slew_margin -cap_margin $eco_ca
 
 # Setup is repaired on the extracted wires, because the global-route
 # estimate misses the resistance of the routed trees of large nets (P24).
-# The repair only sizes cells, swaps their threshold voltage and swaps
-# equivalent pins: no net is split or joined, so the wires of every net
-# stay usable and only the nets on changed cells are routed again. Buffering
+# The repair only sizes cells and swaps their threshold voltage: no net is
+# split or joined, so the wires of every net stay usable and only the nets
+# on changed cells are routed again. Pin swaps are left out, because the
+# resizer drops the extracted wires of a swapped cell's nets and reads them
+# on the global-route estimate. In P25 that hid 26 ps on the BUFx24 net of
+# 56 loads, so the repair read +10.1 ps where the same wires gave -12.2 ps;
+# without pin swaps the repair read -2.4 ps on those wires, in its own view
+# and after the extraction was read again. Buffering
 # on this block also stops on nets whose incremental global routes don't
 # reach every pin (RSZ-0074, trial g1). The margin of 10 ps covers the new
 # wires of those nets: on P24's wires the repair read -5.0 ps with a margin
@@ -111,7 +116,7 @@ log_cmd repair_design -verbose -slew_margin $eco_slew_margin -cap_margin $eco_ca
 # +10.1 ps on every endpoint (trial g2).
 set eco_setup_margin 10
 log_cmd repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
 
 # No hold buffer may take a setup slack below zero, so that setup, which
 # misses at SS in the RTL, is not made worse by the repair.
