@@ -32,33 +32,91 @@ module dispatch_buffer (
     return {total - 5'(returned), returned};
   endfunction
 
-  // Row of each bank and bank of each slot for a group read from head
-  function automatic logic [31:0] group_select(input logic [3:0] head);
+  // Row of each bank, and bank or port slot of each group slot, for a group
+  // read from head when the first stored ops are in the buffer
+  function automatic logic [47:0] group_select(input logic [3:0] head, input logic [4:0] stored);
     logic [3:0][3:0] row;
     logic [3:0][3:0] bank;
+    logic [3:0][3:0] port;
     logic [3:0]      entry;
     row  = '0;
     bank = '0;
+    port = '0;
     for (int i = 0; i < 4; i++) begin
       entry                       = head + 4'(i);
       row[entry[1:0]][entry[3:2]] = 1'b1;
-      bank[i][entry[1:0]]         = 1'b1;
+      if (stored > 5'(i)) begin
+        bank[i][entry[1:0]] = 1'b1;
+      end else begin
+        port[i][2'(i) - stored[1:0]] = 1'b1;
+      end
     end
-    return {row, bank};
+    return {row, bank, port};
   endfunction
 
   // ==========================================================================
   // Registers
   // ==========================================================================
 
-  // The port register is the four entries behind the last op, so every op
-  // waiting for R1 is in one circular buffer, oldest at the head
+  // Ops wait in one circular buffer, oldest at the head. The last group
+  // offered is held in the port register for a cycle and is written behind
+  // the last stored op one cycle later, and the count covers both.
+  logic [3:0][49:0]  port_q;
   logic [15:0][48:0] buffer_q;
+  logic [15:0]       tail_select_q;
   logic [3:0]        head_q;
   logic [4:0]        count_q;
   logic [4:0]        pending_q;
   logic [3:0]        hold_q;
   logic [2:0]        return_q;
+
+  // ==========================================================================
+  // Port register and buffer write
+  // ==========================================================================
+
+  // The pins go straight to the port register, with no enable, so each
+  // dispatch pin drives one flop. Slot j is written to entry tail + j in
+  // the next cycle, and the tail is kept as a one-hot register.
+  always_ff @(posedge clk) begin
+    port_q <= disp_uop;
+  end
+
+  logic [3:0]        port_valid;
+  logic [15:0][3:0]  port_entry;
+  logic [3:0][3:0]   port_bank;
+  logic [3:0][48:0]  bank_write;
+  logic [15:0]       write;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      port_valid[j] = port_q[j][49];
+    end
+    for (int e = 0; e < 16; e++) begin
+      for (int j = 0; j < 4; j++) begin
+        port_entry[e][j] = tail_select_q[4'(e) - 4'(j)];
+      end
+      write[e] = (port_entry[e] & port_valid) != '0;
+    end
+    for (int b = 0; b < 4; b++) begin
+      port_bank[b]  = port_entry[b] | port_entry[b + 4] | port_entry[b + 8] | port_entry[b + 12];
+      bank_write[b] = '0;
+      for (int j = 0; j < 4; j++) begin
+        bank_write[b] = bank_write[b] | (port_q[j][48:0] & {49{port_bank[b][j]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      buffer_q <= '0;
+    end else begin
+      for (int e = 0; e < 16; e++) begin
+        if (write[e]) begin
+          buffer_q[e] <= bank_write[e % 4];
+        end
+      end
+    end
+  end
 
   // ==========================================================================
   // Group taken in R1
@@ -67,10 +125,13 @@ module dispatch_buffer (
   // The four oldest ops lie in the four banks (entry mod 4), one each. The
   // row of each bank and the bank of each slot are kept decoded in
   // registers, so the group reaches the table reads through two levels of
-  // AND-OR.
+  // AND-OR. A slot whose op is still in the port register takes it from
+  // there in the second level, and its bank select is held low.
   logic [3:0][3:0]   row_select_q;
   logic [3:0][3:0]   bank_select_q;
+  logic [3:0][3:0]   port_select_q;
   logic [3:0][48:0]  bank_word;
+  logic [3:0][48:0]  port_word;
   logic [2:0]        taken;
 
   always_comb begin
@@ -81,8 +142,14 @@ module dispatch_buffer (
       end
     end
     for (int i = 0; i < 4; i++) begin
+      port_word[i] = '0;
+      for (int j = 0; j < 4; j++) begin
+        port_word[i] = port_word[i] | (port_q[j][48:0] & {49{port_select_q[i][j]}});
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
       group_valid[i] = count_q > 5'(i);
-      group_uop[i]   = '0;
+      group_uop[i]   = port_word[i];
       for (int b = 0; b < 4; b++) begin
         group_uop[i] = group_uop[i] | (bank_word[b] & {49{bank_select_q[i][b]}});
       end
@@ -97,7 +164,11 @@ module dispatch_buffer (
   // The squashed ops are the youngest ones, a suffix in program order, so
   // the survivors end at the first entry that holds no surviving op. The
   // gap is found directly, as counting the squashed ops would not fit.
+  // Ops in the port register are compared in their slots and the result is
+  // moved to their entries, which keeps the slot select off the compare.
+  logic [3:0]        port_younger;
   logic [15:0]       occupied;
+  logic [15:0]       squash;
   logic [15:0]       survivor;
   logic [15:0]       first_gap;
   logic [3:0]        gap_index;
@@ -106,9 +177,17 @@ module dispatch_buffer (
   logic [4:0]        squashed;
 
   always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      port_younger[j] = younger(port_q[j][21:15], flush_rob);
+    end
     for (int e = 0; e < 16; e++) begin
       occupied[e] = count_q[4] || 4'(e) - head_q < count_q[3:0];
-      survivor[e] = occupied[e] && !younger(buffer_q[e][21:15], flush_rob);
+      if (write[e]) begin
+        squash[e] = (port_entry[e] & port_younger) != '0;
+      end else begin
+        squash[e] = younger(buffer_q[e][21:15], flush_rob);
+      end
+      survivor[e] = occupied[e] && !squash[e];
     end
     gap_index = '0;
     for (int e = 0; e < 16; e++) begin
@@ -127,16 +206,12 @@ module dispatch_buffer (
   end
 
   // ==========================================================================
-  // Arrivals and buffer update
+  // Arrivals and tail
   // ==========================================================================
 
-  // Ops on the port enter behind the last op that survives the cycle,
-  // rotated onto the banks
+  // Ops on the port will enter behind the last op that survives the cycle
   logic [2:0]        arrivals;
   logic [3:0]        tail;
-  logic [3:0][48:0]  bank_write;
-  logic [15:0]       write;
-  logic [3:0]        offset;
 
   always_comb begin
     arrivals = '0;
@@ -144,25 +219,10 @@ module dispatch_buffer (
       arrivals = arrivals + 3'(disp_uop[i][49]);
     end
     tail = (flush_valid && first_gap != '0) ? gap_index : head_q + count_q[3:0];
-    for (int b = 0; b < 4; b++) begin
-      bank_write[b] = disp_uop[2'(2'(b) - tail[1:0])][48:0];
-    end
-    for (int e = 0; e < 16; e++) begin
-      offset   = 4'(e) - tail;
-      write[e] = offset < 4'(arrivals);
-    end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      buffer_q <= '0;
-    end else begin
-      for (int e = 0; e < 16; e++) begin
-        if (write[e]) begin
-          buffer_q[e] <= bank_write[e % 4];
-        end
-      end
-    end
+    tail_select_q <= 16'd1 << tail;
   end
 
   // ==========================================================================
@@ -172,6 +232,8 @@ module dispatch_buffer (
   // The advance is decided late in S, so both outcomes are formed with
   // reset applied and the advance selects last
   logic              hold;
+  logic [4:0]        stored_advanced;
+  logic [4:0]        stored_held;
   logic [3:0]        head_advanced;
   logic [3:0]        head_held;
   logic [4:0]        count_advanced;
@@ -182,6 +244,8 @@ module dispatch_buffer (
   assign hold = hold_q != 4'd15;
 
   always_comb begin
+    stored_advanced = count_q - 5'(taken);
+    stored_held     = kept;
     if (reset) begin
       head_advanced    = '0;
       head_held        = '0;
@@ -192,18 +256,20 @@ module dispatch_buffer (
     end else begin
       head_advanced    = head_q + 4'(taken);
       head_held        = head_q;
-      count_advanced   = count_q - 5'(taken) + 5'(arrivals);
-      count_held       = kept + 5'(arrivals);
+      count_advanced   = stored_advanced + 5'(arrivals);
+      count_held       = stored_held + 5'(arrivals);
       credits_advanced = credit_step(pending_q, 5'(taken), hold);
       credits_held     = credit_step(pending_q, flush_valid ? squashed : 5'd0, hold);
     end
   end
 
   always_ff @(posedge clk) begin
-    head_q                        <= advance ? head_advanced : head_held;
-    {row_select_q, bank_select_q} <= advance ? group_select(head_advanced) : group_select(head_held);
-    count_q                       <= advance ? count_advanced : count_held;
-    {pending_q, return_q}         <= advance ? credits_advanced : credits_held;
+    head_q                <= advance ? head_advanced : head_held;
+    {row_select_q, bank_select_q, port_select_q}
+                          <= advance ? group_select(head_advanced, stored_advanced)
+                                     : group_select(head_held, stored_held);
+    count_q               <= advance ? count_advanced : count_held;
+    {pending_q, return_q} <= advance ? credits_advanced : credits_held;
   end
 
   // The return stays at zero for 16 cycles after a core reset, which
