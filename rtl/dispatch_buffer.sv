@@ -93,7 +93,7 @@ module dispatch_buffer (
     end
     for (int e = 0; e < 16; e++) begin
       for (int j = 0; j < 4; j++) begin
-        port_entry[e][j] = tail_select_q[4'(e) - 4'(j)];
+        port_entry[e][j] = tail_select_q[(e + 16 - j) % 16];
       end
       write[e] = (port_entry[e] & port_valid) != '0;
     end
