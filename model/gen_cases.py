@@ -564,6 +564,42 @@ def flush_drain_wrapped(harness, mix):
     harness.drain()
 
 
+def flush_partial_buffer(harness, port_cut):
+    """Flush a stalled buffer of 8 to 15 ops whose survivors run past the count's low bits.
+
+    The flush id is that of a waiting op, which survives. With port_cut the id is that of
+    an op offered in the flush's pin cycle, so it is compared in the port register.
+    """
+    harness.drain()
+    wait_for_offer(harness)
+    producer = harness.make_op(7, True, [], arch=1)
+    harness.tick([producer])
+    blocker = harness.make_op(7, True, [producer], arch=2)
+    harness.tick([blocker] + [harness.make_op(7, True, [], arch=3 + slot) for slot in range(3)])
+    target = 8 if port_cut else 12
+    for _ in range(60):
+        waiting = harness.model.buffer.occupancy()
+        count = harness.can_offer()
+        if harness.model.stalled:
+            count = min(count, target - waiting)
+        if count <= 0 and harness.model.stalled:
+            break
+        harness.tick([harness.make_op(0, True, [producer]) for _ in range(count)])
+    else:
+        raise AssertionError('flush: no stall with %d waiting ops' % target)
+    if port_cut:
+        wait_for_offer(harness)
+        assert harness.model.stalled and harness.model.buffer.occupancy() == target
+        group = [harness.make_op(0, True, [producer]) for _ in range(GROUP_SIZE)]
+        harness.tick(group, flush=group[1].rob)
+    else:
+        harness.tick()
+        buffer = harness.model.buffer
+        assert harness.model.stalled and not buffer.port and len(buffer.buffer) == target
+        harness.tick(flush=buffer.buffer[9].rob)
+    harness.drain()
+
+
 def run_flush():
     harness = Harness('flush')
     mix = Mix(harness, 3, [3, 3, 4, 4, 3, 2, 1, 1], 0.3)
@@ -586,7 +622,8 @@ def run_flush():
         live = [entry for entry in harness.rob]
         if live:
             harness.tick(flush=rng.choice(live).rob)
-    harness.drain()
+    flush_partial_buffer(harness, False)
+    flush_partial_buffer(harness, True)
     return harness
 
 

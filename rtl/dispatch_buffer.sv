@@ -58,9 +58,8 @@ module dispatch_buffer (
   // Registers
   // ==========================================================================
 
-  // Ops wait in one circular buffer, oldest at the head. The last group
-  // offered is held in the port register for a cycle and is written behind
-  // the last stored op one cycle later, and the count covers both.
+  // Ops wait in one circular buffer, oldest at the head, and the last group
+  // offered waits in the port register in front of it. The count covers both.
   logic [3:0][49:0]  port_q;
   logic [15:0][48:0] buffer_q;
   logic [15:0]       tail_select_q;
@@ -74,9 +73,9 @@ module dispatch_buffer (
   // Port register and buffer write
   // ==========================================================================
 
-  // The pins go straight to the port register, with no enable, so each
-  // dispatch pin drives one flop. Slot j is written to entry tail + j in
-  // the next cycle, and the tail is kept as a one-hot register.
+  // The pins go straight to the port register with no enable, so a
+  // dispatch pin drives one flop and, for a valid bit, the arrival count.
+  // Slot j enters entry tail + j in the next cycle, from a one-hot tail.
   always_ff @(posedge clk) begin
     port_q <= disp_uop;
   end
