@@ -166,16 +166,33 @@ final: eco
 # Hand-off views and reports on the routed block
 # ----------------------------------------------------------------------
 
-VIEWS := $(WORK_HOME)/views
+VIEWS ?= $(BUILD)/views
+RUN   ?= unnamed
 
-# One session a corner, so that each model holds its own corner's delays
+VIEW_FILES := issue_scheduler.gds issue_scheduler.lef issue_scheduler_slow.lib issue_scheduler_fast.lib \
+              issue_scheduler.v issue_scheduler.spef issue_scheduler_func.sdc issue_scheduler_shift.sdc \
+              pin_order.txt
+
+# One session a corner for the timing models, so that each holds its own
+# corner's delays, and one a mode for the stand-alone SDC. The manifest is
+# written on every call, since the run name and commit are not inputs.
 views: final
-	@$(STAGE) views $(STAMPS) --inputs $(STAMPS)/final.sha256 flow/views.tcl constraints/issue_scheduler_views.sdc $(CONSTRAINTS) \
-	    --outputs $(VIEWS)/issue_scheduler_slow.lib $(VIEWS)/issue_scheduler_fast.lib $(VIEWS)/issue_scheduler.lef -- \
-	    bash -c 'set -e; for corner in slow fast; do \
-	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner CORNERS=$$corner \
-	            VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(CURDIR)/constraints/issue_scheduler_views.sdc; done; \
-	        cp $(RESULTS)/6_final.gds flow/pin_order.txt $(VIEWS)/'
+	@$(STAGE) views $(STAMPS) \
+	    --inputs $(STAMPS)/final.sha256 flow/views.tcl flow/views_sdc.tcl flow/pin_order.txt $(CONSTRAINTS) \
+	             /opt/signoff/sdc.tcl \
+	    --outputs $(addprefix $(VIEWS)/,$(VIEW_FILES)) -- \
+	    bash -c 'set -e; mkdir -p $(VIEWS); rm -f $(addprefix $(VIEWS)/,$(VIEW_FILES) manifest.txt); \
+	        for corner in slow fast; do \
+	            $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner CORNERS=$$corner \
+	                VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(CURDIR)/constraints/issue_scheduler_views.sdc; done; \
+	        for mode in func shift; do \
+	            $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=6_views_$$mode \
+	                VIEWS_MODE=$$mode VIEWS_DIR=$(VIEWS); done; \
+	        cp $(RESULTS)/6_final.gds $(VIEWS)/issue_scheduler.gds; \
+	        cp $(RESULTS)/6_final.v $(VIEWS)/issue_scheduler.v; \
+	        cp $(RESULTS)/6_final.spef $(VIEWS)/issue_scheduler.spef; \
+	        cp flow/pin_order.txt $(VIEWS)/pin_order.txt'
+	@$(PYTHON) flow/views_manifest.py $(VIEWS) --run $(RUN) $(VIEW_FILES)
 
 # Insertion delay and skew over every clock sink, on the routed block
 clock-report: final

@@ -18,6 +18,21 @@ if {[llength $corner] != 1} {
 set views $::env(VIEWS_DIR)
 file mkdir $views
 
+# Clock port environment
+# write_timing_model adds the slew at the clock port to every arc, so a
+# driving cell or input transition in the SDC would reach the top twice.
+set written $views/.views_$corner.sdc
+write_sdc -no_timestamp $written
+set channel [open $written]
+set constraints [read $channel]
+close $channel
+file delete $written
+foreach command {set_driving_cell set_input_transition} {
+    if {[regexp -line "^$command " $constraints]} {
+        error "views: $command in $::env(VIEWS_SDC), which the timing model must not see"
+    }
+}
+
 # Parasitics extracted by the final stage. The kit has one set of
 # extraction rules, so the one file serves both corners.
 read_spef $::env(RESULTS_DIR)/6_final.spef
@@ -31,6 +46,4 @@ report_worst_slack -min -digits 1
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/issue_scheduler.lef
-    write_verilog $views/issue_scheduler.v
-    write_sdc -no_timestamp $views/issue_scheduler.sdc
 }
