@@ -29,7 +29,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 # Settings read by every stage; cts.mk and route.mk are inputs of their own stages
 SETTINGS    := flow/config.mk
 
-.PHONY: all kit synth floorplan place cts route eco final views clock-report check-floorplan clean-flow
+.PHONY: all kit synth floorplan place cts route eco final views views-compare clock-report check-floorplan clean-flow
 
 all: place
 
@@ -193,6 +193,19 @@ views: final
 	        cp $(RESULTS)/6_final.spef $(VIEWS)/issue_scheduler.spef; \
 	        cp flow/pin_order.txt $(VIEWS)/pin_order.txt'
 	@$(PYTHON) flow/views_manifest.py $(VIEWS) --run $(RUN) $(VIEW_FILES)
+
+# Each timing model against the routed block at its own corner. The
+# tolerance is views_compare.py's unless VIEWS_TOLERANCE names one.
+VIEWS_TOLERANCE ?=
+
+views-compare: views
+	@status=0; for corner in slow fast; do \
+	    libs="$$($(ORFS) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p')"; \
+	    $(PYTHON) flow/views_compare.py --corner $$corner --model $(VIEWS)/issue_scheduler_$$corner.lib \
+	        --netlist $(VIEWS)/issue_scheduler.v --spef $(VIEWS)/issue_scheduler.spef --libs "$$libs" \
+	        --work $(BUILD)/views_compare/$$corner $(if $(VIEWS_TOLERANCE),--tolerance $(VIEWS_TOLERANCE)) \
+	        || status=1; \
+	done; exit $$status
 
 # Insertion delay and skew over every clock sink, on the routed block
 clock-report: final
