@@ -167,9 +167,10 @@ def main():
     if misses:
         for miss in misses[:40]:
             print(f"  outside: {miss}")
-        fail(f"{len(misses)} of {len(rows) + sum('only in' in miss for miss in misses)} figures outside "
-             f"the tolerance of {args.tolerance:g} ps at corner {args.corner}")
-    print(f"views_compare: PASS, every figure within {args.tolerance:g} ps at corner {args.corner}")
+        compared = len(held) + sum("only in" in miss for miss in misses)
+        fail(f"{len(misses)} of {compared} figures outside the tolerance of {args.tolerance:g} ps "
+             f"or on one side only at corner {args.corner}")
+    print(f"views_compare: PASS, every figure held by the model within {args.tolerance:g} ps at corner {args.corner}")
 
 
 if __name__ == "__main__":
