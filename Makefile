@@ -192,7 +192,8 @@ views: final
 	        cp $(RESULTS)/6_final.v $(VIEWS)/issue_scheduler.v; \
 	        cp $(RESULTS)/6_final.spef $(VIEWS)/issue_scheduler.spef; \
 	        cp flow/pin_order.txt $(VIEWS)/pin_order.txt'
-	@$(PYTHON) flow/views_manifest.py $(VIEWS) --run $(RUN) $(VIEW_FILES)
+	@$(PYTHON) flow/views_manifest.py $(VIEWS) --run "$(RUN)" --stamps $(STAMPS)/final.sha256 $(STAMPS)/views.sha256 \
+	    -- $(VIEW_FILES)
 
 # Each timing model against the routed block at its own corner. The
 # tolerance is views_compare.py's unless VIEWS_TOLERANCE names one.
