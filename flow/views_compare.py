@@ -89,6 +89,19 @@ def run_sta(side, environment, work):
     return figures
 
 
+def check_annotation(log):
+    # The clock tree's dummy loads drive no net, so only they may be
+    # left without parasitics.
+    text = log.read_text()
+    counts = re.findall(r"Found (\d+) (unannotated|partially unannotated) drivers", text)
+    if len(counts) != 2:
+        fail(f"no parasitic annotation report in {log}")
+    listed = re.findall(r"^ (\S+/\S+)$", text, re.M)
+    bare = [pin for pin in listed if not re.fullmatch(r"clkload\d+/\w+", pin)]
+    if int(counts[1][0]) or bare or len(listed) != int(counts[0][0]):
+        fail(f"the block's SPEF leaves drivers without parasitics ({' '.join(bare[:5])}), see {log}")
+
+
 def group_of(port):
     return re.sub(r"\[\d+\]$", "", port)
 
@@ -121,6 +134,7 @@ def main():
     block = run_sta("block", {**common, "COMPARE_LIBS": args.libs, "COMPARE_NETLIST": args.netlist,
                               "COMPARE_TOP": "issue_scheduler", "COMPARE_SPEF": args.spef},
                     args.work)
+    check_annotation(args.work / "block.log")
 
     # Each figure
     rows = []

@@ -12,6 +12,7 @@ read_verilog $::env(COMPARE_NETLIST)
 link_design $::env(COMPARE_TOP)
 if {[info exists ::env(COMPARE_SPEF)]} {
     read_spef $::env(COMPARE_SPEF)
+    report_parasitic_annotation -report_unannotated
 }
 
 # Clocks and environment
