@@ -223,7 +223,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/issue_scheduler.toml
 TEST_CHECKS    := lock,design,bench,coverage,mutants
 
-.PHONY: test early check-macros check-vt picture picture-final layout-final ci ci-flow bumps own-checks check-vt-final check-floorplan-final check-ir-final signoff
+.PHONY: unit-stat test early check-macros check-vt picture picture-final layout-final ci ci-flow bumps own-checks check-vt-final check-floorplan-final check-ir-final signoff
 
 # Four-state reset check under Icarus
 include tb/xcheck/xcheck.mk
@@ -330,3 +330,19 @@ signoff: views bumps
 ci-flow: check-macros check-vt place check-floorplan early
 
 ci: test xcheck ci-flow
+
+# Cells, flops and area per unit, synthesised again with the hierarchy kept
+# from the flow's canonical RTLIL. ABC maps each unit on its own, so the
+# total lies a few percent above the flat netlist's.
+UNITS := $(BUILD)/units
+
+unit-stat:
+	@test -f $(RESULTS)/1_1_yosys_canonicalize.rtlil || { echo "unit-stat: no synthesis checkpoint in $(RESULTS)"; exit 1; }
+	@mkdir -p $(UNITS)
+	@libs="$$($(ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')"; \
+	    test -n "$$libs" || { echo "unit-stat: no LIB_FILES from the flow"; exit 1; }; \
+	    LIB_FILES="$$libs" DESIGN_NAME=issue_scheduler ABC_CLOCK_PERIOD_IN_PS=1111 \
+	    DONT_USE_CELLS="$(DONT_USE_CELLS)" UNIT_CHECKPOINT=$(RESULTS)/1_1_yosys_canonicalize.rtlil \
+	    UNIT_WORK=$(UNITS) yosys -q -l $(UNITS)/unit_stat.log -c flow/unit_stat.tcl && \
+	    $(PYTHON) flow/unit_table.py $(UNITS)/unit_stat.json $$libs > $(UNITS)/units.md
+	@cat $(UNITS)/units.md

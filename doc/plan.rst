@@ -500,10 +500,40 @@ or edge 4, so edge 4 covers both outcomes.
 =========
 
 ``WINDOW_ENTRIES`` is a parameter in the range 16 to 32. Its age matrix grows
-with its square, so it moves the cell count most. It is 16, the value that
-comes nearest 48,000 cells once the pipeline was restructured for timing (the
-Run Record gives both counts). The reference model sustains four dispatches per
-cycle on the workload with 16 entries.
+with its square, so it moves the cell count most. It is 16, the lowest value
+of the range, and the reference model sustains four dispatches per cycle on
+the workload with it. The first estimate of 48,000 cells did not hold: the
+flow's synthesis gives about 79,000 cells at 16 entries (78,972 for the RTL
+of P25, 79,862 with the dispatch port register of P27), so the planned size
+is about 79,000 cells. The design is neither padded nor cut to come nearer
+the first estimate.
+
+The cells of each unit are counted by ``make unit-stat``, which synthesises
+the flow's canonical netlist again with the hierarchy kept. ABC then maps each
+unit on its own, so its total of 83,661 cells lies 4.7% above the flat
+netlist's, and the unit counts are good to a few percent. The flop counts
+equal the flat netlist's. The table gives the RTL of P27.
+
+==========================  ======  =====  ==========
+Unit                        Cells   Flops  Area (um2)
+==========================  ======  =====  ==========
+``u_ready_time``            42,408  2,330  5,163.7
+``u_queue_0`` to ``_5``     11,538  1,200  1,401.4
+``u_window``                11,103  1,000  1,437.7
+``u_dispatch_buffer``       7,618   1,069  982.5
+``u_steering``              4,614   561    558.4
+``u_scoreboard``            1,870   128    220.8
+``u_issue_select``          1,789   377    242.3
+``u_config_ring``           327     80     44.0
+``u_config_regs``           191     40     24.3
+clock gates                 278     0      73.0
+synchronisers               24      8      3.4
+banks and wrappers          24      0      989.5
+top level                   1,877   19     191.2
+total                       83,661  6,812  11,332.1
+==========================  ======  =====  ==========
+
+The ready-time prediction alone holds half the cells.
 
 The buffer holds 16 ops, the product of four ops per cycle and the four-cycle
 loop of a dispatcher that registers the returned credits. Stamps are 11 bits
@@ -599,19 +629,28 @@ M2     0.018     0.54        along rows   cell rails
 M5     0.120     5.40        vertical     straps, macro grids at 1.80
 M6     0.288     5.40        horizontal   straps
 M7     0.544     10.80       vertical     straps
-M8     1.800     7.20        horizontal   straps
-M9     1.800     7.20        vertical     straps under the bumps
+M8     2.000     6.00        horizontal   straps
+M9     2.000     6.00        vertical     straps under the bumps
 =====  ========  ==========  ===========  ==============================
 
-Each bank has its own grid of M5 straps at 1.80 um over its M4 supply
-stripes, joined to the M6 straps. The vias between M6 and M7 and between M8
-and M9 are placed at a wider cut pitch than the default arrays, because the
-default arrays break the via spacing rules.
+Each bank has its own grid over it: M5 straps at 1.80 um over its M4 supply
+stripes, M6 straps at 1.80 um, and one M7 pair over its middle that joins
+them to the M8 straps. The vias between M6 and M7, M7 and M8, and M8 and M9
+are placed at a wider cut pitch than the default arrays, because the default
+arrays break the via spacing rules.
 
-The M8 and M9 straps are 1.8 um wide, just under the 1.805 um above which
-the rules ask for double cuts, and cover half of each layer. At 0.4 ohm per
-square, the first grid's straps of 1.6 um at 21.6 um carried most of the
-drop of the P14 pass (Section 13 of the run record).
+The M8 and M9 straps are 2.0 um wide, the widest the rules allow, with the
+1.0 um spacing that long wires need, so each covers two thirds of its layer.
+Straps wider than 1.805 um need at least two cuts to each via, and the V7
+and V8 arrays hold many more. At 0.4 ohm per square these two layers carried
+half of the drop to the worst bank in P25, and M6 over the banks most of
+the rest (Section 24 of the run record).
+
+.. image:: power_grid.png
+   :width: 100%
+
+The picture shows the M5 to M9 straps and the bank outlines of run P25, from
+``flow/layout_picture.py --power``.
 
 The block is fed from a regular array of bumps over M9 at a pitch of 43.2 um
 in both directions, centred on the core, with every site that falls on the
