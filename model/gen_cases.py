@@ -564,19 +564,14 @@ def flush_drain_wrapped(harness, mix):
     harness.drain()
 
 
-def flush_partial_buffer(harness, port_cut):
-    """Flush a stalled buffer of 8 to 15 ops whose survivors run past the count's low bits.
-
-    The flush id is that of a waiting op, which survives. With port_cut the id is that of
-    an op offered in the flush's pin cycle, so it is compared in the port register.
-    """
+def stall_behind_producer(harness, target):
+    """Stall S behind a class-7 producer with at least target ops waiting in the buffer."""
     harness.drain()
     wait_for_offer(harness)
     producer = harness.make_op(7, True, [], arch=1)
     harness.tick([producer])
     blocker = harness.make_op(7, True, [producer], arch=2)
     harness.tick([blocker] + [harness.make_op(7, True, [], arch=3 + slot) for slot in range(3)])
-    target = 8 if port_cut else 12
     for _ in range(60):
         waiting = harness.model.buffer.occupancy()
         count = harness.can_offer()
@@ -587,17 +582,49 @@ def flush_partial_buffer(harness, port_cut):
         harness.tick([harness.make_op(0, True, [producer]) for _ in range(count)])
     else:
         raise AssertionError('flush: no stall with %d waiting ops' % target)
-    if port_cut:
-        wait_for_offer(harness)
-        assert harness.model.stalled and harness.model.buffer.occupancy() == target
-        group = [harness.make_op(0, True, [producer]) for _ in range(GROUP_SIZE)]
-        harness.tick(group, flush=group[1].rob)
+    harness.tick()
+    buffer = harness.model.buffer
+    assert harness.model.stalled and not buffer.port and len(buffer.buffer) >= target
+    return producer
+
+
+def flush_partial_buffer(harness, port_slot=None):
+    """Flush a stalled buffer of at least 12 ops by the id of the tenth, which survives.
+
+    Ten survivors run past the count's low three bits. With port_slot the flush's pin
+    cycle also offers a group, and the id is that of its op in port_slot.
+    """
+    if port_slot is None:
+        stall_behind_producer(harness, 12)
+        harness.tick(flush=harness.model.buffer.buffer[9].rob)
     else:
-        harness.tick()
-        buffer = harness.model.buffer
-        assert harness.model.stalled and not buffer.port and len(buffer.buffer) == target
-        harness.tick(flush=buffer.buffer[9].rob)
+        producer = stall_behind_producer(harness, 8)
+        wait_for_offer(harness)
+        group = [harness.make_op(0, True, [producer]) for _ in range(GROUP_SIZE)]
+        harness.tick(group, flush=group[port_slot].rob)
     harness.drain()
+
+
+def flush_every_entry(harness):
+    """Flush a full stalled buffer by the id of the op in each entry in turn.
+
+    The block's head starts at entry 0 after a core reset and moves by the ops taken into
+    R1, which are all ops offered but those squashed while waiting.
+    """
+    harness.drain()
+    harness.reset()
+    head = 0
+    for entry in range(16):
+        offered = harness.offered
+        stall_behind_producer(harness, 16)
+        waiting = harness.model.buffer.buffer
+        taken = harness.offered - offered - len(waiting)
+        cut = (entry - head - taken) % 16
+        flush_id = waiting[cut].rob
+        harness.tick(flush=flush_id)
+        squashed = sum(1 for op in waiting if younger(op.rob, flush_id))
+        harness.drain()
+        head = (head + harness.offered - offered - squashed) % 16
 
 
 def run_flush():
@@ -622,8 +649,10 @@ def run_flush():
         live = [entry for entry in harness.rob]
         if live:
             harness.tick(flush=rng.choice(live).rob)
-    flush_partial_buffer(harness, False)
-    flush_partial_buffer(harness, True)
+    flush_partial_buffer(harness)
+    for port_slot in range(GROUP_SIZE):
+        flush_partial_buffer(harness, port_slot)
+    flush_every_entry(harness)
     return harness
 
 
