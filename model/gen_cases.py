@@ -606,20 +606,30 @@ def flush_partial_buffer(harness, port_slot=None):
 
 
 def flush_every_entry(harness):
-    """Flush a full stalled buffer by the id of the op in each entry in turn.
+    """Flush a stalled buffer by the id of its youngest waiting op, in each entry in turn.
 
     The block's head starts at entry 0 after a core reset and moves by the ops taken into
-    R1, which are all ops offered but those squashed while waiting.
+    R1, which are all ops offered but those squashed while waiting. From 8 to 15 ops wait
+    where the entry allows, so the survivors run past the count's low three bits.
     """
     harness.drain()
     harness.reset()
     head = 0
     for entry in range(16):
         offered = harness.offered
-        stall_behind_producer(harness, 16)
-        waiting = harness.model.buffer.buffer
-        taken = harness.offered - offered - len(waiting)
+        producer = stall_behind_producer(harness, 8)
+        buffer = harness.model.buffer
+        taken = harness.offered - offered - len(buffer.buffer)
         cut = (entry - head - taken) % 16
+        for _ in range(60):
+            if len(buffer.buffer) > cut and not buffer.port:
+                break
+            count = min(harness.can_offer(), cut + 1 - buffer.occupancy())
+            harness.tick([harness.make_op(0, True, [producer]) for _ in range(max(count, 0))])
+            assert harness.model.stalled and harness.offered - offered - buffer.occupancy() == taken
+        else:
+            raise AssertionError('flush: no credits to fill the buffer')
+        waiting = buffer.buffer
         flush_id = waiting[cut].rob
         harness.tick(flush=flush_id)
         squashed = sum(1 for op in waiting if younger(op.rob, flush_id))
