@@ -14,7 +14,9 @@ work, by reviewers with no part in it. The later changes to the architecture
 (the early stall of S, the producing-queue write from W, the flush compares a
 cycle ahead, the registered port selects, the 16-entry window and the pin
 order) were reviewed once more in the same way, and rows 13 to 15 come from
-that review. Each fault below was shown with a concrete failing case. The
+that review. Row 16 comes from the sign-off of run P25, and its fix, a change
+after the RTL freeze, was reviewed against the requirements and the
+specification by a reviewer with no part in it. Each fault below was shown with a concrete failing case. The
 fixes are in the Datasheet, and no requirement was relaxed. A row whose test
 or run does not yet exist is marked open.
 
@@ -151,4 +153,21 @@ the test or run that covers them.
        requirements and the pick of two, not from the window size, and needs
        a decision by the customer.
      - open: no bench run holds such a stream
-
+   * - 16
+     - Sign-off of run P25 missed setup at SS by 13.5 ps from
+       ``disp_uop_3[49]`` to ``u_dispatch_buffer.buffer_q[384]``, whose last
+       stage was a ``BUFx24`` net of 56 loads. The valid bits of the four
+       slots formed the arrival count, which with the tail set the write
+       enables of all 16 buffer entries, so each valid pin drove about 784
+       flop enables within its 555 ps budget.
+     - medium
+     - The four slots enter the port register at every edge with no enable,
+       and are written into the buffer one cycle later from a registered
+       one-hot tail and the registered valid bits. R1 and the flush take ops
+       still in the port register from registered slot selects, so the
+       latency stays at 6 cycles and the credit return is unchanged
+       (Datasheet 5). A valid pin drives its port flop and the arrival count
+       of the op count register, and every other pin drives one flop.
+     - bench runs ``workload``, ``flush`` (flushes by a waiting op's id in
+       every entry and port slot) and ``random``, 0 mismatches; mutants;
+       placed and routed timing in run P27

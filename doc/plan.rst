@@ -92,7 +92,10 @@ comparison holds.
 5 Dispatch buffer and credits
 =============================
 
-The port register captures the four slots at every edge outside reset. A group
+The port register captures the four slots at every edge, with no enable and
+no reset, so that each dispatch pin drives one flop beside it. Its ops count
+only through the op count of the buffer and port register, which a core reset
+clears, so slots captured during a reset are never taken. A group
 of up to four ops is taken in R1, oldest first, from the buffer and then from
 the port register, in every cycle in which the pipeline advances. Ops of the
 port register that are not taken enter the buffer at the same edge. The buffer
@@ -477,7 +480,7 @@ register resets synchronously while the synchronised reset is active. The
 synchroniser is two plain flops, so the assertion of the reset is also delayed
 by two cycles. Core registers reset at the end of every cycle in which the
 second flop holds 0. The reset ends in the first cycle in which the second flop
-holds 1, which is cycle 0 after the reset, with ``now`` at 0. A core reset clears the port register, buffer, pipeline, queues, window
+holds 1, which is cycle 0 after the reset, with ``now`` at 0. A core reset clears the op count of the port register and buffer, the pipeline, queues, window
 and table, sets the scoreboard, clears ``now``, loads the default
 configuration, clears the core side of the ring handshake, and drives no issue
 and no credit while it lasts. Tags and flushes on the pins during the reset are
