@@ -25,26 +25,44 @@ what the core needs to place, power, clock, reset and drive the block.
 2 Hand-off views
 ================
 
-``make views`` writes the views below into ``build/flow/views`` from the
-routed block. The views of P25 come from a run that is not signed off.
+``make views RUN=<run>`` writes the views below into ``build/views`` from the
+routed block, with a manifest that gives each file's SHA-256 digest, the
+commit and the run. The views of a run that is not signed off carry its
+open items (section 12).
 
-===============================  ================================================
-File                             Contents
-===============================  ================================================
-``6_final.gds``                  layout, with the banks as empty cells, since
-                                 the kit has no layout for them
-``issue_scheduler.lef``          abstract, pins and obstructions
-``issue_scheduler_slow.lib``     timing model at SS, 0.63 V, 100 C
-``issue_scheduler_fast.lib``     timing model at FF
-``issue_scheduler.v``            final netlist
-``issue_scheduler.sdc``          functional constraints of the timing models
-``pin_order.txt``                pin order, as committed in ``flow/``
-===============================  ================================================
+================================  ================================================
+File                              Contents
+================================  ================================================
+``issue_scheduler.gds``           layout, with the banks as empty cells, since
+                                  the kit has no layout for them
+``issue_scheduler.lef``           abstract, pins and obstructions
+``issue_scheduler_slow.lib``      timing model at SS, 0.63 V, 100 C
+``issue_scheduler_fast.lib``      timing model at FF
+``issue_scheduler.v``             final netlist
+``issue_scheduler.spef``          the flow's extraction of the routed block
+``issue_scheduler_func.sdc``      functional mode, standing alone
+``issue_scheduler_shift.sdc``     scan shift mode, standing alone
+``pin_order.txt``                 pin order, as committed in ``flow/``
+``manifest.txt``                  digests, commit and run
+================================  ================================================
 
-The timing models are written with propagated clocks and a source latency
-of 0, so their arcs include the block's clock insertion delay. They leave
-out the neighbours' drivers and loads and the derates, which the core
-applies itself.
+Each timing model is written in a session of its own corner, with
+propagated clocks, a source latency of 0 and no driving cell, so its arcs
+include the block's clock insertion delay. The models leave out the
+neighbours' drivers and loads and the derates, which the core applies
+itself. ``make views-compare`` times each model against the routed netlist
+and SPEF at its own corner. The setup and hold checks at every data input
+match within 0.002 ps, and every clock-to-output arc lies within 3 ps of the
+block's own figure at a load of 4 fF (the model is early, since it leaves
+out the port wire). Other loads and input slews were not compared.
+
+The models hold only the latest clock-to-output arc of each output, and
+OpenSTA uses it for hold as well. The earliest arrivals of the block are
+earlier by up to 419 ps at ``iss_uop_*`` (298 ps at FF), 12 ps at
+``cred_return``, 19 ps at ``scan_out*`` and 25 ps at ``ring_so`` (P25). Hold
+at the core's inputs that these ports drive must therefore be timed on the
+netlist and SPEF, or against these early arrivals, and not on the models
+alone.
 
 3 Outline and pins
 ==================
@@ -106,10 +124,10 @@ regrouped inside the block (Design Review, row 13).
 -----------------
 
 The block has one supply pair, VDD and VSS, and no power domains. Its grid
-ends in vertical M9 straps 1.8 um wide, which are the block's power pins.
-Each net has 26 of them, VDD centred at x = 8.856 + 7.2k um and VSS at
-x = 5.256 + 7.2k um (k = 0 to 25), running from y = 2.151 um to 119.889 um
-(VDD) and 120.060 um (VSS). Horizontal M8 straps of the same width and pitch
+ends in vertical M9 straps 2.0 um wide, which are the block's power pins.
+VDD has 31 of them, centred at x = 8.256 + 6.0k um (k = 0 to 30), and VSS
+32, centred at x = 5.256 + 6.0k um (k = 0 to 31), all running from
+y = 2.151 um to 119.889 um. Horizontal M8 straps of the same width and pitch
 lie under them. The core's grid or bumps must connect to these M9 straps.
 The abstract obstructs M1 to M9 over the whole block up to x = 191.43 um,
 the east edge of the core, so no wire of the core crosses the block.
