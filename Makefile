@@ -27,7 +27,7 @@ STAGE = $(PYTHON) flow/stage.py
 
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 # Settings read by every stage; cts.mk and route.mk are inputs of their own stages
-SETTINGS    := flow/config.mk
+SETTINGS    := flow/config.mk flow/layer_rc.tcl
 
 .PHONY: all kit synth floorplan place cts route eco final views views-compare clock-report check-floorplan clean-flow
 
