@@ -10,143 +10,123 @@ otherwise a window pick. Each queue holds 64 entries in two
 shape was withdrawn. The block is one flat level, `issue_scheduler`, on
 ASAP7 at 900 MHz.
 
-![Routed block, run P25](doc/layout.png)
+![Routed block of run P25, cells coloured by unit](doc/layout.png)
 
-The picture shows the routed block of run P25, from the flow's final report:
-the M8 and M9 straps cover the core, the issue-port pins stand along the
-south edge below the twelve banks, and the ring and test pins on the west
-edge.
+The picture shows the routed block of run P25 with the power straps hidden
+(`make picture-final`): the twelve banks in six pairs in the macro band,
+each pair above its issue port, the queue head logic in the channel between
+each pair, the cells coloured by unit, and the pins on the south and west
+edges. Only registers carry their unit's name in the flat netlist, so other
+logic cells are drawn in the unit of the nearest named cell.
 
 ## Status
 
-The block is not signed off. The function is closed on RTL. Run P25 is the
-routed pass of main's design: the queue state behind a registered pop (P20),
-the window anchored by the flow's own global placement (P22), setup repair
-at global route to a 45 ps margin, and an ECO stage that repairs setup on
-the extracted wires of the routed block and routes the changed nets again.
-It ran `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` from an empty
-build folder, through the route stage on commit de26018 and from the ECO
-stage on commit 4a4a5ef, with the full `signoff run` (both modes, every
-corner); runs/runs.rst, section 23. The verdict was SIGNOFF OPEN: 27 checks
-passed, and slack and drop are open with their rows in signoff/pending.
-Routing, DRC, LVS, the gate-level bench, equivalence, crossings, clocks,
-structure, hold, slew and all six own checks pass. Setup misses by 13.5 ps
-at SS on 10 endpoints (P24: 45.1 ps on 72), and static drop is 3.2%. Bench
-figures in the table come from the landed commit, placed figures from P22
-and routed figures from P25.
+The block is not signed off, and release 1.0 is not signed off. The function
+is closed on RTL. The last complete sign-off is run P25 (commit 4a4a5ef,
+runs/runs.rst, section 23), with SIGNOFF OPEN on two items: setup at SS
+(-13.5 ps on 10 endpoints) and static drop (3.2% against 2%). Every other
+check and all six own checks passed. Run P27 carries the fixes of both
+misses at their causes (runs/runs.rst, section 24) and was started with
+`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` from an empty build folder
+on commit 78e2fc0. The table below quotes P25 for the routed figures and the
+landed commit for the bench.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench runs, cycle-exact to the model | 9 runs, 0 mismatches | 9 pass, 0 mismatches | `signoff --only bench` |
+| Bench runs, cycle-exact to the model | 9 runs, 0 mismatches | 9 pass, 0 mismatches | `signoff --only bench`, commit 661f08d |
 | Sustained workload | 20,000 cycles | 20,729 cycles | bench `workload` |
 | Dispatch rate | 4.0 per cycle | 4.0 | bench `workload` |
 | Issue peak | 6 per cycle | 6 | bench `workload` |
 | Dispatch-to-issue latency | at most 8 cycles | 6 | bench `workload` |
-| Line and branch coverage | sign-off bars | pass | `signoff --only coverage` |
-| Mutants caught | 85% of all, 70% of control | 30 of 30, 17 of 20 | `signoff --only mutants`, tree of commit e56b994 |
+| Line and branch coverage | sign-off bars | pass | `signoff --only coverage`, commit 661f08d |
+| Mutants caught | 85% of all, 70% of control | 30 of 30, 17 of 20 | `signoff --only mutants`, commit 661f08d |
 | Gate-level bench, equivalence | pass | pass | P25 `signoff run` |
 | Setup, slow corner, routed | 0 ps | -13.5 ps, 10 endpoints, 0.036 ns (TT +98.3, FF +151.0) | P25 `signoff run` |
-| Setup, placed, with OCV | within 55 ps | -45.9 reg2reg, -25.3 in2reg, +15.5 reg2out | P22 detailed placement |
 | Hold, both modes | 0 ps | pass, +12.5 ps at FF | P25 `signoff run` |
 | Slew | Liberty, 0.32 ns | pass at every corner | P25 `signoff run` |
 | Clock pin slew | 60 ps at TT | 33.5 ps | P25 `signoff run` |
 | Static IR drop | 2% of the supply | 3.2% VDD, 3.1% VSS | P25 `signoff run` |
+| Static IR drop, banks at 0.5 mW | 2% of the supply | 1.29% VDD, 1.01% VSS | P25, `make check-ir-final` |
 | Router violations, DRC, LVS | none | 0, pass, pass | P25 `signoff run` |
-| Power, sustained workload | none set | 84.1 mW, 60.9 mW of it in the banks | P25 `signoff run` |
+| Power, sustained workload | none set | 84.1 mW, 60.6 mW of it in the banks | P25 `signoff run` |
 | SLVT share | at most 28% of cells | 15.5% of 86,084 | P25, `make check-vt-final` |
 | Scan chains | 16, balanced within 10% | 16 of 410 or 411 flops (+0.12%) | P25, `make check-scan` |
 | Scan shift through every chain | pattern seen at `scan_out` | pass | P25, `make scan-sim` |
-| Outline and pins | 1.6:1, 50% starting, pin sides and order | pass, 57.2% at the end | P25, `make check-floorplan-final` |
+| Outline and pins | 194.886 x 122.040 um, 1.6:1, pin sides and order | pass, 57.2% at the end | P25, `make check-floorplan-final` |
 | Four-state reset check | no unknown control output | pass, fails on its fault patch | `make xcheck` |
 | Withdrawn 64x64 shape | build fails if present | fails on the fault patch | `make check-macros`, `[[fault]]` |
-| Cells | about 48,000 | 78,984 synthesised, 86,084 final | P25 `signoff run` |
+| Cells | about 79,000 planned at 16 window entries | 79,862 synthesised (P27), 86,084 final (P25) | `make synth`, P25 `signoff run` |
 
-The own checks of the routed block run as `make own-checks`, and all passed
-on P25. The clock report (`make clock-report`) gives an insertion delay of
-303 to 381 ps at the flops of `clk` and 334 to 356 ps at the bank clock pins,
-78 ps of skew over all 6,516 sinks (P25, SS).
+The own checks of the routed block run as `make own-checks`. The clock
+report (`make clock-report`) gives an insertion delay of 303 to 381 ps at the
+flops of `clk` and 334 to 356 ps at the bank clock pins, 78 ps of skew over
+all 6,516 sinks (P25, SS).
+
+## Release 1.0
+
+Release 1.0 is not signed off: `signoff run --release` was not run, because
+rows remain in signoff/pending. The release is to come from the run that
+the README quotes, with `make signoff` and then `make views RUN=<run>`, which
+writes the GDS, abstract, timing models at SS and FF, netlist, SPEF, the
+stand-alone SDC of each mode, the pin order and a manifest of digests into
+`build/views`. doc/integration.rst is the integrator's datasheet. The open
+items are listed below with their figures and causes.
 
 ## RTL freeze
 
 The RTL was frozen at commit 816ac16, the RTL of run P8. Its synthesised
 netlist holds 74,536 cells in 9,812.8 um2 (scan flops counted) and the
 twelve banks in 1,225.7 um2. At 50% starting utilization and 1.6 to 1 this
-gives a core of 187.974 x 117.720 um and a die of 194.886 x 122.040 um. The
-flow keeps this outline from commit 9090fb6 on; P11 and P14 still computed
-it at synthesis and stood 0.27 um lower. Later RTL changes need a reason from
-a report, a review or a failing test, and each names it in runs/runs.rst.
-The steering rework after P14 is the first such change, and on the frozen
-outline it starts at 52.4% utilization. The queue state behind a registered
-pop (P20) is the second, from the in2reg report lines of P18.
+gives a core of 187.974 x 117.720 um and a die of 194.886 x 122.040 um, which
+the locked limits now hold. Later RTL changes need a reason from a report, a
+review or a failing test, and each names it in runs/runs.rst. The steering
+rework after P14 is the first, the queue state behind a registered pop (P20)
+the second, from the in2reg report lines of P18, and the dispatch port
+register (P27) the third, from the worst setup path of P25; it was reviewed
+against the requirements and the specification (Design Review, row 16).
 
 ## Open items
 
-* Setup misses by 13.5 ps at SS after routing (P25, 10 endpoints, 0.036
-  ns): a dispatch port path, `disp_uop_3[49]` into
-  `u_dispatch_buffer.buffer_q[384]`, whose last stage is a `BUFx24` net of
-  56 loads, and the R1 to R2 stage of the ready-time prediction (-4.9 ps).
-  TT and FF pass. Before the ECO stage the routed block read -45.1 ps on 72
-  endpoints (P24; the same wires in P25), because the global-route estimate
-  misses the resistance of the routed trees of large nets: one buffered net
-  of 36 loads reads 94 ps of wire delay to its far load as routed against 49
-  ps estimated, while the estimate's total wire capacitance matches the
-  extraction. A fanout limit of 16 on every net at global route (trial f1)
-  made setup worse and was stopped. The ECO stage now repairs setup on the
-  extracted wires to a 10 ps margin by sizing and Vt and pin swaps, and
-  routes the changed nets again. In P25 it read +10.1 ps on every endpoint
-  on the old wires, but the 543 rerouted nets took 21 ps of that back (the
-  stage's own extraction read -10.8 ps) and sign-off read -13.5 ps. Trial
-  e5, a smaller repair that routed 329 nets, had reached -1.9 ps on 2
-  endpoints. Which rerouted nets lost the time was not traced
-  (runs/runs.rst, sections 22 and 23). Run P26 tried to keep the wires
-  of cells whose repair only swapped their threshold voltage (the kit's L
-  and SL views of a cell differ only in implant layers), but the
-  incremental global route, started before the repair, took the wires off
-  every net that the repair touched, and P26's ECO stage read exactly
-  P25's -10.8 ps; the change was reverted. Vt swaps made outside the
-  incremental global route, or a second repair round on the new wires,
-  are the next steps; neither was run to the end (trial e8, the second
-  round, reached +10.0 ps before its router and was stopped).
-* The window's registers are anchored by the flow's own global placement
-  step (P22). Without the anchors the window went to the west edge on the
-  queue change (P20, -300 ps), and neither a placement region (P21) nor a
-  seeded start held it. The timing-driven placer reports a worst slack of
-  -444.4 ps in every trial, which no path of the placed block shows: on the
-  global placement result of P22 the flow's timing with placement estimates
-  reads -57.7 ps (`u_steering.w_bound_q` to `u_ready_time.r2_time_q`). The
-  figure equals the 444.4 ps input budget of the ports, but its source
-  inside the placer was not traced.
+* Setup at SS: -13.5 ps on 10 endpoints in P25, on a dispatch port path
+  (`disp_uop_3[49]` into `u_dispatch_buffer.buffer_q[384]`, whose last
+  stage was a `BUFx24` net of 56 loads) and the R1 to R2 stage of the
+  ready-time prediction (-4.9 ps). Most of the 21 ps that P25's ECO stage
+  seemed to lose was never in the wires: pin swaps made the resizer time the
+  swapped nets on the global-route estimate, so its repair read +10.1 ps
+  where the wires gave -12.2 ps. P27 repairs without pin swaps, puts the
+  dispatch slots into a port register, and fits the estimates before
+  routing to P25's extraction (runs/runs.rst, section 24).
+* Static drop: 3.2% on VDD and 3.1% on VSS in P25, about half in M8 and M9
+  and half in the grid over the banks. P27's grid has M8 and M9 at their
+  widest (2.0 um) and M6 and M7 added over each bank; rebuilt on P25's
+  placement with P25's currents it read 12.57 and 11.28 mV (1.80% and
+  1.61%). The sign-off command takes each bank at its Liberty power plus 0.5
+  mW (about 5.1 mW), where the specification takes 0.5 mW per bank, so its
+  figure is the stricter one; `make check-ir-final` computes the drop with
+  each bank at 0.5 mW on the same grid and feed points.
+* Hold buffers: 5,005 in P25, 86% of them on scan hops, of which most would
+  meet hold without them; they come from the 20 ps hold margin applied to
+  shift paths as well. A separate margin for shift was not tried.
+* The timing-driven placer reports -444.4 ps at both of its timing-driven
+  iterations in every run. Holding `scan_en` at 0 did not change it, and the
+  placer's own net slacks on its result read -18.0 ps, so its source was not
+  found.
+* The timing models hold only the latest clock-to-output arc of each output,
+  so hold at the core's inputs must be timed on the netlist and SPEF
+  (doc/integration.rst, section 2).
 * The ECO stage's router visits the whole die in each iteration even for a
   few hundred changed nets: in P25 it took 60 minutes and peaked at 36.6 GB.
-  `ECO_ROUTE = 1`, the default, keeps a repair that needs it; a machine
-  with less memory needs `ECO_ROUTE = 0`, which lists the repair and passes
-  the routed block on as it was, with setup then at P24's -45.1 ps.
-* Static drop is 3.2% on VDD and 3.1% on VSS against 2% (P25 as P19, P23
-  and P24, from 26.4% and 22.1% in P14), at the banks. The banks' Liberty
-  power with 0.5 mW added gives 60.9 mW of the 84.1 mW (P25), while the specification takes each
-  bank at 0.5 mW, and the locked limit adds to Liberty rather than replacing
-  it.
+  `ECO_ROUTE = 0` lists the repair and keeps the routed block as it was.
 * The steering rework was not proved equivalent to the frozen RTL; the bench
-  is its only check. Its stall logic leaves three new mutant survivors
-  (`steering.sv` lines 248 and 255). The window run now reaches every
-  eligible queue set at the stall's room edge and kills other mutants on that
-  line, but these three need a group with a gap in its valid slots, which no
-  legal input gives; the verification plan lists them with that reason, and
-  the sign-off command does not prove two of them equivalent.
-* CI time: the CI run of commit de26018 passed in 1,076 s, within the aim
-  of 20 minutes; the runs of commits aca57bb and e3a3f20 had taken 2,305 s
-  and 2,376 s. On this machine `.ci/run` on a fresh clone of commit aa33b25,
-  with an empty HOME and one other flow run beside it, passed in 991 s:
-  synthesis 5 minutes (Yosys on one thread), floorplan 1, placement 9 (6 of
-  them global placement at eight threads), and the floorplan checks and the
-  early sign-off 2, with the test command ending after 4 minutes beside the
-  flow. The time depends on the CI machine's load, and nothing in CI holds
-  it to 20 minutes.
-* The design is about 1.55 times the planned 48,000 cells, at the lowest
-  window size the plan allows, and the rework adds 6.6%.
+  is its only check. Three mutants in its stall logic survive (`steering.sv`
+  lines 248 and 255); they need a group with a gap in its valid slots, which
+  no legal input gives.
 * A stream of independent class-4 ops is held to 3.5 dispatches per cycle by
   the steering rule and the pick of two, at any window size (Design Review,
   row 15).
+* CI time: `.ci/run` on a fresh clone of commit 661f08d with an empty HOME
+  passed in 21 min 20 s beside run P27; the aim is 20 minutes, and nothing
+  in CI holds it there.
 * The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Test command
@@ -181,5 +161,5 @@ Icarus Verilog, KLayout and Python 3.
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | ORFS settings, floorplan, pin order, grid, scan, clock tree hooks and checks |
 | `signoff/` | sign-off configuration, locked limits and bump feed points |
-| `doc/` | datasheet, interface, verification plan, design review |
+| `doc/` | datasheet, interface, integration datasheet, verification plan, design review, pictures |
 | `runs/` | run table and run records |
