@@ -67,6 +67,12 @@ puts "post_cts: [llength $::macro_clock_pins] macro clock pins on buffers of the
 # Port budgets follow the tree's mean arrival, so the constraints are
 # read again once the tree exists and before any timing repair.
 set ::clock_tree_built 1
+
+# The tree stage repairs on the kit's signal wire values. With the values
+# fitted for placement (layer_rc.tcl), which overestimate nets of fewer than
+# 16 loads by up to twice, P27's repair held at -99 ps on clock gate enables
+# for 1,300 iterations without converging.
+source $::env(PLATFORM_DIR)/setRC.tcl
 read_sdc $::env(FLOW_SDC_FILE)
 
 estimate_parasitics -placement
