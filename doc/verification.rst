@@ -61,7 +61,9 @@ Run              Contents
                  queue disabled over the ring, left idle, and enabled again
 ``flush``        flush during a stall with a full buffer; flush with an older
                  and a younger op in W bound for a queue and for the window;
-                 a second flush while a queue drains old ids; credits counted
+                 a second flush while a queue drains old ids; credits counted;
+                 flushes by a waiting op's id in every buffer entry and port
+                 slot, with 8 to 15 ops waiting
 ``reset_core``   core reset in mid-traffic, first group in the first cycle the
                  credits allow; a dispatcher released late; a ring load during
                  a core reset in mid-traffic
