@@ -10,10 +10,10 @@ otherwise a window pick. Each queue holds 64 entries in two
 shape was withdrawn. The block is one flat level, `issue_scheduler`, on
 ASAP7 at 900 MHz.
 
-![Routed block of run P25, cells coloured by unit](doc/layout.png)
+![Routed block of run P27, cells coloured by unit](doc/layout.png)
 
-The picture shows the routed block of run P25 with the power straps hidden
-(`make picture-final`): the twelve banks in six pairs in the macro band,
+The picture shows the routed block of run P27 with the power straps hidden
+(`make picture-final PICTURE_RUN=P27`): the twelve banks in six pairs in the macro band,
 each pair above its issue port, the queue head logic in the channel between
 each pair, the cells coloured by unit, and the pins on the south and west
 edges. Only registers carry their unit's name in the flat netlist, so other
