@@ -157,9 +157,7 @@ the core's grid down to the bumps comes on top of the block's own.
 The specification gives the block a static drop of 2% of the supply on each
 rail, measured from these feed points. The core's budget for the rail must
 therefore leave the block its 2%, since the drops of the two levels add.
-The block misses this limit on both rails, with the worst drop at the banks
-(section 13). The item is open, and the figure will be renewed from the
-final run.
+The block meets this limit in run P27 (section 13).
 
 5 Clocks, modes and port budgets
 ================================

@@ -22,51 +22,54 @@ logic cells are drawn in the unit of the nearest named cell.
 ## Status
 
 The block is not signed off, and release 1.0 is not signed off. The function
-is closed on RTL. The last complete sign-off is run P25 (commit 4a4a5ef,
-runs/runs.rst, section 23), with SIGNOFF OPEN on two items: setup at SS
-(-13.5 ps on 10 endpoints) and static drop (3.2% against 2%). Every other
-check and all six own checks passed. Run P27 carries the fixes of both
-misses at their causes (runs/runs.rst, section 24) and was started with
-`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` from an empty build folder
-on commit 78e2fc0. The table below quotes P25 for the routed figures and the
-landed commit for the bench.
+is closed on RTL. The quoted run is P27: `make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record` from an empty build folder in a fresh clone, on
+commit 78e2fc0 through placement and on commit 3044ab5 (branch `p27-run`:
+78e2fc0 with the tree stage on the kit's wire values and the drop row out of
+the pending list) from the tree stage on, with `ECO_ROUTE=0`
+(runs/runs.rst, section 24). Its verdict is SIGNOFF OPEN: 28 checks pass,
+static drop among them, and setup at SS is open at -24.0 ps on 60
+endpoints, with its row in signoff/pending. Of the own checks, the end
+utilization check fails at 60.4% against 60%. The table quotes P27 unless it
+names another source.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench runs, cycle-exact to the model | 9 runs, 0 mismatches | 9 pass, 0 mismatches | `signoff --only bench`, commit 661f08d |
+| Bench runs, cycle-exact to the model | 9 runs, 0 mismatches | 9 pass, 0 mismatches | P27 `signoff run` |
 | Sustained workload | 20,000 cycles | 20,729 cycles | bench `workload` |
 | Dispatch rate | 4.0 per cycle | 4.0 | bench `workload` |
 | Issue peak | 6 per cycle | 6 | bench `workload` |
 | Dispatch-to-issue latency | at most 8 cycles | 6 | bench `workload` |
-| Line and branch coverage | sign-off bars | pass | `signoff --only coverage`, commit 661f08d |
-| Mutants caught | 85% of all, 70% of control | 30 of 30, 17 of 20 | `signoff --only mutants`, commit 661f08d |
-| Gate-level bench, equivalence | pass | pass | P25 `signoff run` |
-| Setup, slow corner, routed | 0 ps | -13.5 ps, 10 endpoints, 0.036 ns (TT +98.3, FF +151.0) | P25 `signoff run` |
-| Hold, both modes | 0 ps | pass, +12.5 ps at FF | P25 `signoff run` |
-| Slew | Liberty, 0.32 ns | pass at every corner | P25 `signoff run` |
-| Clock pin slew | 60 ps at TT | 33.5 ps | P25 `signoff run` |
-| Static IR drop | 2% of the supply | 3.2% VDD, 3.1% VSS | P25 `signoff run` |
-| Static IR drop, banks at 0.5 mW | 2% of the supply | 1.29% VDD, 1.01% VSS | P25, `make check-ir-final` |
-| Router violations, DRC, LVS | none | 0, pass, pass | P25 `signoff run` |
-| Power, sustained workload | none set | 84.1 mW, 60.6 mW of it in the banks | P25 `signoff run` |
-| SLVT share | at most 28% of cells | 15.5% of 86,084 | P25, `make check-vt-final` |
-| Scan chains | 16, balanced within 10% | 16 of 410 or 411 flops (+0.12%) | P25, `make check-scan` |
-| Scan shift through every chain | pattern seen at `scan_out` | pass | P25, `make scan-sim` |
-| Outline and pins | 194.886 x 122.040 um, 1.6:1, pin sides and order | pass, 57.2% at the end | P25, `make check-floorplan-final` |
+| Line and branch coverage | sign-off bars | pass | P27 `signoff run` |
+| Mutants caught | 85% of all, 70% of control | pass, 3 control survivors in `steering.sv` | P27 `signoff run` |
+| Gate-level bench, equivalence | pass | pass | P27 `signoff run` |
+| Setup, slow corner, routed | 0 ps | -24.0 ps, 60 endpoints, 0.51 ns (TT +126.3, FF +200.9) | P27 `signoff run` |
+| Hold, both modes | 0 ps | pass, +12.7 ps at FF | P27 `signoff run` |
+| Slew, clock pin slew | Liberty; 60 ps at TT | pass; 37.2 ps | P27 `signoff run` |
+| Static IR drop | 2% of the supply | 1.86% VDD, 1.71% VSS | P27 `signoff run` |
+| Static IR drop, banks at 0.5 mW | 2% of the supply | 1.21% VDD, 1.06% VSS | P27, `make check-ir-final` |
+| Router violations, DRC, LVS | none | 0, pass, pass | P27 `signoff run` |
+| Power, sustained workload | none set | 85.3 mW, 60.6 mW of it in the banks | P27 `signoff run` |
+| SLVT share | at most 28% of cells | pass | P27, `make check-vt-final` |
+| Scan chains | 16, balanced within 10% | pass | P27, `make check-scan` |
+| Outline | 194.886 x 122.040 um, 1.59 to 1.61 | pass, aspect 1.597 | P27 `signoff run` (goals) |
+| End utilization | 40 to 60% | 60.4% (fail) | P27, `make check-floorplan-final` |
 | Four-state reset check | no unknown control output | pass, fails on its fault patch | `make xcheck` |
 | Withdrawn 64x64 shape | build fails if present | fails on the fault patch | `make check-macros`, `[[fault]]` |
-| Cells | about 79,000 planned at 16 window entries | 79,862 synthesised (P27), 86,084 final (P25) | `make synth`, P25 `signoff run` |
+| Cells | about 79,000 planned at 16 window entries | 79,874 synthesised, 92,836 final | P27 `signoff run` |
 
-The own checks of the routed block run as `make own-checks`. The clock
-report (`make clock-report`) gives an insertion delay of 303 to 381 ps at the
-flops of `clk` and 334 to 356 ps at the bank clock pins, 78 ps of skew over
-all 6,516 sinks (P25, SS).
+The own checks of the routed block run as `make own-checks`. On P27 the
+drop check with the banks at 0.5 mW, the SLVT check and the scan chain
+check passed and the end utilization check failed; the scan shift run, the
+reset check and the clock report had not ended when these records were
+written.
 
 ## Release 1.0
 
 Release 1.0 is not signed off: `signoff run --release` was not run, because
-rows remain in signoff/pending. The release is to come from the run that
-the README quotes, with `make signoff` and then `make views RUN=<run>`, which
+the setup row remains in signoff/pending and the end utilization own check
+fails. The release is to come from the run that the README quotes (P27 so
+far), with `make signoff` and then `make views RUN=<run>`, which
 writes the GDS, abstract, timing models at SS and FF, netlist, SPEF, the
 stand-alone SDC of each mode, the pin order and a manifest of digests into
 `build/views`. doc/integration.rst is the integrator's datasheet. The open
@@ -87,7 +90,14 @@ against the requirements and the specification (Design Review, row 16).
 
 ## Open items
 
-* Setup at SS: -13.5 ps on 10 endpoints in P25, on a dispatch port path
+* Setup at SS: -24.0 ps on 60 endpoints in P27 (0.51 ns in all), worst
+  `u_dispatch_buffer.row_select_q[15]` to `u_ready_time.r2_time_q[47]`, the
+  R1 to R2 stage of the ready-time prediction. P27's routed block read -24.0
+  ps on its own extraction where P25's read -45.1 ps, and its ECO repair,
+  without pin swaps, reached +10.05 ps on those wires with 413 resizes, but
+  was not routed (`ECO_ROUTE=0`, to end within the day); the next step is
+  the ECO stage with its router on P27's routed block. Earlier: -13.5 ps on
+  10 endpoints in P25, on a dispatch port path
   (`disp_uop_3[49]` into `u_dispatch_buffer.buffer_q[384]`, whose last
   stage was a `BUFx24` net of 56 loads) and the R1 to R2 stage of the
   ready-time prediction (-4.9 ps). Most of the 21 ps that P25's ECO stage
@@ -96,15 +106,17 @@ against the requirements and the specification (Design Review, row 16).
   where the wires gave -12.2 ps. P27 repairs without pin swaps, puts the
   dispatch slots into a port register, and fits the estimates before
   routing to P25's extraction (runs/runs.rst, section 24).
-* Static drop: 3.2% on VDD and 3.1% on VSS in P25, about half in M8 and M9
-  and half in the grid over the banks. P27's grid has M8 and M9 at their
-  widest (2.0 um) and M6 and M7 added over each bank; rebuilt on P25's
-  placement with P25's currents it read 12.57 and 11.28 mV (1.80% and
-  1.61%). The sign-off command takes each bank at its Liberty power plus 0.5
+* End utilization 60.4% against the own check's 60% (P27, 92,836 cells
+  against 86,084 in P25): the tree stage added 7,053 hold buffers (P25:
+  4,842) and the repairs sized up. Not traced further.
+* Static drop is closed at sign-off: 1.86% on VDD and 1.71% on VSS in P27,
+  from 3.2% and 3.1% in P25, about half of which lay in M8 and M9 and half in
+  the grid over the banks. P27's grid has M8 and M9 at their widest (2.0 um)
+  and M6 and M7 added over each bank. The sign-off command takes each bank at its Liberty power plus 0.5
   mW (about 5.1 mW), where the specification takes 0.5 mW per bank, so its
   figure is the stricter one; `make check-ir-final` computes the drop with
   each bank at 0.5 mW on the same grid and feed points.
-* Hold buffers: 5,005 in P25, 86% of them on scan hops, of which most would
+* Hold buffers: 5,005 in P25 (7,053 inserted by P27's tree stage), 86% of them on scan hops, of which most would
   meet hold without them; they come from the 20 ps hold margin applied to
   shift paths as well. A separate margin for shift was not tried.
 * The timing-driven placer reports -444.4 ps at both of its timing-driven
