@@ -453,9 +453,6 @@ Setup at SS, ``func``             open      A dispatch port path into the
                                             prediction. The ECO stage's new
                                             wires took back the margin of its
                                             repair. TT and FF pass.
-Static drop, both rails           open      Over 2% per rail at the banks,
-                                            whose power rests on the estimate
-                                            of section 10.
 Placed timing of ``res_tag_*``    open      Design Review, row 14, asks for it
                                             after placement. On the routed
                                             block these paths are in the
@@ -522,7 +519,9 @@ Flat timing across levels         Not applicable, since the block is one
 
 The figures below come from run P25 (Run Record, section 23), from its
 ``signoff run`` on the routed block and the project's own reports on it.
-They will be renewed from the final run.
+Run P27 (Run Record, section 24) read -24.0 ps of setup at SS on 60
+endpoints, +12.7 ps of hold at FF, a drop of 1.86% on VDD and 1.71% on VSS,
+85.3 mW and 92,836 cells; its clock figures were not collected here.
 
 ==========================================  ==================================
 Figure                                      P25
@@ -532,9 +531,9 @@ Setup slack, ``func``, SS                   -13.5 ps, 10 endpoints, 0.036 ns
 Setup slack, ``func``, TT and FF            +98.3 ps, +151.0 ps
 Hold slack, worst corner                    +12.5 ps at FF
 Static drop, VDD                            3.198% (22.4 mV) at
-                                            ``u_queue_1.u_bank_even`` (open)
+                                            ``u_queue_1.u_bank_even``
 Static drop, VSS                            3.122% (21.9 mV) at
-                                            ``u_queue_5.u_bank_odd`` (open)
+                                            ``u_queue_5.u_bank_odd``
 Power, sustained workload, TT               84.1 mW, 60.6 mW of it in the
                                             banks
 ``clk`` insertion at the flops, SS          303.0 to 381.2 ps, mean 344.4 ps
