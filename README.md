@@ -59,10 +59,9 @@ names another source.
 | Cells | about 79,000 planned at 16 window entries | 79,874 synthesised, 92,836 final | P27 `signoff run` |
 
 The own checks of the routed block run as `make own-checks`. On P27 the
-drop check with the banks at 0.5 mW, the SLVT check and the scan chain
-check passed and the end utilization check failed; the scan shift run, the
-reset check and the clock report had not ended when these records were
-written.
+scan shift run, the reset check, the clock report, the drop check with the
+banks at 0.5 mW, the SLVT check and the scan chain check passed, and the end
+utilization check failed (6 of 7).
 
 ## Release 1.0
 
