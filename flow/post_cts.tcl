@@ -82,11 +82,29 @@ estimate_parasitics -placement
 # the slew limit at SS)
 repair_design_helper
 
+# Scan inputs
+set scan_inputs [get_pins -quiet */SI]
+if {[llength $scan_inputs] == 0} {
+    error "post_cts: no scan flop SI pins found"
+}
+
+# Functional endpoints first, with the full hold margin. The scan hops are
+# held out of this pass and repaired afterwards to SCAN_HOLD_SLACK_MARGIN,
+# because their nets are short local wires that the estimate gets nearly
+# right, and the full margin buffered hops of 0.6 ps skew (P25: 4,322 of
+# the 5,005 hold buffers). The exception is removed before the SDC is
+# written, so later stages and the sign-off check every SI pin as before.
+set_false_path -hold -to $scan_inputs
+
 # CTS_SETUP_REPAIR = 0 repairs hold only (see the settings file for why)
 if {$::env(CTS_SETUP_REPAIR)} {
     repair_timing_helper
 } else {
     repair_timing_helper -hold
 }
+
+# Scan hops
+unset_path_exceptions -hold -to $scan_inputs
+log_cmd repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 detailed_placement
 check_placement -verbose

@@ -36,3 +36,8 @@ set_layer_rc -via   V7 -resistance 8.440e-03
 # section 21). The margin applies to this stage's repair only; the stage
 # runs in a process of its own, so later stages do not see it.
 set ::env(SETUP_SLACK_MARGIN) 45
+
+# Hold is repaired here to the scan hop margin on every endpoint. The tree
+# stage already gave functional endpoints the full margin, and at the full
+# margin this repair would buffer the scan hops again.
+set ::env(HOLD_SLACK_MARGIN) $::env(SCAN_HOLD_SLACK_MARGIN)
