@@ -274,6 +274,80 @@ if {$change > 0 && !$::env(ECO_ROUTE)} {
     exit 0
 }
 
+# The router cuts every wire at the edges of its work areas, on the gcell
+# grid, and the route stage's cut ends stay in the database. When a cut end
+# lies on a pin of its own net and all access points of that pin are on the
+# far side of the line, a later work area on the near side finds the pin
+# without an access point and the router stops (DRT-1231 in P27, SI of
+# u_queue_2.bypass_data_q[22]). Such nets are routed again, because the
+# ECO's router returns to these lines wherever the repair leaves violations.
+if {$change > 0} {
+    set gcell_grid [$block getGCellGrid]
+    set lines_x [dict create]
+    set lines_y [dict create]
+    foreach x [$gcell_grid getGridX] {
+        dict set lines_x $x 1
+    }
+    foreach y [$gcell_grid getGridY] {
+        dict set lines_y $y 1
+    }
+
+    set decoder [odb::dbWireDecoder]
+    set cut_nets 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}
+            || [dict exists $changed_nets [$net getName]]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set cut 0
+        set previous {}
+        $decoder begin $wire
+        while {!$cut} {
+            set opcode [$decoder next]
+            if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+                break
+            }
+            if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                               $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+                set previous {}
+                continue
+            }
+            if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} {
+                continue
+            }
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$previous ne {} && $previous ne $point} {
+                set horizontal [expr {[lindex $previous 1] == [lindex $point 1]}]
+                foreach end [list $previous $point] {
+                    lassign $end x y
+                    if {!($horizontal ? [dict exists $lines_x $x] : [dict exists $lines_y $y])} {
+                        continue
+                    }
+                    foreach pin $pins {
+                        lassign $pin x1 y1 x2 y2
+                        if {$x1 <= $x && $x <= $x2 && $y1 <= $y && $y <= $y2} {
+                            set cut 1
+                        }
+                    }
+                }
+            }
+            set previous $point
+        }
+        if {$cut} {
+            dict set changed_nets [$net getName] $net
+            odb::dbWire_destroy $wire
+            incr cut_nets
+        }
+    }
+    puts "eco: $cut_nets unchanged nets with a wire end on a gcell line inside a pin, routed again"
+}
+
 log_cmd global_route -end_incremental \
     -congestion_report_file $reports/congestion_eco.rpt
 
