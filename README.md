@@ -10,10 +10,10 @@ otherwise a window pick. Each queue holds 64 entries in two
 shape was withdrawn. The block is one flat level, `issue_scheduler`, on
 ASAP7 at 900 MHz.
 
-![Routed block of run P27, cells coloured by unit](doc/layout.png)
+![Routed block of run P28, cells coloured by unit](doc/layout.png)
 
-The picture shows the routed block of run P27 with the power straps hidden
-(`make picture-final PICTURE_RUN=P27`): the twelve banks in six pairs in the macro band,
+The picture shows the routed block of run P28 with the power straps hidden
+(`make picture-final PICTURE_RUN=P28`): the twelve banks in six pairs in the macro band,
 each pair above its issue port, the queue head logic in the channel between
 each pair, the cells coloured by unit, and the pins on the south and west
 edges. Only registers carry their unit's name in the flat netlist, so other
@@ -22,57 +22,59 @@ logic cells are drawn in the unit of the nearest named cell.
 ## Status
 
 The block is not signed off, and release 1.0 is not signed off. The function
-is closed on RTL. The quoted run is P27: `make signoff NUM_CORES=12
-SIGNOFF_FLAGS=--record` from an empty build folder in a fresh clone, on
-commit 78e2fc0 through placement and on commit 3044ab5 (branch `p27-run`:
-78e2fc0 with the tree stage on the kit's wire values and the drop row out of
-the pending list) from the tree stage on, with `ECO_ROUTE=0`
-(runs/runs.rst, section 24). Its verdict is SIGNOFF OPEN: 28 checks pass,
-static drop among them, and setup at SS is open at -24.0 ps on 60
-endpoints, with its row in signoff/pending. Of the own checks, the end
-utilization check fails at 60.4% against 60%. The table quotes P27 unless it
+is closed on RTL. The quoted run is P28, on commit 7d8b143 in a fresh clone
+with an empty build folder, from P27's synthesis, floorplan and placement
+databases (copied with their stamps, and make told at every level, through
+a wrapper, to take the placement as done, `-o place`, since this commit's
+stamps list one more settings file than P27's): `make -o place cts`, `make -o place route` and
+`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=P28`, with the ECO
+stage's router (runs/runs.rst, section 25). Its verdict is SIGNOFF OPEN: 28
+checks pass, and setup at SS is open at -7.7 ps on 5 endpoints, with its row
+in signoff/pending. Every own check passes. The table quotes P28 unless it
 names another source.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench runs, cycle-exact to the model | 9 runs, 0 mismatches | 9 pass, 0 mismatches | P27 `signoff run` |
+| Bench runs, cycle-exact to the model | 9 runs, 0 mismatches | 9 pass, 0 mismatches | P28 `signoff run` |
 | Sustained workload | 20,000 cycles | 20,729 cycles | bench `workload` |
 | Dispatch rate | 4.0 per cycle | 4.0 | bench `workload` |
 | Issue peak | 6 per cycle | 6 | bench `workload` |
 | Dispatch-to-issue latency | at most 8 cycles | 6 | bench `workload` |
-| Line and branch coverage | sign-off bars | pass | P27 `signoff run` |
-| Mutants caught | 85% of all, 70% of control | pass, 3 control survivors in `steering.sv` | P27 `signoff run` |
-| Gate-level bench, equivalence | pass | pass | P27 `signoff run` |
-| Setup, slow corner, routed | 0 ps | -24.0 ps, 60 endpoints, 0.51 ns (TT +126.3, FF +200.9) | P27 `signoff run` |
-| Hold, both modes | 0 ps | pass, +12.7 ps at FF | P27 `signoff run` |
-| Slew, clock pin slew | Liberty; 60 ps at TT | pass; 37.2 ps | P27 `signoff run` |
-| Static IR drop | 2% of the supply | 1.86% VDD, 1.71% VSS | P27 `signoff run` |
-| Static IR drop, banks at 0.5 mW | 2% of the supply | 1.21% VDD, 1.06% VSS | P27, `make check-ir-final` |
-| Router violations, DRC, LVS | none | 0, pass, pass | P27 `signoff run` |
-| Power, sustained workload | none set | 85.3 mW, 60.6 mW of it in the banks | P27 `signoff run` |
-| SLVT share | at most 28% of cells | pass | P27, `make check-vt-final` |
-| Scan chains | 16, balanced within 10% | pass | P27, `make check-scan` |
-| Outline | 194.886 x 122.040 um, 1.59 to 1.61 | pass, aspect 1.597 | P27 `signoff run` (goals) |
-| End utilization | 40 to 60% | 60.4% (fail) | P27, `make check-floorplan-final` |
+| Line and branch coverage | sign-off bars | pass | P28 `signoff run` |
+| Mutants caught | 85% of all, 70% of control | pass, 3 control survivors in `steering.sv` | P28 `signoff run` |
+| Gate-level bench, equivalence | pass | pass | P28 `signoff run` |
+| Setup, slow corner, routed | 0 ps | -7.7 ps, 5 endpoints, 0.024 ns (TT +131.5, FF +197.6) | P28 `signoff run` |
+| Hold, both modes | 0 ps | pass, +6.3 ps at FF | P28 `signoff run` |
+| Slew, clock pin slew | Liberty; 60 ps at TT | pass; 33.8 ps | P28 `signoff run` |
+| Static IR drop | 2% of the supply | 1.86% VDD, 1.71% VSS | P28 `signoff run` |
+| Static IR drop, banks at 0.5 mW | 2% of the supply | 1.21% VDD, 1.06% VSS | P28, `make check-ir-final` |
+| Router violations, DRC, LVS | none | 0, pass, pass | P28 `signoff run` |
+| Power, sustained workload | none set | 85.2 mW, 60.6 mW of it in the banks | P28 `signoff run` |
+| SLVT share | at most 28% of cells | 16.3% | P28, `make check-vt-final` |
+| Scan chains | 16, balanced within 10% | pass, 425 or 426 flops | P28, `make check-scan` |
+| Outline | 194.886 x 122.040 um, 1.59 to 1.61 | pass, aspect 1.597 | P28 `signoff run` (goals) |
+| End utilization | 40 to 60% | 59.2% | P28, `make check-floorplan-final` |
 | Four-state reset check | no unknown control output | pass, fails on its fault patch | `make xcheck` |
 | Withdrawn 64x64 shape | build fails if present | fails on the fault patch | `make check-macros`, `[[fault]]` |
-| Cells | about 79,000 planned at 16 window entries | 79,874 synthesised, 92,836 final | P27 `signoff run` |
+| Timing models against the block | within 3 ps | -2.09 ps at SS, -2.64 ps at FF | P28, `make views-compare` |
+| Cells | about 79,000 planned at 16 window entries | 79,874 synthesised, 89,112 final | P28 `signoff run` |
 
-The own checks of the routed block run as `make own-checks`. On P27 the
-scan shift run, the reset check, the clock report, the drop check with the
-banks at 0.5 mW, the SLVT check and the scan chain check passed, and the end
-utilization check failed (6 of 7).
+The own checks of the routed block run as `make own-checks`. On P28 all
+seven passed: the SLVT check, the end utilization check, the drop check with
+the banks at 0.5 mW, the scan chain check, the scan shift run, the reset
+check and the clock report.
 
 ## Release 1.0
 
 Release 1.0 is not signed off: `signoff run --release` was not run, because
-the setup row remains in signoff/pending and the end utilization own check
-fails. The release is to come from the run that the README quotes (P27 so
-far), with `make signoff` and then `make views RUN=<run>`, which
-writes the GDS, abstract, timing models at SS and FF, netlist, SPEF, the
+the setup row remains in signoff/pending. The views of release 1.0 come from
+run P28 on commit 7d8b143: `make views RUN=P28` (part of `make signoff`)
+wrote the GDS, abstract, timing models at SS and FF, netlist, SPEF, the
 stand-alone SDC of each mode, the pin order and a manifest of digests into
-`build/views`. doc/integration.rst is the integrator's datasheet. The open
-items are listed below with their figures and causes.
+`build/views`, and `make views-compare` held the timing models to the routed
+block within 3 ps at both corners. None of them is committed.
+doc/integration.rst is the integrator's datasheet. The open items are listed
+below with their figures and causes.
 
 ## RTL freeze
 
@@ -89,35 +91,38 @@ against the requirements and the specification (Design Review, row 16).
 
 ## Open items
 
-* Setup at SS: -24.0 ps on 60 endpoints in P27 (0.51 ns in all), worst
-  `u_dispatch_buffer.row_select_q[15]` to `u_ready_time.r2_time_q[47]`, the
-  R1 to R2 stage of the ready-time prediction. P27's routed block read -24.0
-  ps on its own extraction where P25's read -45.1 ps, and its ECO repair,
-  without pin swaps, reached +10.05 ps on those wires with 413 resizes, but
-  was not routed (`ECO_ROUTE=0`, to end within the day); the next step is
-  the ECO stage with its router on P27's routed block. Earlier: -13.5 ps on
-  10 endpoints in P25, on a dispatch port path
-  (`disp_uop_3[49]` into `u_dispatch_buffer.buffer_q[384]`, whose last
-  stage was a `BUFx24` net of 56 loads) and the R1 to R2 stage of the
-  ready-time prediction (-4.9 ps). Most of the 21 ps that P25's ECO stage
-  seemed to lose was never in the wires: pin swaps made the resizer time the
-  swapped nets on the global-route estimate, so its repair read +10.1 ps
-  where the wires gave -12.2 ps. P27 repairs without pin swaps, puts the
-  dispatch slots into a port register, and fits the estimates before
-  routing to P25's extraction (runs/runs.rst, section 24).
-* End utilization 60.4% against the own check's 60% (P27, 92,836 cells
-  against 86,084 in P25): the tree stage added 7,053 hold buffers (P25:
-  4,842) and the repairs sized up. Not traced further.
-* Static drop is closed at sign-off: 1.86% on VDD and 1.71% on VSS in P27,
+* Setup at SS: -7.7 ps on 5 endpoints in P28 (0.024 ns in all). Three are
+  `flush_id` into `u_window.kill_q` (an input at its 555 ps budget into the
+  window's age compare), two are `u_steering.s_dest_time[0]` into
+  `u_steering.s_fits_q[22]` and `[18]` (the steering fit compare). The routed
+  block read -13.1 ps before the ECO stage; the ECO repair read +10.1 ps with
+  152 resizes and 4 hold buffers, and the new wires of its 721 nets and of
+  the 922 neighbours that the router moved took back 15.6 ps. Three routed
+  passes have missed it, each with the cause that the one before showed
+  fixed: P25 -13.5 ps (the dispatch port fan-out, and pin swaps that hid
+  26 ps from the ECO repair), P27 -24.0 ps (its ECO repair not routed, the
+  R1 to R2 stage of the ready-time prediction worst), P28 -7.7 ps. Not
+  tried: a second ECO round on P28's routed block, and a region or a shorter
+  compare for the two groups (runs/runs.rst, sections 24 and 25).
+* The ECO router of run E6 on P27's routed block stopped with DRT-1231 on a
+  pin that the repair had not touched, because the route stage had left that
+  pin's wire cut on a gcell line; the ECO stage now routes such nets again
+  (278 in P28), and P28's ECO router ended at 0 violations.
+* Static drop is closed at sign-off: 1.86% on VDD and 1.71% on VSS in P28,
   from 3.2% and 3.1% in P25, about half of which lay in M8 and M9 and half in
-  the grid over the banks. P27's grid has M8 and M9 at their widest (2.0 um)
-  and M6 and M7 added over each bank. The sign-off command takes each bank at its Liberty power plus 0.5
-  mW (about 5.1 mW), where the specification takes 0.5 mW per bank, so its
+  the grid over the banks. The grid since P27 has M8 and M9 at their widest
+  (2.0 um) and M6 and M7 added over each bank. The sign-off command takes
+  each bank at its Liberty power plus 0.5 mW (about 5.1 mW), where the specification takes 0.5 mW per bank, so its
   figure is the stricter one; `make check-ir-final` computes the drop with
-  each bank at 0.5 mW on the same grid and feed points.
-* Hold buffers: 5,005 in P25 (7,053 inserted by P27's tree stage), 86% of them on scan hops, of which most would
-  meet hold without them; they come from the 20 ps hold margin applied to
-  shift paths as well. A separate margin for shift was not tried.
+  each bank at 0.5 mW on the same grid and feed points. P28 reads the same
+  figures as P27.
+* Hold buffers: the tree stage now repairs the scan hops (Q to the next
+  flop's SI) to 8 ps and every other endpoint to 20 ps, where it repaired
+  all to 20 ps; the 8 ps is derived from the change of SI hold slack between
+  P27's tree stage and its extraction (runs/runs.rst, section 25). P28's
+  tree stage inserted 3,293 hold buffers where P27's inserted 7,053, and
+  the end utilization fell from 60.4% to 59.2%, under the own check's 60%.
+  Hold at FF is +6.3 ps on a scan hop (P27: +12.7 ps).
 * The timing-driven placer reports -444.4 ps at both of its timing-driven
   iterations in every run. Holding `scan_en` at 0 did not change it, and the
   placer's own net slacks on its result read -18.0 ps, so its source was not
@@ -126,7 +131,7 @@ against the requirements and the specification (Design Review, row 16).
   so hold at the core's inputs must be timed on the netlist and SPEF
   (doc/integration.rst, section 2).
 * The ECO stage's router visits the whole die in each iteration even for a
-  few hundred changed nets: in P25 it took 60 minutes and peaked at 36.6 GB.
+  few hundred changed nets: in P28 it took about an hour and peaked at 37.2 GB.
   `ECO_ROUTE = 0` lists the repair and keeps the routed block as it was.
 * The steering rework was not proved equivalent to the frozen RTL; the bench
   is its only check. Three mutants in its stall logic survive (`steering.sv`
@@ -135,9 +140,10 @@ against the requirements and the specification (Design Review, row 16).
 * A stream of independent class-4 ops is held to 3.5 dispatches per cycle by
   the steering rule and the pick of two, at any window size (Design Review,
   row 15).
-* CI time: `.ci/run` on a fresh clone of commit 661f08d with an empty HOME
-  passed in 21 min 20 s beside run P27; the aim is 20 minutes, and nothing
-  in CI holds it there.
+* CI time: `.ci/run` on a fresh clone of commit 7d8b143 with an empty HOME
+  passed in 24 min 01 s at the lowest priority beside run P28's detailed
+  routing (21 min 20 s on 661f08d beside P27); the aim is 20 minutes, and
+  nothing in CI holds it there.
 * The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Test command
