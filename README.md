@@ -102,8 +102,11 @@ against the requirements and the specification (Design Review, row 16).
   fixed: P25 -13.5 ps (the dispatch port fan-out, and pin swaps that hid
   26 ps from the ECO repair), P27 -24.0 ps (its ECO repair not routed, the
   R1 to R2 stage of the ready-time prediction worst), P28 -7.7 ps. Not
-  tried: a second ECO round on P28's routed block, and a region or a shorter
-  compare for the two groups (runs/runs.rst, sections 24 and 25).
+  tried: a second ECO round on P28's routed block (trial e7 read +10.0 ps
+  with 80 resizes, 73 of them Vt swaps, not routed), keeping the wires of
+  cells that only change Vt (95 of P28's 152 resizes, whose LVT and SLVT
+  abstracts differ only in the Vt layer), and a region or a shorter compare
+  for the two groups (runs/runs.rst, sections 24 and 25).
 * The ECO router of run E6 on P27's routed block stopped with DRT-1231 on a
   pin that the repair had not touched, because the route stage had left that
   pin's wire cut on a gcell line; the ECO stage now routes such nets again
