@@ -143,10 +143,10 @@ against the requirements and the specification (Design Review, row 16).
 * A stream of independent class-4 ops is held to 3.5 dispatches per cycle by
   the steering rule and the pick of two, at any window size (Design Review,
   row 15).
-* CI time: `.ci/run` on a fresh clone of commit 7d8b143 with an empty HOME
-  passed in 24 min 01 s at the lowest priority beside run P28's detailed
-  routing (21 min 20 s on 661f08d beside P27); the aim is 20 minutes, and
-  nothing in CI holds it there.
+* CI time: `.ci/run` on a fresh clone of commit 2601d2b with an empty HOME
+  passed in 18 min 21 s with no other run on the machine (24 min 01 s on
+  7d8b143 at the lowest priority beside P28's detailed routing); the aim is
+  20 minutes, and nothing in CI holds it there.
 * The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Test command
