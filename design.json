@@ -39,7 +39,10 @@
       "+test=reset_ring",
       "+test=ring",
       "+test=window",
-      "+test=random"
+      "+test=random",
+      "+test=powerup",
+      "+test=powerup_idle",
+      "+test=streams"
     ]
   },
   "spec": "doc/plan.rst",

@@ -62,11 +62,16 @@ set netlist_file [open $::env(RESULTS_DIR)/1_2_yosys.v]
 set module     ""
 set expected   0
 set sync_flops 0
+set async_flops 0
 set syncs      {}
 foreach line [split [read $netlist_file] \n] {
     if {[regexp {^\s*module\s+\\?(\S+)} $line -> module]} continue
     if {[regexp {^\s*\\?sync_cell\S*\s+\\?(\S+)\s*\(} $line -> sync]} {
         lappend syncs $sync
+        continue
+    }
+    if {[regexp {^\s*DFFASRHQNx\d_ASAP7_75t_\w+\s} $line]} {
+        incr async_flops
         continue
     }
     if {![regexp {^\s*DFFHQNx\d_ASAP7_75t_\w+\s} $line]} continue
@@ -136,9 +141,16 @@ proc source_port {iterm through_gates} {
 set flops   {}
 set domains [dict create]
 set kept    0
+set async_kept 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name   [$inst getName]
+    # A flop with an asynchronous clear has no scan form and stays out of
+    # the chains
+    if {[string match DFFASRHQN* $master]} {
+        incr async_kept
+        continue
+    }
     if {[string match DFFHQN* $master]} {
         if {![in_synchroniser $name]} {
             error "scan_stitch: plain flop $name outside a synchroniser"
@@ -171,6 +183,10 @@ set total [llength $flops]
 if {$total != $expected} {
     error "scan_stitch: $total scan flops, the synthesis netlist has $expected outside synchronisers"
 }
+if {$async_kept != $async_flops} {
+    error "scan_stitch: $async_kept flops with an asynchronous clear, the synthesis netlist has $async_flops"
+}
+puts "scan_stitch: $async_kept flops with an asynchronous clear kept out of the chains"
 if {$kept != $sync_flops} {
     error "scan_stitch: $kept synchroniser flops, the synthesis netlist has $sync_flops"
 }

@@ -53,13 +53,24 @@ module config_ring (
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      chain_q   <= '0;
+      chain_q <= '0;
+    end else if (ring_shift) begin
+      chain_q <= {ring_si, chain_q[38:1]};
+    end
+  end
+
+  // ring_rst_n clears the request and busy at once, so that the core never
+  // sees a request that the ring reset has not reached, even with ring_clk
+  // stopped. The synchronised reset still holds both at 0 for two edges
+  // after ring_rst_n rises, so the release needs no timing.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      request_q <= 1'b0;
+      busy_q    <= 1'b0;
+    end else if (ring_reset) begin
       request_q <= 1'b0;
       busy_q    <= 1'b0;
     end else begin
-      if (ring_shift) begin
-        chain_q <= {ring_si, chain_q[38:1]};
-      end
       if (load_accept) begin
         request_q <= 1'b1;
       end else if (acknowledge_synced) begin
