@@ -143,16 +143,19 @@ the test or run that covers them.
        from the select flops (Datasheet 12). The remaining miss is open.
      - open: placed timing of the ``res_tag_*`` paths, Run Record
    * - 15
-     - A stream of independent class-4 ops with ready sources fills each
-       queue at one op per four cycles, 1.5 per cycle over six queues, and
+     - A stream of independent ops of latency L with ready sources fills
+       each queue at one op per L cycles, 6/L per cycle over six queues, and
        the window takes at most 2 per cycle by its pick of two, so dispatch
-       is held to 3.5 per cycle at 16, 24 and 32 entries alike. The workload
-       never reaches this case.
+       is held to min(4, 2 + 6/L) per cycle at any window size. At the
+       default latencies this is 3.5 for class 4, 3.0 for class 5 and 2.75
+       for class 6 (2.783 with 16 entries), and mixes of classes reach 3.55
+       to 3.72. The ``workload`` run loads shorter latencies and never
+       reaches this case.
      - medium
      - None in the block. The limit follows from the steering rule of the
        requirements and the pick of two, not from the window size, and needs
        a decision by the customer.
-     - open: no bench run holds such a stream
+     - miss: bench run ``streams`` holds the figures
    * - 16
      - Sign-off of run P25 missed setup at SS by 13.5 ps from
        ``disp_uop_3[49]`` to ``u_dispatch_buffer.buffer_q[384]``, whose last

@@ -207,8 +207,9 @@ Ports                              Dir   ``func``       ``shift``
 ``rst_n``, ``ring_rst_n``          in    asynchronous   asynchronous
 =================================  ====  =============  =====================
 
-Every minimum delay is 0. The wire from each reset pin to its synchroniser
-is bounded to 1.111 ns, with no hold check. ``ring_so`` depends on
+Every minimum delay is 0. The wire from each reset pin to its synchroniser,
+and from ``ring_rst_n`` to the clear of the ring's request and busy
+registers, is bounded to 1.111 ns, with no hold check. ``ring_so`` depends on
 ``ring_shift`` through a multiplexer (the chain's bit 0 while shifting, the
 busy register otherwise), so the ``ring_shift`` to ``ring_so`` delay
 (section 13) adds to the arrival of ``ring_shift`` at each instance of the
@@ -266,18 +267,20 @@ pins are ignored while the reset lasts.
 A core reset clears the dispatch buffer, the pipeline, the queues, the
 window and the ready-time table, sets every scoreboard bit, loads the
 default configuration (Interface Specification, section 5), and clears the
-core side of the ring handshake. The ring keeps its chain and its shadow
-word, and a load that is pending when the core leaves reset is then taken,
-so it replaces the default.
+core side of the ring handshake. The ring keeps its chain, its shadow word
+and its request, and a load that is pending when the core leaves reset is
+then taken, so it replaces the default.
 
 6.2 Ring reset
 --------------
 
-``ring_rst_n`` passes through its own two-flop synchroniser on
-``ring_clk``. It clears the ring chain, the request, the acknowledge
-synchroniser and the busy register. The shadow word has no reset, and the
-core keeps its active configuration, so an update in flight either
-completes or is dropped whole. Core traffic is not affected.
+``ring_rst_n`` clears the request and the busy register at once, without a
+clock, so the request and ``ring_so`` fall as soon as it falls. It also
+passes through its own two-flop synchroniser on ``ring_clk``, which clears
+the ring chain and the acknowledge synchroniser and holds the request and
+busy register at 0. The shadow word has no reset, and the core keeps its
+active configuration, so an update in flight either completes or is dropped
+whole. Core traffic is not affected.
 
 Call edge 1 the first ``ring_clk`` edge after ``ring_rst_n`` rises. The ring
 registers first act at edge 3, or at edge 4 when the first synchroniser flop
@@ -287,9 +290,13 @@ bits shifted out of ``ring_so`` after a ring reset are 0. ``ring_rst_n``
 should be held low for at least two ``ring_clk`` edges, and the testbench
 holds it for two to five edges.
 
-Each reset may be applied alone, with the other domain running. The bench
-runs that cover both resets alone, in mid-traffic and with the first access
-after them are listed in the Verification Plan, section 6.
+Each reset may be applied alone, with the other domain running. At power-up
+``ring_rst_n`` must be low by the time ``rst_n`` is released. The two resets
+may then be released in either order, and ``ring_clk`` need not run while
+``ring_rst_n`` is low, because the request stays low until the ring reset has
+acted. The bench runs that cover both resets alone, in mid-traffic, from
+power-up and with the first access after them are listed in the Verification
+Plan, section 6.
 
 7 Dispatch, credits, tags and flush
 ===================================
@@ -376,11 +383,14 @@ load. No run changes the configuration under traffic.
 9 Scan
 ======
 
-Every flop outside the four synchronisers is a scan flop in one of 16
-chains, and chain i runs from ``scan_in[i]`` to ``scan_out[i]`` on the west
-edge. The lengths differ by at most one flop (section 13). The 80 flops on
-``ring_clk`` form the first segment of one chain and are joined to its
-``clk`` flops through a lockup latch (``DLLx1``). Each scan flop has only a
+Every flop outside the four synchronisers and the ring's request and busy
+registers is a scan flop in one of 16 chains, and chain i runs from
+``scan_in[i]`` to ``scan_out[i]`` on the west edge. The request and busy
+registers keep their asynchronous clear from ``ring_rst_n``, which the kit's
+scan flops lack, so they are plain flops (``DFFASRHQNx1``) outside the
+chains. The lengths differ by at most one flop (section 13). The 78 scan
+flops on ``ring_clk`` form the first segment of one chain and are joined to
+its ``clk`` flops through a lockup latch (``DLLx1``). Each scan flop has only a
 ``QN`` output, so a chain of odd length shows its input inverted.
 
 The chains shift in ``shift`` mode, with ``scan_en`` at 1 and ``clk`` and
@@ -418,21 +428,28 @@ The limits below hold for every use of the block.
 ========================================  ====================================
 Limit                                     Cause
 ========================================  ====================================
-A stream of independent class-4 ops with  Each queue takes one such op every
-ready sources dispatches at 3.5 ops per   four cycles, 1.5 per cycle over six
-cycle, at any window size                 queues, and the window picks two per
-                                          cycle. The steering rule of the
-                                          specification sets this, and it
-                                          needs the customer's decision
-                                          (Design Review, row 15).
+A stream of independent ops of latency    Each queue takes one such op every
+L with ready sources dispatches at        L cycles, 6/L per cycle over six
+min(4, 2 + 6/L) ops per cycle, at any     queues, and the window picks two per
+window size. At the default latencies     cycle. The steering rule of the
+this is 3.5 for class 4, 3.0 for class    specification sets this, and it
+5 and 2.75 for class 6 (2.783 with 16     needs the customer's decision
+entries), and 3.55 to 3.72 for mixes      (Design Review, row 15). The bench
+(Verification Plan, section 2)            run ``streams`` holds the figures.
 Four ops per cycle need every op to       The reorder buffer holds 64 ops.
 retire within 16 cycles of dispatch       With six cycles to issue, latencies
                                           above about 9 cycles cannot be
                                           sustained, so the default class 7
                                           latency of 12 cannot run at full
                                           rate with any scheduler.
-At most 64 ops in flight, latencies of    The ROB id and time stamp compares
-at most 15 cycles                         assume them.
+At most 64 ops in flight, class           The ROB id and time stamp compares
+latencies of at most 15 cycles            assume them. The stamp compare
+                                          holds while every tag comes by its
+                                          predicted cycle. A later tag can
+                                          leave terms that are not ordered,
+                                          and only the prediction is
+                                          affected (Datasheet, sections 4
+                                          and 6.3).
 A flush does not stop the op issued in    The flush is registered at the pin.
 the cycle after its pin cycle
 Valid slots form a prefix                 Slot order is program order.
@@ -452,8 +469,10 @@ Placed timing of ``res_tag_*``    open      Design Review, row 14, asks for it
                                             after placement. On the routed
                                             block these paths are in the
                                             setup check.
-Independent class-4 ops           open      No bench run holds such a stream
-                                            (Design Review, row 15).
+Independent streams              miss      Dispatch below 4.0 per cycle for
+                                            classes 4 to 6 at the default
+                                            latencies (section 11, Design
+                                            Review, row 15).
 Steering rework                   unproved  Not proved equivalent to the
                                             frozen RTL, so the bench is its
                                             only check. Three mutants in its

@@ -26,7 +26,7 @@ Port                  Dir  Width  Edge   Clock         Budget
 ``res_tag_0`` to _5   in   8      south  ``clk``       610 ps input
 ``flush_id``          in   8      south  ``clk``       555 ps input
 ``ring_clk``          in   1      west   ring          10 ns, asynchronous
-``ring_rst_n``        in   1      west   none          asynchronous, synchronised
+``ring_rst_n``        in   1      west   none          asynchronous clear, synchronised
 ``ring_si``           in   1      west   ``ring_clk``  40% of 10 ns
 ``ring_shift``        in   1      west   ``ring_clk``  40% of 10 ns
 ``ring_load``         in   1      west   ``ring_clk``  40% of 10 ns
@@ -72,7 +72,9 @@ cycles 16, 17 and 18 after its own reset ends.
 A valid tag on ``res_tag_N`` in cycle ``t`` marks its register ready. A queue
 head waiting only on that register is on its issue port in cycle ``t + 1``, and
 a window op in cycle ``t + 2``. Tags of squashed ops are never broadcast, and a
-register's tag is broadcast at most once per allocation.
+register's tag is broadcast at most once per allocation. A tag may come any
+number of cycles after its op issues. Only the prediction depends on when it
+comes.
 
 5 Configuration registers
 =========================
@@ -97,9 +99,11 @@ Bits    Field  Meaning                      Default
 
 The ring master shifts 39 bits with ``ring_shift`` high, then raises
 ``ring_load`` for one edge with ``ring_shift`` low. With ``ring_shift`` low,
-``ring_so`` is 1 while this instance, or any instance before it on the chain,
-has an update in flight. The master waits for ``ring_so`` to fall before the
-next load.
+``ring_so`` rises at the first ``ring_clk`` edge after the load edge and is then
+1 while this instance, or any instance before it on the chain, has an update
+in flight. The master waits for ``ring_so`` to rise and then to fall before the
+next load. ``ring_so`` falls at once, with the request, when ``ring_rst_n``
+falls.
 
 6 Where requests meet
 =====================
@@ -143,9 +147,15 @@ Core reset alone, in mid-traffic               Everything in the core is
                                                cleared; the ring keeps its state
                                                and a pending request is taken
                                                after the reset.
-Ring reset alone, in mid-traffic               Core traffic is unaffected; an
-                                               update in flight completes or is
-                                               dropped whole.
+Ring reset alone, in mid-traffic               Core traffic is unaffected. The
+                                               request and ``ring_so`` fall
+                                               when ``ring_rst_n`` falls, and
+                                               an update in flight completes or
+                                               is dropped whole.
+Core reset ends before the ring reset acts     The default configuration stays
+                                               active. The request is low
+                                               while ``ring_rst_n`` is low,
+                                               even with ``ring_clk`` stopped.
 First access after a core reset                The first group the returned
                                                credits allow (cycle 17 after the
                                                reset ends) is accepted.

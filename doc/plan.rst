@@ -85,9 +85,11 @@ never stall. So the latency of 6 cycles is two cycles inside the limit of 8.
 A free-running 11-bit cycle counter ``now`` is cleared by a core reset and
 counts every cycle. Stamps are compared modulo 2048: a stamp ``a`` is no later
 than ``b`` when ``(b - a) mod 2048 < 1024``, and ``wmax`` is the later of two
-stamps by this rule. With at most 64 ops in flight and latencies of at most 15
-cycles, no prediction lies more than 960 cycles from ``now``, so the
-comparison holds.
+stamps by this rule. With at most 64 ops in flight and class latencies of at
+most 15 cycles, no prediction lies more than 960 cycles from ``now`` while
+every tag comes by its predicted cycle, so the comparison holds. A later tag
+can leave terms that are not ordered. Section 6.3 gives the result, and only
+the prediction is affected.
 
 5 Dispatch buffer and credits
 =============================
@@ -182,11 +184,16 @@ maximum per op (R2).
 The tail compares of section 7.1 are made in R2 against the terms of the
 maximum, not against the stamp. Each queue tail, and each stamp of the group in
 S that may become a tail, is compared with every term, and the winning term
-selects the result, so the compares run beside the maximum. At most one term
-wins. None wins only when the active terms are not ordered modulo 2048, and
-the stamp is then 0, so the compares against 0 are taken. The order of a
-source against a producer inside the group (section 6.4) is formed from the
-producer's terms in the same way.
+selects the result, so the compares run beside the maximum. The list holds the
+base plus the longest latency sum into the op, then the source times of each op
+of the group that feeds it, from slot 0 up to the op itself, src1 before src2,
+each plus the latency sum from that op. A term wins when it is not no later
+than any active term before it in the list and every active term after it is no
+later than it, so of two terms exactly 1024 apart the later in the list wins.
+At most one term wins. None wins only when the active terms are not ordered
+modulo 2048, and ``ready(i)`` and ``dest(i)`` are then both 0, so the compares
+against 0 are taken. The order of a source against a producer inside the group
+(section 6.4) is formed from the producer's terms in the same way.
 
 6.4 Preferred queue
 -------------------
@@ -222,9 +229,10 @@ later than ``ready(i)``. A queue is available when it is enabled, holds fewer
 than 64 ops (counting an op in W bound for it), and is not draining after a
 flush (section 10). The finished flag is set at the end of any cycle in which
 the tail is no later than ``now``, and cleared when an op is appended. A
-finished tail reads as ``now``, so a queue that has idled for more than 1024
-cycles is never taken for a busy one. The flag is set by a core reset, and when
-an append and the setting condition fall in one cycle the append wins.
+finished queue is eligible for every op, whatever its tail, so a queue that has
+idled for more than 1024 cycles is never taken for a busy one. The flag is set
+by a core reset, and when an append and the setting condition fall in one cycle
+the append wins.
 
 Queue occupancy and the valid window entries are taken as they stand at the
 start of the cycle, so an op issued or picked in the same cycle still counts.
@@ -261,10 +269,10 @@ that the hold of R1, R2 and S does not wait for the slot-order chain. A group
 that advances therefore always finds room for the ops that do go to the
 window.
 
-The window entries are counted from the stored valid bits, and the RTL forms
-the room for none, one and two picks that leave the window in the cycle. The
-takes of the issue select then choose among the three results, so they do not
-pass through the count.
+The RTL counts the window entries from the stored valid bits. An entry picked
+in cycle ``t`` stays valid there until the end of its issue cycle ``t + 1``,
+and the takes of cycle ``t + 1`` are added back as room, so the count is the
+one of section 7.1.
 
 Otherwise, at the end of the cycle, the ops move to W with their choices, each
 chosen queue's tail becomes the op's ``dest`` and its finished flag is cleared,
@@ -440,9 +448,10 @@ The core synchronises the request in two flops. When it sees the request and
 its acknowledge is low, it copies the shadow into the active configuration and
 raises the acknowledge. The ring synchronises the acknowledge and then drops
 the request, and the core drops the acknowledge when it sees the request low.
-The shadow changes only on an accepted load, so it is stable for the whole
-handshake. The shadow has no reset, so that an update in flight completes
-whole across a ring reset.
+The shadow changes only at a load edge while the ring is not busy, so it is
+stable for the whole handshake. The shadow has no reset, so that an update in
+flight completes whole across a ring reset. Section 14 gives what each reset
+does to the handshake.
 
 13.3 Fields and defaults
 ------------------------
@@ -452,7 +461,8 @@ the enables of queues 0 to 5, and bit 38 the window enable. A core reset loads
 the default: latencies 1, 1, 2, 3, 4, 6, 8, 12 for classes 0 to 7, and every
 enable set. A latency is used from the next group to reach R1, and the enables
 from the next group to reach S. A disabled queue takes no appends, issues what
-it holds, and stops its clock once empty.
+it holds, and stops its clock once empty. A window that is not usable
+(section 7.3) takes no inserts and still issues what it holds.
 
 14 Clocks, resets and modes
 ===========================
@@ -467,10 +477,17 @@ from the tester, in phase.
 
 Paths between the two clocks are bounded to one ``clk`` period in ``func``
 mode, with no hold check. In ``shift`` mode they are timed as synchronous,
-except for hold on the ``D`` inputs of the request synchroniser's first stage
-and of the active configuration word, which the scan flops do not select
-while ``scan_en`` is 1. The chain through the lockup latch keeps its hold
-check in both modes.
+with two exceptions for hold. The ``D`` inputs of the active configuration
+word are not checked, because these scan flops do not select ``D`` while
+``scan_en`` is 1. The ``D`` input of the request synchroniser's first stage is
+not checked either. That flop is outside the chains and samples ``D`` at every
+shift edge, but the synchroniser's output reaches only the acknowledge and the
+active configuration word, which are scan flops that do not select ``D`` while
+``scan_en`` is 1. The chain through the lockup latch keeps its hold check in
+both modes.
+
+``ring_clk`` may stop and restart at any time, and the ring holds its state
+while it is stopped.
 
 14.2 Core reset
 ---------------
@@ -480,20 +497,33 @@ register resets synchronously while the synchronised reset is active. The
 synchroniser is two plain flops, so the assertion of the reset is also delayed
 by two cycles. Core registers reset at the end of every cycle in which the
 second flop holds 0. The reset ends in the first cycle in which the second flop
-holds 1, which is cycle 0 after the reset, with ``now`` at 0. A core reset clears the op count of the port register and buffer, the pipeline, queues, window
-and table, sets the scoreboard, clears ``now``, loads the default
+holds 1, which is cycle 0 after the reset, with ``now`` at 0. A core reset
+clears the op count of the port register and buffer, the pipeline, queues,
+window and table, sets the scoreboard, clears ``now``, loads the default
 configuration, clears the core side of the ring handshake, and drives no issue
 and no credit while it lasts. Tags and flushes on the pins during the reset are
-ignored. The ring keeps its chain and shadow, and a request that is pending
-when the core leaves reset is then taken.
+ignored. The ring keeps its chain, shadow and request, and a request that is
+pending when the core leaves reset is then taken. The request is low while
+``ring_rst_n`` is low (section 14.3), so a core reset that ends before the ring
+reset has acted leaves the default configuration active, in either order of the
+two releases and whether or not ``ring_clk`` runs.
 
 14.3 Ring reset
 ---------------
 
-``ring_rst_n`` passes through a two-flop synchroniser on ``ring_clk``. A ring
-reset clears the chain, the request, the acknowledge synchroniser and the busy
-register. The core keeps its active configuration, and an update in flight
-either completes or is dropped whole. The ring accepts ``ring_shift`` and
+``ring_rst_n`` clears the request and the busy register asynchronously, so the
+request, the busy flag and ``ring_so`` (with ``ring_shift`` low) fall as soon
+as ``ring_rst_n`` falls, before the reset acts at the ring edges and whether or
+not ``ring_clk`` runs. ``ring_rst_n`` also passes through a two-flop
+synchroniser on ``ring_clk``, and the synchronised reset clears the chain and
+the acknowledge synchroniser and holds the request and busy register at 0. A
+load while ``ring_rst_n`` is low is dropped, though it may change the shadow.
+
+The core keeps its active configuration, and an update in flight either
+completes or is dropped whole. A request that falls before the core has seen
+it is dropped. One that the core has seen is taken within three ``clk``
+cycles, well before the next ``ring_clk`` edge at which the shadow can change.
+The ring accepts ``ring_shift`` and
 ``ring_load`` from the fourth ``ring_clk`` edge after ``ring_rst_n`` rises. If
 ``ring_rst_n`` rises just before edge 1, the synchroniser passes it at edge 2 or
 edge 3 depending on its first flop, and the ring registers first act at edge 3
@@ -540,8 +570,9 @@ The ready-time prediction alone holds half the cells.
 
 The buffer holds 16 ops, the product of four ops per cycle and the four-cycle
 loop of a dispatcher that registers the returned credits. Stamps are 11 bits
-because 64 ops in flight at up to 15 cycles each span at most 960 cycles, under
-half of 2048.
+because 64 ops in flight at class latencies of up to 15 cycles each span at
+most 960 cycles, under half of 2048, while every tag comes by its predicted
+cycle. A later tag affects only the prediction (section 4).
 
 16 Floorplan
 ============

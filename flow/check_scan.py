@@ -22,6 +22,7 @@ BUFFER    = re.compile(r"^(BUF|HB\d)")
 INVERTER  = re.compile(r"^INV")
 GATE      = re.compile(r"^ICG")
 PLAIN     = re.compile(r"^\s*DFFHQNx\d_ASAP7_75t_\w+\s")
+CLEARED   = re.compile(r"^DFFASRHQN")
 SYNC      = re.compile(r"^\s*\\?sync_cell\S*\s+\\?(\S+)\s*\(", re.MULTILINE)
 
 failures = []
@@ -204,13 +205,16 @@ def read_synthesis(path):
     syncs = SYNC.findall(text)
     module = ""
     expected = 0
+    cleared = 0
     for line in text.splitlines():
         match = re.match(r"^\s*module\s+\\?(\S+)", line)
         if match:
             module = match.group(1)
         elif PLAIN.match(line) and not module.startswith("sync_cell"):
             expected += 1
-    return syncs, expected
+        elif CLEARED.match(line.strip()):
+            cleared += 1
+    return syncs, expected, cleared
 
 
 # ----------------------------------------------------------------------
@@ -318,7 +322,7 @@ def main():
     netlist = Netlist(options.netlist)
     die, pin_boxes = read_def_pins(options.def_file)
     planned = read_chain_file(options.chains)
-    syncs, expected = read_synthesis(options.synth)
+    syncs, expected, cleared = read_synthesis(options.synth)
 
     unknown = sorted({master for master, _ in netlist.cells.values() if master not in outputs})
     if unknown:
@@ -339,6 +343,13 @@ def main():
           f"scan_out ports do not match the {count} scan_in ports")
     check(len(scan_flops) == expected,
           f"{len(scan_flops)} scan flops, the synthesis netlist has {expected} outside synchronisers")
+
+    # Flops with an asynchronous clear have no scan form and stay out of the chains
+    kept = sorted(name for name, (master, _) in netlist.cells.items() if CLEARED.match(master))
+    check(len(kept) == cleared,
+          f"{len(kept)} flops with an asynchronous clear, the synthesis netlist has {cleared}")
+    print(f"check_scan: {len(kept)} flops with an asynchronous clear kept out of the chains: "
+          f"{', '.join(kept) if kept else 'none'}")
     check(sorted(planned) == list(range(count)), f"the chain file has chains {sorted(planned)}")
 
     owner = {}

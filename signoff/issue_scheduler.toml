@@ -44,6 +44,16 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "core reset pin, released through its two-flop synchroniser"
 
+# ring_rst_n also clears the ring's request and busy registers without a
+# clock, so that the core never sees a request that the ring reset has not
+# reached. Only the bench and the four-state check test this.
+[[crossing]]
+scheme = "other"
+from   = ["ring_rst_n"]
+to     = ["u_config_ring.request", "u_config_ring.busy_q"]
+modes  = ["func"]
+reason = "asynchronous clear of the ring's request and busy registers; the synchronised ring reset holds both at 0 for the first two ring_clk edges after ring_rst_n rises, so the release is never seen as a 1"
+
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
