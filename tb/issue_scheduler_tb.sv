@@ -134,6 +134,14 @@ module issue_scheduler_tb;
   logic        ring_idle_si;
   logic [RING_BITS-1:0] ring_chain;
 
+  // Dispatch count windows, in file order
+  int          count_first [$];
+  int          count_last [$];
+  int          count_expected [$];
+  string       count_name [$];
+  int          count_seen;
+  int          count_checked;
+
   // ==========================================================================
   // Messages
   // ==========================================================================
@@ -236,6 +244,54 @@ module issue_scheduler_tb;
     finish_run();
     forever #1ns;
   endtask
+
+  // ==========================================================================
+  // Dispatch counts
+  // ==========================================================================
+
+  // D COUNT first last expected name, read ahead of cycle first. Returns
+  // the fault of a bad record, or an empty string.
+  function automatic string count_open(input words_t words);
+    logic [63:0] first, last, expected;
+    if (words.size() != 6 || words[1] != "COUNT" || !hex_field(words[2], 8, first)
+        || !hex_field(words[3], 8, last) || !hex_field(words[4], 8, expected))
+      return "bad count record";
+    if (last < first || expected > 4 * (last - first + 1)) return "count record out of range";
+    if (first < cycle) return "count record after the first cycle of its window";
+    if (count_last.size() > 0 && first <= count_last[$]) return "count window overlaps the one before";
+    count_first.push_back(int'(first));
+    count_last.push_back(int'(last));
+    count_expected.push_back(int'(expected));
+    count_name.push_back(words[5]);
+    return "";
+  endfunction
+
+  function automatic void count_cycle(input int dispatched);
+    int span;
+    if (count_first.size() == 0 || cycle < count_first[0]) return;
+    count_seen += dispatched;
+    if (cycle < count_last[0]) return;
+    span = count_last[0] - count_first[0] + 1;
+    $display("COUNT %s cycles %0d to %0d: %0d dispatches, %.4f per cycle", count_name[0],
+             count_first[0], count_last[0], count_seen, real'(count_seen) / real'(span));
+    if (count_seen != count_expected[0])
+      error($sformatf("%s took %0d dispatches over cycles %0d to %0d, the vector file holds %0d",
+                      count_name[0], count_seen, count_first[0], count_last[0], count_expected[0]));
+    count_checked++;
+    count_seen = 0;
+    void'(count_first.pop_front());
+    void'(count_last.pop_front());
+    void'(count_expected.pop_front());
+    void'(count_name.pop_front());
+  endfunction
+
+  // A streams run measures nothing without its windows, so it fails then
+  function automatic void count_close();
+    if (count_first.size() > 0)
+      error($sformatf("count window %s not ended by the last cycle record", count_name[0]));
+    if (test_name.len() >= 7 && test_name.substr(0, 6) == "streams" && count_checked == 0)
+      error("no dispatch count window in a streams run");
+  endfunction
 
   // ==========================================================================
   // Clocks
@@ -375,6 +431,9 @@ module issue_scheduler_tb;
     last_offer   = -1;
     issue_peak   = 0;
     latency_max  = 0;
+
+    count_seen    = 0;
+    count_checked = 0;
     for (int id = 0; id < 128; id++) begin
       live[id]            = 0;
       live_payload[id]    = 0;
@@ -411,6 +470,14 @@ module issue_scheduler_tb;
         if (words.size() != 3 || words[1] != "LAT" || !hex_field(words[2], 2, fields[0]) || fields[0] > 127)
           abort($sformatf("line %0d: bad marker record '%s'", number, line));
         pending_mark = int'(fields[0]);
+        continue;
+      end
+
+      // Dispatch count records
+      if (words[0] == "D") begin
+        string fault;
+        fault = count_open(words);
+        if (fault != "") abort($sformatf("line %0d: %s '%s'", number, fault, line));
         continue;
       end
 
@@ -500,6 +567,9 @@ module issue_scheduler_tb;
         if (first_offer < 0) first_offer = cycle;
         last_offer = cycle;
       end
+
+      // Dispatch count windows
+      count_cycle(valid_slots);
 
       // Flush marks younger ops, including those on the pins now
       if (rec_flush[7])
@@ -592,6 +662,8 @@ module issue_scheduler_tb;
       rst_n_d1 = rec_rst_n;
       cycle++;
     end
+
+    count_close();
 
     // Let the ring finish its actions
     while (ring_pending.size() > 0) begin
