@@ -13,7 +13,8 @@ import sys
 import time
 
 from harness import Harness, ARCH_REGS, FIELD_MOD, LOAD_IDLE
-from scheduler import NO_QUEUE, NUM_QUEUES, NUM_REGS, GROUP_SIZE, config_word, no_later, younger
+from scheduler import (NO_QUEUE, NUM_QUEUES, NUM_REGS, GROUP_SIZE, ISSUE_VALID, config_word,
+                       no_later, younger)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, 'tests', 'cases')
@@ -956,6 +957,109 @@ def run_random():
     return harness
 
 
+# ------------------------------------------------------------------------------
+# streams
+# ------------------------------------------------------------------------------
+
+# Dispatch rate that each stream of independent ops is held to, at 16 and
+# at 32 window entries. A queue takes one such op of latency L every L
+# cycles and the window adds its two picks, so a single class stays near
+# min(4, 2 + 6 / L).
+STREAMS = (
+    ('class_0', (0,),                  4.000, 4.000),
+    ('class_1', (1,),                  4.000, 4.000),
+    ('class_2', (2,),                  4.000, 4.000),
+    ('class_3', (3,),                  4.000, 4.000),
+    ('class_4', (4,),                  3.500, 3.500),
+    ('class_5', (5,),                  3.000, 3.000),
+    ('class_6', (6,),                  2.783, 2.750),
+    ('mix_0_5', (0, 5),                3.68,  3.72),
+    ('mix_2_5', (2, 3, 4, 5),          3.55,  3.55),
+    ('mix_0_6', (0, 1, 2, 3, 4, 5, 6), 3.62,  3.63),
+)
+STREAM_WARMUP  = 300
+STREAM_CYCLES  = 3000
+STREAM_SEED    = 40
+
+# At 32 entries the count of a single class moves by up to two ops with the
+# phase of the window, so a class is held within 0.001 (three ops). A mix is
+# one random draw of classes, whose rate moves by about 0.02 from seed to
+# seed, so it is held within 0.05.
+CLASS_TOLERANCE = 0.001
+MIX_TOLERANCE   = 0.05
+
+
+class StreamHarness(Harness):
+    """Result tags from the issue cycle plus the latency less one."""
+
+    def __init__(self, name, window_entries):
+        super().__init__(name, window_entries=window_entries)
+        self.segments = []
+
+    def tags_for_cycle(self):
+        # The ports shown in this cycle are already in the issue registers,
+        # so a latency-1 tag can go out beside its own issue.
+        for port, word in enumerate(self.model.issue):
+            entry = self.live.get(word & 0x7FFF) if word & ISSUE_VALID else None
+            if entry is not None and entry.dest is not None:
+                due = self.cycle + self.latencies[entry.cls] - 1
+                self.tags_pending.append((due, port, entry.dest, entry, entry.serial))
+        return super().tags_for_cycle()
+
+    def observe(self, cred, issue, active):
+        pending = len(self.tags_pending)
+        super().observe(cred, issue, active)
+        del self.tags_pending[pending:]
+
+
+def stream_segment(harness, name, classes, seed):
+    """One stream from a core reset, with a count record over its window."""
+    rng = random.Random(seed)
+    harness.reset()
+    wait_for_offer(harness)
+
+    def offer():
+        count = harness.can_offer()
+        harness.tick([harness.make_op(rng.choice(classes), True) for _ in range(count)])
+
+    for _ in range(STREAM_WARMUP):
+        offer()
+
+    # The record goes ahead of the window, once its count is known
+    assert not harness.pending_records
+    position = len(harness.lines)
+    first = harness.cycle
+    offered = harness.offered
+    for _ in range(STREAM_CYCLES):
+        offer()
+    last = harness.cycle - 1
+    count = harness.offered - offered
+    harness.lines.insert(position, 'D COUNT %x %x %x %s' % (first, last, count, name))
+    harness.drain()
+    return first, last, count
+
+
+def run_streams(name='streams', window_entries=16):
+    harness = StreamHarness(name, window_entries=window_entries)
+    column = 2 + (16, 32).index(window_entries)
+    misses = []
+    for number, stream in enumerate(STREAMS):
+        segment, classes, held = stream[0], stream[1], stream[column]
+        first, last, count = stream_segment(harness, segment, classes, STREAM_SEED + number)
+        rate = count / STREAM_CYCLES
+        tolerance = CLASS_TOLERANCE if len(classes) == 1 else MIX_TOLERANCE
+        harness.segments.append('%-8s cycles %d to %d, %d ops, %.4f per cycle, held to %s' % (
+            segment, first, last, count, rate, held))
+        if abs(rate - held) > tolerance:
+            misses.append('%s %.4f against %s' % (segment, rate, held))
+    assert not misses, '%s: rates off their figures: %s' % (name, ', '.join(misses))
+    return harness
+
+
+def run_streams_32():
+    return run_streams('streams_32', 32)
+
+
 RUNS = {
     'workload': run_workload,
     'deps': run_deps,
@@ -966,6 +1070,8 @@ RUNS = {
     'ring': run_ring,
     'window': run_window,
     'random': run_random,
+    'streams': run_streams,
+    'streams_32': run_streams_32,
 }
 
 
@@ -990,6 +1096,7 @@ def summary(harness):
                                        harness.queue_share[NO_QUEUE]),
         'stall cycles %d, flushes %d' % (harness.stall_cycles, harness.flushes),
     ]
+    lines += getattr(harness, 'segments', [])
     return lines
 
 

@@ -154,6 +154,7 @@ def check_window_stall():
 
 CYCLE_WIDTHS = [1] + [13] * 4 + [2] * 6 + [2, 1, 1] + [12] * 6
 RING_RECORD = re.compile(r'^R (LOAD [0-9a-f]{10}|SHIFT [0-9a-f]{1,2} [0-9a-f]{10}|RESET [0-9a-f]+ (early|late)|IDLE|BUSY [01]|SI [01])$')
+COUNT_RECORD = re.compile(r'^D COUNT [0-9a-f]{1,8} [0-9a-f]{1,8} [0-9a-f]{1,8} \S+$')
 
 
 def check_vector_file(path):
@@ -173,6 +174,9 @@ def check_vector_file(path):
         if line.startswith('M '):
             assert re.match(r'^M LAT [0-9a-f]{2}$', line), where
             marks.add(int(line.split()[2], 16))
+            continue
+        if line.startswith('D '):
+            assert COUNT_RECORD.match(line), where
             continue
         fields = line.split(' ')
         assert fields[0] == 'C' and len(fields) == 1 + len(CYCLE_WIDTHS), where

@@ -45,3 +45,9 @@ bench-all: $(BENCH_BIN)
 	  [ "$$verdict" = "BENCH PASS" ] || { verdict="BENCH FAIL"; status=1; }; \
 	  printf '%-12s %-11s %6d ms\n' $$test "$$verdict" $$(( (end - start) / 1000000 )); \
 	done; exit $$status
+
+# ============================================================================
+# Streams
+# ============================================================================
+
+BENCH_TESTS  += streams
