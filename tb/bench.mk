@@ -51,3 +51,21 @@ bench-all: $(BENCH_BIN)
 # ============================================================================
 
 BENCH_TESTS  += streams
+
+# Verilator's -G reaches only the bench's top, so the 32-entry build passes
+# the window size in a define, which the bench hands to the design. The
+# runs of design.json never set it.
+WIDE_DIR     := build/tb32
+WIDE_BIN     := $(WIDE_DIR)/obj/V$(BENCH_TOP)
+
+.PHONY: bench-streams-32
+
+$(WIDE_BIN): $(BENCH_FILES) $(wildcard rtl/*.sv rtl/*.f)
+	@mkdir -p $(WIDE_DIR)
+	verilator $(subst $(BENCH_DIR)/obj,$(WIDE_DIR)/obj,$(BENCH_FLAGS)) +define+BENCH_WINDOW_ENTRIES=32 \
+	  $(BENCH_RTL) $(BENCH_FILES) > $(WIDE_DIR)/build.log 2>&1 \
+	  || { tail -40 $(WIDE_DIR)/build.log; exit 1; }
+
+bench-streams-32: $(WIDE_BIN)
+	$(WIDE_BIN) +test=streams_32 +period_ns=$(PERIOD_NS) | tee $(WIDE_DIR)/streams_32.log
+	@grep -v '^- ' $(WIDE_DIR)/streams_32.log | tail -1 | grep -qx 'BENCH PASS'

@@ -45,7 +45,13 @@ module issue_scheduler_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
+  // The runs of design.json keep the design's own window size. Only the
+  // 32-entry build of tb/bench.mk defines BENCH_WINDOW_ENTRIES.
+`ifdef BENCH_WINDOW_ENTRIES
+  issue_scheduler #(.WINDOW_ENTRIES(`BENCH_WINDOW_ENTRIES)) dut (
+`else
   issue_scheduler dut (
+`endif
     .clk         (clk),
     .rst_n       (rst_n),
     .disp_uop_0  (disp_uop[0]),
