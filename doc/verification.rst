@@ -76,6 +76,9 @@ Run              Contents
                  edge of the stall (section 5) for every set of ``n + 1``
                  eligible queues of op ``n``
 ``random``       random mixes with flushes and tags
+``streams``      streams of independent ops of one class and random mixes of
+                 classes at the default latencies, each from a core reset,
+                 with the dispatches counted over 3,000 cycles (section 7)
 ===============  ==============================================================
 
 The reorder buffer holds 64 ops, so at four ops per cycle each op must retire
@@ -150,6 +153,15 @@ outcome.
 ``M LAT id`` marks the op with ROB id ``id`` in the next dispatched group. The
 model dispatches it with ready sources into an empty queue with no contention,
 and the bench measures its latency from the dispatch port to the issue port.
+
+3.4 Count record
+----------------
+
+``D COUNT first last count name`` gives the number of ops on the dispatch
+port from cycle ``first`` to cycle ``last``, both included, with cycles
+numbered from 0 at the first cycle record. The record stands before the cycle
+record of cycle ``first``, windows do not overlap, and ``name`` labels the
+window in the bench's report.
 
 4 Figures
 =========
@@ -304,3 +316,63 @@ cycles, and the bench's case therefore ends with the update complete.
 Metastability is not simulated, and the late outcome of a synchroniser is
 made by the release time alone. The four-state check (``make xcheck``)
 covers unknown outputs after each reset.
+
+7 Dispatch streams
+==================
+
+A queue is eligible for an op only when its tail is no later than the op's
+ready stamp (Datasheet, section 7.1). Each queue therefore takes one
+independent op of latency L every L cycles, and the window adds at most its
+two picks per cycle. A stream of independent ops of latency L is held to
+about min(4, 2 + 6/L) per cycle at any window size, which falls short of four
+dispatches per cycle from class 4 up. The shortfall is a miss of
+requirement 1, and the RTL is not changed for it. The ``workload`` run does
+not show it, because it loads shorter latencies first (section 2).
+
+The ``streams`` run holds each stream to its rate. Every stream starts from a
+core reset with the default configuration word. The dispatcher offers up to
+four ops in every cycle that its credits and the 64-op reorder buffer allow,
+and spends each credit in the cycle after it is returned, which is the
+three-cycle loop of Datasheet, section 5. Each op has no valid source and a
+valid destination on a free register, and the ROB ids run in order. The
+tag of each op is on ``res_tag_N`` in its issue cycle plus its latency less
+one, and the op retires in that cycle. After 300 cycles the dispatches are
+counted over 3,000 cycles, and the block drains before the next stream. A
+mix draws the class of each op at random.
+
+The rates at 16 and 32 window entries are given below. They are those of the
+model, which the RTL repeats cycle by cycle, and stand beside the figures that
+each stream is held to.
+
+=====================  ========  ==========  ==========  ==========  ==========
+Stream                 Limit     Held, 16    Rate, 16    Held, 32    Rate, 32
+=====================  ========  ==========  ==========  ==========  ==========
+class 0, 1, 2 or 3     4         4.000       4.0000      4.000       4.0000
+class 4                3.5       3.500       3.5000      3.500       3.5000
+class 5                3         3.000       3.0000      3.000       3.0007
+class 6                2.75      2.783       2.7827      2.750       2.7500
+classes 0 and 5                  3.68        3.6800      3.72        3.6820
+classes 2 to 5                   3.55        3.5350      3.55        3.5367
+classes 0 to 6                   3.62        3.6313      3.63        3.6333
+=====================  ========  ==========  ==========  ==========  ==========
+
+The generator fails when a single class lies more than 0.001 from its figure,
+or a mix more than 0.05. At 32 entries the count of a single class moves by up
+to two ops with the phase of the window, and the rate of a mix moves by about
+0.02 from one random draw to another. The bench holds the count of every
+window exactly, as given in its ``D COUNT`` record.
+
+Class 6 exceeds its limit at 16 entries. A group that a stall holds in S
+keeps the stamps that it took in R2, so the tails that it sets lie behind the
+cycle in which it is steered. The next op then finds its queue eligible
+early, and the queues take 0.782 ops per cycle in place of 0.75. At 32
+entries S never stalls in these streams. The window holds at most 28 ops,
+and the reorder buffer's limit of 64 ops holds the dispatcher back instead,
+at the same rates.
+
+In the mixes more than six tags can fall due in one cycle. The excess goes
+out one or two cycles late, which delays about 2% of the tags of each mix.
+
+``make bench-streams-32`` in ``tb/bench.mk`` runs the 32-entry streams on a
+bench built with ``WINDOW_ENTRIES`` at 32 (``streams_32``). It is not a run
+of ``design.json``, which holds the design's own size of 16.
