@@ -146,10 +146,10 @@ the test or run that covers them.
      - A stream of independent ops of latency L with ready sources fills
        each queue at one op per L cycles, 6/L per cycle over six queues, and
        the window takes at most 2 per cycle by its pick of two, so dispatch
-       is held to min(4, 2 + 6/L) per cycle at any window size. At the
-       default latencies this is 3.5 for class 4, 3.0 for class 5 and 2.75
-       for class 6 (2.783 with 16 entries), and mixes of classes reach 3.55
-       to 3.72. The ``workload`` run loads shorter latencies and never
+       is held to about min(4, 2 + 6/L) per cycle at any window size. At
+       the default latencies this is 3.5 for class 4, 3.0 for class 5 and
+       2.75 for class 6 (2.783 with 16 entries), and mixes of classes reach
+       3.54 to 3.68 (Verification Plan, section 7). The ``workload`` run loads shorter latencies and never
        reaches this case.
      - medium
      - None in the block. The limit follows from the steering rule of the

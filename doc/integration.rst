@@ -430,12 +430,12 @@ Limit                                     Cause
 ========================================  ====================================
 A stream of independent ops of latency    Each queue takes one such op every
 L with ready sources dispatches at        L cycles, 6/L per cycle over six
-min(4, 2 + 6/L) ops per cycle, at any     queues, and the window picks two per
-window size. At the default latencies     cycle. The steering rule of the
-this is 3.5 for class 4, 3.0 for class    specification sets this, and it
-5 and 2.75 for class 6 (2.783 with 16     needs the customer's decision
-entries), and 3.55 to 3.72 for mixes      (Design Review, row 15). The bench
-(Verification Plan, section 2)            run ``streams`` holds the figures.
+about min(4, 2 + 6/L) ops per cycle, at   queues, and the window picks two per
+any window size. At the default           cycle. The steering rule of the
+latencies this is 3.5 for class 4, 3.0    specification sets this, and it
+for class 5 and 2.75 for class 6 (2.783   needs the customer's decision
+with 16 entries), and 3.54 to 3.68 for    (Design Review, row 15). The bench
+mixes (Verification Plan, section 7)      run ``streams`` holds the figures.
 Four ops per cycle need every op to       The reorder buffer holds 64 ops.
 retire within 16 cycles of dispatch       With six cycles to issue, latencies
                                           above about 9 cycles cannot be

@@ -48,7 +48,7 @@ is a sign-off check.
 | Bench runs, cycle-exact to the model | 9 runs, 0 mismatches | 9 pass, 0 mismatches | P30 `signoff run` |
 | Sustained workload | 20,000 cycles | 20,729 cycles | bench `workload` |
 | Dispatch rate, workload at class latencies 1, 1, 2, 2, 3, 3, 4, 5 | 4.0 per cycle | 4.0 | bench `workload` |
-| Dispatch rate, independent streams at the default latencies | 4.0 per cycle | miss: classes 0 to 3 4.0, class 4 3.5, class 5 3.0, class 6 2.783 (2.750 at 32 entries), mixes 3.55 to 3.72; limit min(4, 2 + 6/L) | bench `streams` |
+| Dispatch rate, independent streams at the default latencies | 4.0 per cycle | miss: classes 0 to 3 4.0, class 4 3.5, class 5 3.0, class 6 2.783 (2.750 at 32 entries), mixes 3.54 to 3.68; limit about min(4, 2 + 6/L) | bench `streams` |
 | Issue peak | 6 per cycle | 6 | bench `workload` |
 | Dispatch-to-issue latency | at most 8 cycles | 6 | bench `workload` |
 | Line and branch coverage | sign-off bars | pass | P30 `signoff run` |
@@ -153,10 +153,10 @@ against the requirements and the specification (Design Review, row 16).
   no legal input gives.
 * Dispatch rate of independent streams at the default latencies (a miss of
   requirement 1): a stream of independent ops of latency L is held to
-  min(4, 2 + 6/L) per cycle by the steering rule and the pick of two, at any
-  window size. Class 4 reaches 3.5, class 5 3.0 and class 6 2.783 (2.750 at
-  32 entries), and mixes 3.55 to 3.72 (Design Review, row 15; bench run
-  `streams`). The `workload` run loads shorter latencies and does not reach
+  about min(4, 2 + 6/L) per cycle by the steering rule and the pick of two,
+  at any window size. Class 4 reaches 3.5, class 5 3.0 and class 6 2.783
+  (2.750 at 32 entries), and mixes of classes 3.54 to 3.68 (Design Review,
+  row 15; bench run `streams`; Verification Plan, section 7). The `workload` run loads shorter latencies and does not reach
   this case.
 * CI time: `.ci/run` on a fresh clone of commit e55eaee with an empty HOME
   passed in 24 min 9 s at the lowest priority beside P30's global routing,
