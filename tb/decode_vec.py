@@ -58,7 +58,7 @@ def main():
         for number, line in enumerate(handle, start=1):
             fields = line.split()
             if not fields or fields[0] != 'C':
-                if fields and fields[0] in ('R', 'M', 'D') and args.first <= cycle < args.first + args.count:
+                if fields and fields[0] in ('R', 'M', 'D', 'P') and args.first <= cycle < args.first + args.count:
                     print('  record before cycle %d: %s' % (cycle, line.strip()))
                 continue
             if len(fields) != RECORD_FIELDS:

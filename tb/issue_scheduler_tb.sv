@@ -148,6 +148,13 @@ module issue_scheduler_tb;
   int          count_seen;
   int          count_checked;
 
+  // Power-up record
+  bit          vectors_read = 0;
+  bit          powerup;
+  int          powerup_core_edges;
+  int          powerup_ring_start_ps;
+  int          powerup_ring_edges;
+
   // ==========================================================================
   // Messages
   // ==========================================================================
@@ -205,6 +212,15 @@ module issue_scheduler_tb;
       "SI":    return words.size() == 3 && (words[2] == "0" || words[2] == "1");
       default: return 0;
     endcase
+  endfunction
+
+  // Checks the form of a power-up record
+  function automatic bit powerup_record_ok(input words_t words);
+    logic [63:0] value;
+    if (words.size() != 4 || words[0] != "P") return 0;
+    if (!hex_field(words[1], 1, value) || value < 2) return 0;
+    if (!hex_field(words[2], 8, value) || value == 0 || value > 64'h7fff_ffff) return 0;
+    return hex_field(words[3], 1, value) && value >= 2;
   endfunction
 
   function automatic bit younger(input logic [6:0] a, input logic [6:0] b);
@@ -330,7 +346,13 @@ module issue_scheduler_tb;
   initial begin
     ring_clk   = 0;
     ring_edges = 0;
-    #(RING_START_PS * 1ps);
+    wait (vectors_read);
+    if (powerup) begin
+      @(posedge clk);
+      #(powerup_ring_start_ps * 1ps);
+    end else begin
+      #(RING_START_PS * 1ps);
+    end
     forever begin
       ring_edges++;
       ring_clk = 1;
@@ -344,15 +366,20 @@ module issue_scheduler_tb;
   // ==========================================================================
 
   initial begin : load_vectors
-    int    file;
-    int    number;
-    string line;
+    int     file;
+    int     number;
+    string  line;
+    words_t words;
+    logic [63:0] value;
+    bit     bad_record;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if (!$value$plusargs("vec=%s", vector_path)) vector_path = {"tests/cases/", test_name, ".vec"};
     number = 0;
     total_cycles = 0;
     ring_records = 0;
+    powerup = 0;
+    bad_record = 0;
     file = 0;
     if (test_name != "" || vector_path != "tests/cases/.vec") file = $fopen(vector_path, "r");
     if (file == 0) begin
@@ -365,12 +392,37 @@ module issue_scheduler_tb;
         while (line.len() > 0 && (line[line.len()-1] == "\n" || line[line.len()-1] == "\r"))
           line = line.substr(0, line.len() - 2);
         if (line.len() == 0 || line[0] == "#" || split(line).size() == 0) continue;
+
+        // Power-up record, ahead of every cycle record
+        if (line[0] == "P") begin
+          words = split(line);
+          if (powerup || total_cycles > 0 || !powerup_record_ok(words)) begin
+            $display("ERROR line %0d: bad power-up record '%s'", number, line);
+            bad_record = 1;
+            break;
+          end
+          powerup = 1;
+          void'(hex_field(words[1], 1, value));
+          powerup_core_edges = int'(value);
+          void'(hex_field(words[2], 8, value));
+          powerup_ring_start_ps = int'(value);
+          void'(hex_field(words[3], 1, value));
+          powerup_ring_edges = int'(value);
+          continue;
+        end
+
         lines.push_back(line);
         line_numbers.push_back(number);
         if (line[0] == "C") total_cycles++;
         if (line[0] == "R") ring_records++;
       end
       $fclose(file);
+      if (bad_record) begin
+        $display("BENCH FAIL");
+        $finish;
+      end else begin
+        vectors_read = 1;
+      end
     end
   end
 
@@ -453,9 +505,17 @@ module issue_scheduler_tb;
 
     // Core reset ahead of the first record. It outlasts the ring reset at
     // time 0, so a random request left in a netlist's ring flops is cleared
-    // before the core can take it.
-    repeat (PREROLL_CYCLES) @(posedge clk);
-    #1ps;
+    // before the core can take it. A power-up run has no such reset. Its
+    // records start at the first edge, with only the low rst_n from time 0
+    // behind them, and the history holds no earlier reset.
+    wait (vectors_read);
+    if (powerup) begin
+      rst_n_d2 = 1;
+      rst_n_d3 = 1;
+    end else begin
+      repeat (PREROLL_CYCLES) @(posedge clk);
+      #1ps;
+    end
 
     for (int index = 0; index < lines.size(); index++) begin
       string line;
@@ -506,6 +566,11 @@ module issue_scheduler_tb;
       for (int port = 0; port < 6; port++)
         if (rec_iss[port] >= 64'h8000_0000_0000)
           abort($sformatf("line %0d: field out of range in '%s'", number, line));
+
+      // Core reset length of a power-up run
+      if (powerup && cycle < powerup_core_edges && rec_rst_n != (cycle == powerup_core_edges - 1))
+        abort($sformatf("line %0d: rst_n %b in cycle %0d, but the power-up record holds it low for %0d edges",
+                        number, rec_rst_n, cycle, powerup_core_edges));
 
       // Apply inputs after the edge
       @(posedge clk);
@@ -705,6 +770,17 @@ module issue_scheduler_tb;
     ring_chain      = 0;
   endtask
 
+  // A two-state simulator clears the ring's request and busy only on a
+  // falling edge of ring_rst_n, so the pin starts high and falls 1 ps later.
+  task automatic ring_powerup_reset();
+    ring_rst_n = 1;
+    #1ps ring_rst_n = 0;
+    repeat (powerup_ring_edges) @(posedge ring_clk);
+    #(RING_DRIVE_PS * 1ps) ring_rst_n = 1;
+    ring_ready_edge = ring_edges + 4;
+    ring_chain      = 0;
+  endtask
+
   task automatic ring_load_word(input logic [RING_BITS-1:0] word, input int number);
     while (ring_edges < ring_ready_edge - 2) @(posedge ring_clk);
     for (int bit_index = 0; bit_index < RING_BITS; bit_index++) begin
@@ -761,7 +837,6 @@ module issue_scheduler_tb;
     logic [63:0] value;
     logic [63:0] word;
 
-    ring_rst_n      = 0;
     ring_si         = 0;
     ring_shift      = 0;
     ring_load       = 0;
@@ -770,8 +845,14 @@ module issue_scheduler_tb;
     ring_ready_edge = 0;
     ring_chain      = 0;
 
-    // Ring reset at start, released early
-    ring_reset(3, 0);
+    // Ring reset at start, released early, or from power-up
+    wait (vectors_read);
+    if (powerup) begin
+      ring_powerup_reset();
+    end else begin
+      ring_rst_n = 0;
+      ring_reset(3, 0);
+    end
     ring_active = 0;
 
     forever begin
