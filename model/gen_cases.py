@@ -791,6 +791,78 @@ def run_reset_ring():
 
 
 # ------------------------------------------------------------------------------
+# powerup and powerup_idle
+# ------------------------------------------------------------------------------
+
+CLK_PS = 1111
+RING_CLK_PS = 10000
+
+# Classes with the default latencies 1, 3, 6 and 12, and ready sources
+FIRST_GROUP = ((0, [1, 2]), (3, [3]), (5, []), (7, [4, 5]))
+
+
+def powerup_start(harness, core_edges, ring_start_ps, ring_edges):
+    """Both resets low from power-up; the first group in cycle 17."""
+    harness.record('P %x %x %x' % (core_edges, ring_start_ps, ring_edges))
+
+    # rst_n is low from time 0, ahead of the first record
+    harness.reset(core_edges - 1)
+    wait_for_offer(harness)
+    assert harness.model.age == 17, 'first group not at cycle 17 after power-up'
+    group = [harness.make_op(cls, True, sources) for cls, sources in FIRST_GROUP]
+    harness.mark_latency(group[0].rob)
+    harness.tick(group)
+    return group
+
+
+def check_first_group(group):
+    assert [entry.issued - entry.dispatched for entry in group] == [6] * GROUP_SIZE, \
+        'first group not issued six cycles after dispatch'
+
+
+def ring_ready_cycle(ring_start_ps, ring_edges):
+    """Core cycle of the fourth ring_clk edge after the ring reset's release."""
+    return (ring_start_ps + (ring_edges + 3) * RING_CLK_PS) // CLK_PS + 1
+
+
+def run_powerup():
+    harness = Harness('powerup')
+    mix = Mix(harness, 10, [4, 4, 3, 3, 2, 2, 1, 1], 0.5)
+    ring_start_ps, ring_edges = 9700, 2
+    group = powerup_start(harness, 2, ring_start_ps, ring_edges)
+    traffic(harness, mix, 300)
+    harness.drain()
+    check_first_group(group)
+    assert [harness.queue_of(entry) for entry in group] == list(range(GROUP_SIZE))
+    assert harness.cycle > ring_ready_cycle(ring_start_ps, ring_edges)
+    harness.record('R IDLE')
+    traffic(harness, mix, 100)
+    harness.drain()
+    return harness
+
+
+# The ring clock starts about 2,000 core cycles after power-up, and the core
+# keeps dispatching while it starts and while the ring reset acts
+def run_powerup_idle():
+    harness = Harness('powerup_idle')
+    mix = Mix(harness, 11, [4, 4, 3, 3, 2, 2, 1, 1], 0.5)
+    ring_start_ps, ring_edges = 2000 * CLK_PS, 5
+    group = powerup_start(harness, 4, ring_start_ps, ring_edges)
+    traffic(harness, mix, 300)
+    harness.drain()
+    check_first_group(group)
+    assert [harness.queue_of(entry) for entry in group] == list(range(GROUP_SIZE))
+    start = ring_start_ps // CLK_PS
+    harness.idle(start - 100 - harness.cycle)
+    ready = ring_ready_cycle(ring_start_ps, ring_edges)
+    traffic(harness, mix, ready + 50 - harness.cycle)
+    harness.record('R IDLE')
+    traffic(harness, mix, 150)
+    harness.drain()
+    return harness
+
+
+# ------------------------------------------------------------------------------
 # ring
 # ------------------------------------------------------------------------------
 
@@ -1067,6 +1139,8 @@ RUNS = {
     'idle': run_idle,
     'reset_core': run_reset_core,
     'reset_ring': run_reset_ring,
+    'powerup': run_powerup,
+    'powerup_idle': run_powerup_idle,
     'ring': run_ring,
     'window': run_window,
     'random': run_random,
