@@ -11,7 +11,9 @@ BENCH_TESTS  := workload deps idle flush reset_core reset_ring ring window rando
 TEST         ?= workload
 PERIOD_NS    ?= 1.111
 
-BENCH_FLAGS  := --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style \
+# --x-initial unique is Verilator's default. It is named because the
+# +verilator+rand+reset starts of the power-up runs depend on it.
+BENCH_FLAGS  := --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
                 --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj
 
 .PHONY: bench bench-all bench-build
@@ -44,6 +46,31 @@ bench-all: $(BENCH_BIN)
 	  verdict=$$(grep -v '^- ' $(BENCH_DIR)/$$test.log | tail -1); \
 	  [ "$$verdict" = "BENCH PASS" ] || { verdict="BENCH FAIL"; status=1; }; \
 	  printf '%-12s %-11s %6d ms\n' $$test "$$verdict" $$(( (end - start) / 1000000 )); \
+	done; exit $$status
+
+# ============================================================================
+# Power-up runs
+# ============================================================================
+
+BENCH_TESTS   += powerup powerup_idle
+POWERUP_TESTS := powerup powerup_idle
+POWERUP_SEEDS ?= 1 2 3 4 5 6 7 8
+
+.PHONY: bench-powerup
+
+# Each power-up run from all ones and from random starts. Every start must
+# pass, because a random state decides whether a fault shows.
+bench-powerup: $(BENCH_BIN)
+	@status=0; for test in $(POWERUP_TESTS); do \
+	  for start in ones $(POWERUP_SEEDS); do \
+	    if [ $$start = ones ]; then flags='+verilator+rand+reset+1'; \
+	    else flags="+verilator+rand+reset+2 +verilator+seed+$$start"; fi; \
+	    log=$(BENCH_DIR)/$$test.$$start.log; \
+	    $(BENCH_BIN) +test=$$test +period_ns=$(PERIOD_NS) $$flags > $$log 2>&1; \
+	    verdict=$$(grep -v '^- ' $$log | tail -1); \
+	    [ "$$verdict" = "BENCH PASS" ] || { verdict="BENCH FAIL"; status=1; }; \
+	    printf '%-12s %-5s %s\n' $$test $$start "$$verdict"; \
+	  done; \
 	done; exit $$status
 
 # ============================================================================
