@@ -16,6 +16,8 @@ XCHECK_ELAB := $(XCHECK_DIR)/elaborated.v
 XCHECK_VVP  := $(XCHECK_DIR)/xcheck.vvp
 XCHECK_LOG  := $(XCHECK_DIR)/xcheck.log
 
+XCHECK_CASES := reset powerup powerup_idle
+
 .PHONY: xcheck xcheck-fault
 
 # ============================================================================
@@ -36,11 +38,22 @@ $(XCHECK_ELAB): $(XCHECK_SOURCES) $(XCHECK_MODEL) design.json
 	@mv $@.tmp $@
 
 # An initial value or an asynchronous control would hide or change the X of
-# a register, so the netlist holds single-edge flops, latches and the macros
+# a register, so the netlist holds single-edge flops, latches and the macros.
+# The ring's request and busy flops are the exception. ring_rst_n clears
+# them at once, and each may appear once, with exactly that clear.
+XCHECK_ASYNC := u_config_ring.request_q u_config_ring.busy_q
+
 $(XCHECK_VVP): $(XCHECK_ELAB) $(XCHECK_TB) $(XCHECK_MODEL)
 	@if grep -nE '^\s*(initial|reg .*=)' $< | head -5 | grep .; then \
 	  echo "XCHECK FAIL: initial value in $<"; exit 1; fi
-	@if grep -nE '^\s*always' $< | grep -vE 'always @(\*|\(posedge [^,]*\))$$' | head -5 | grep .; then \
+	@if awk -v admitted='$(XCHECK_ASYNC)' ' \
+	    BEGIN { split(admitted, names, " "); for (i in names) allowed["\\" names[i]] = 1 } \
+	    /^[ \t]*always/ && !/always @(\*|\(posedge [^,]*\))$$/ { \
+	      head = $$0; number = NR; getline; \
+	      if (head ~ /always @\(posedge ring_clk, negedge ring_rst_n\)$$/ && $$1 == "if" \
+	          && $$2 == "(!ring_rst_n)" && ($$3 in allowed) && $$4 == "<=" && $$5 ~ /^1.h0;$$/ \
+	          && NF == 5 && !seen[$$3]++) next; \
+	      print number ":" head; print (number + 1) ":" $$0 }' $< | head -6 | grep .; then \
 	  echo "XCHECK FAIL: flop with more than one clock or reset in $<"; exit 1; fi
 	@macros=$$(grep -cE '^\s*fakeregfile_32x46 ' $<); [ "$$macros" -eq 12 ] \
 	  || { echo "XCHECK FAIL: $$macros fakeregfile_32x46 instances, 12 expected"; exit 1; }
@@ -51,11 +64,19 @@ $(XCHECK_VVP): $(XCHECK_ELAB) $(XCHECK_TB) $(XCHECK_MODEL)
 # Run
 # ============================================================================
 
+# Every case runs, and the log holds them all in order
 xcheck: $(XCHECK_VVP)
-	@timeout 120 vvp -n $(XCHECK_VVP) > $(XCHECK_LOG) 2>&1; status=$$?; cat $(XCHECK_LOG); \
-	  [ $$status -eq 0 ] || { echo "XCHECK FAIL: vvp exit status $$status"; exit 1; }
-	@! grep -q '^XCHECK FAIL' $(XCHECK_LOG)
-	@grep '^XCHECK ' $(XCHECK_LOG) | tail -1 | grep -qx 'XCHECK PASS: 0 unknown control samples'
+	@: > $(XCHECK_LOG); failed=0; \
+	for case in $(XCHECK_CASES); do \
+	  log=$(XCHECK_DIR)/xcheck_$$case.log; \
+	  timeout 120 vvp -n $(XCHECK_VVP) +case=$$case > $$log 2>&1; status=$$?; \
+	  [ $$status -eq 0 ] || echo "XCHECK FAIL: case $$case, vvp exit status $$status" >> $$log; \
+	  ! grep -qi 'error' $$log || echo "XCHECK FAIL: case $$case, simulator error" >> $$log; \
+	  grep '^XCHECK ' $$log | tail -1 | grep -qx 'XCHECK PASS: 0 unknown control samples' \
+	    && ! grep -q '^XCHECK FAIL' $$log || failed=$$((failed + 1)); \
+	  cat $$log | tee -a $(XCHECK_LOG); \
+	done; \
+	[ $$failed -eq 0 ] || { echo "XCHECK FAIL: $$failed of $(words $(XCHECK_CASES)) cases" | tee -a $(XCHECK_LOG); exit 1; }
 
 # Shows the check failing on a copy of the RTL with one reset removed
 xcheck-fault:

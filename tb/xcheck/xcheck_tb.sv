@@ -31,6 +31,8 @@ module xcheck_tb;
   localparam int DRAIN_CYCLES     = 40;
   localparam int RERESET_CYCLES   = 20;
   localparam int TAIL_CYCLES      = 30;
+  localparam int ISSUE_CYCLES     = 6;
+  localparam int RING_IDLE_CYCLES = 2000;
   localparam int REPORT_LIMIT     = 10;
   localparam int PORTS            = 6;
   localparam int WORD             = 47;
@@ -92,6 +94,49 @@ module xcheck_tb;
   );
 
   // ==========================================================================
+  // Cases
+  // ==========================================================================
+
+  string case_name;
+  bit    case_read = 1'b0;
+  bit    powerup;
+  int    reset_edges;
+  int    idle_cycles;
+  int    ring_start_ps;
+  int    ring_reset_edges;
+  int    ring_wait_edge;
+
+  // The power-up cases hold both resets low from time 0 and release rst_n
+  // first, so the core leaves reset before the ring reset has acted
+  initial begin
+    if (!$value$plusargs("case=%s", case_name)) case_name = "reset";
+    powerup          = 1'b1;
+    idle_cycles      = 1;
+    ring_wait_edge   = 0;
+    if (case_name == "reset") begin
+      powerup          = 1'b0;
+      reset_edges      = RESET_CYCLES;
+      idle_cycles      = IDLE_CYCLES;
+      ring_start_ps    = RING_START_PS;
+      ring_reset_edges = RING_RESET_EDGES;
+    end else if (case_name == "powerup") begin
+      reset_edges      = 3;
+      ring_start_ps    = CLK_LOW_PS + 300;
+      ring_reset_edges = 4;
+    end else if (case_name == "powerup_idle") begin
+      reset_edges      = 2;
+      ring_start_ps    = CLK_LOW_PS + RING_IDLE_CYCLES * CLK_PERIOD_PS;
+      ring_reset_edges = 2;
+      ring_wait_edge   = RING_IDLE_CYCLES - 20;
+    end else begin
+      $display("XCHECK FAIL: unknown case %0s", case_name);
+      $finish;
+    end
+    $display("- case %0s", case_name);
+    case_read = 1'b1;
+  end
+
+  // ==========================================================================
   // Clocks
   // ==========================================================================
 
@@ -105,7 +150,8 @@ module xcheck_tb;
 
   initial begin
     ring_clk = 1'b0;
-    #RING_START_PS;
+    wait (case_read);
+    #ring_start_ps;
     forever begin
       ring_clk = 1'b1;
       #RING_HALF_PS ring_clk = 1'b0;
@@ -124,11 +170,21 @@ module xcheck_tb;
   // ==========================================================================
 
   initial begin
-    ring_rst_n = 1'b0;
     ring_si    = 1'b0;
     ring_shift = 1'b0;
     ring_load  = 1'b0;
-    repeat (RING_RESET_EDGES) @(posedge ring_clk);
+    wait (case_read);
+
+    // At power-up ring_rst_n falls 1 ps in, so that the asynchronous clear
+    // of the ring flops sees its edge after every process has started
+    if (powerup) begin
+      ring_rst_n = 1'b1;
+      #1 ring_rst_n = 1'b0;
+    end else begin
+      ring_rst_n = 1'b0;
+    end
+
+    repeat (ring_reset_edges) @(posedge ring_clk);
     #RING_DRIVE_PS ring_rst_n = 1'b1;
   end
 
@@ -139,6 +195,7 @@ module xcheck_tb;
   int         credits     = 0;
   int         dispatched  = 0;
   int         issued      = 0;
+  int         first_edge  = 0;
   logic [6:0] rob_id      = 7'd0;
   bit         dispatching = 1'b0;
 
@@ -166,6 +223,9 @@ module xcheck_tb;
         slots[i] = '0;
       end
     end
+    if (size > 0 && dispatched == 0) begin
+      first_edge = core_edges;
+    end
     credits    = credits - size;
     dispatched = dispatched + size;
     disp_uop_0 = slots[0];
@@ -189,10 +249,11 @@ module xcheck_tb;
     scan_en    = 1'b0;
     scan_in    = '0;
 
-    repeat (RESET_CYCLES) @(posedge clk);
+    wait (case_read);
+    repeat (reset_edges) @(posedge clk);
     #DRIVE_PS rst_n = 1'b1;
 
-    repeat (IDLE_CYCLES) @(posedge clk);
+    repeat (idle_cycles) @(posedge clk);
     dispatching = 1'b1;
     repeat (DISPATCH_CYCLES) begin
       #DRIVE_PS drive_group();
@@ -200,9 +261,22 @@ module xcheck_tb;
     end
     dispatching = 1'b0;
     #DRIVE_PS drive_group();
+    repeat (DRAIN_CYCLES) @(posedge clk);
+
+    // Dispatch while ring_clk starts and the ring reset acts
+    if (ring_wait_edge > 0) begin
+      while (core_edges < ring_wait_edge) @(posedge clk);
+      dispatching = 1'b1;
+      repeat (2 * DISPATCH_CYCLES) begin
+        #DRIVE_PS drive_group();
+        @(posedge clk);
+      end
+      dispatching = 1'b0;
+      #DRIVE_PS drive_group();
+      repeat (DRAIN_CYCLES) @(posedge clk);
+    end
 
     // Core reset in mid-run, with the dispatcher reset alongside
-    repeat (DRAIN_CYCLES) @(posedge clk);
     #DRIVE_PS rst_n = 1'b0;
     repeat (RERESET_CYCLES) @(posedge clk);
     #DRIVE_PS rst_n = 1'b1;
@@ -220,7 +294,9 @@ module xcheck_tb;
   // each of iss_uop_0 to iss_uop_5 and scan_out[15:0], sampled 50 ps before
   // every clk edge from the state after clk edge 3, and ring_so, sampled
   // 50 ps before every ring_clk edge from the state after ring_clk edge 3.
-  // Any X or Z bit in one of them fails the run.
+  // Any X or Z bit in one of them fails the run. In the power-up cases
+  // ring_so is also sampled with the clk outputs, since the ring_rst_n edge
+  // at 1 ps clears it, and the first group must issue on ports 0 to 3.
   //
   // The payload [45:0] of an issue port is counted apart and never fails
   // the run. An invalid port should drive it all zero, but an X there
@@ -233,6 +309,12 @@ module xcheck_tb;
   int unknown_idle_word = 0;
   int unknown_payload   = 0;
   int reports           = 0;
+  int first_group_ports = 0;
+  int unknown_credit    = 0;
+  int unknown_valid     = 0;
+  int unknown_scan      = 0;
+  int unknown_ring      = 0;
+  bit first_group_ok    = 1'b0;
 
   function automatic bit unknown(input logic [63:0] value);
     return (^value) === 1'bx;
@@ -240,6 +322,15 @@ module xcheck_tb;
 
   task automatic flag(input string name, input string value, input int edge_count);
     unknown_control = unknown_control + 1;
+    if (name == "cred_return") begin
+      unknown_credit = unknown_credit + 1;
+    end else if (name == "scan_out") begin
+      unknown_scan = unknown_scan + 1;
+    end else if (name == "ring_so") begin
+      unknown_ring = unknown_ring + 1;
+    end else begin
+      unknown_valid = unknown_valid + 1;
+    end
     if (reports < REPORT_LIMIT) begin
       $display("- unknown %0s at %0t ps after edge %0d: %0s", name, $time, edge_count, value);
     end
@@ -247,8 +338,9 @@ module xcheck_tb;
   endtask
 
   initial begin
-    $display("- checked from clk edge %0d: cred_return, iss_uop_0 to iss_uop_5 [46], scan_out",
-             CORE_CHECK_EDGE);
+    wait (case_read);
+    $display("- checked from clk edge %0d: cred_return, iss_uop_0 to iss_uop_5 [46], scan_out%0s",
+             CORE_CHECK_EDGE, powerup ? ", ring_so" : "");
     $display("- checked from ring_clk edge %0d: ring_so", RING_CHECK_EDGE);
   end
 
@@ -274,6 +366,12 @@ module xcheck_tb;
       if (unknown(64'(scan_out))) begin
         flag("scan_out", $sformatf("%b", scan_out), core_edges);
       end
+      if (powerup && unknown(64'(ring_so))) begin
+        flag("ring_so", $sformatf("%b", ring_so), core_edges);
+      end
+      if (powerup && first_edge > 0 && core_edges == first_edge + ISSUE_CYCLES) begin
+        check_first_group();
+      end
       for (int p = 0; p < PORTS; p++) begin
         if (unknown(64'(iss_uop[p * WORD + 46]))) begin
           flag($sformatf("iss_uop_%0d[46]", p), $sformatf("%b", iss_uop[p * WORD + 46]),
@@ -289,6 +387,23 @@ module xcheck_tb;
       end
     end
   end
+
+  // Ops 0 to 3 have ready sources and no preferred queue, so with every
+  // queue enabled they issue in slot order on ports 0 to 3
+  task automatic check_first_group;
+    first_group_ok = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (iss_uop[p * WORD + 46] === 1'b1) begin
+        first_group_ports = first_group_ports | (1 << p);
+      end
+      if (p < 4) begin
+        first_group_ok = first_group_ok && iss_uop[p * WORD + 46] === 1'b1
+                         && iss_uop[p * WORD + 15 +: 7] === 7'(p);
+      end else begin
+        first_group_ok = first_group_ok && iss_uop[p * WORD + 46] === 1'b0;
+      end
+    end
+  endtask
 
   always @(posedge ring_clk) begin
     #(2 * RING_HALF_PS - SAMPLE_PS);
@@ -309,7 +424,15 @@ module xcheck_tb;
              core_samples, CORE_CHECK_EDGE, ring_samples, RING_CHECK_EDGE);
     $display("- unknown cred_return samples before edge %0d, at least one needed: %0d",
              CORE_CHECK_EDGE, unknown_early);
+    $display("- unknown control samples: cred_return %0d, iss_uop valid bits %0d, scan_out %0d, ring_so %0d",
+             unknown_credit, unknown_valid, unknown_scan, unknown_ring);
     $display("- ops dispatched %0d, issued %0d", dispatched, issued);
+    if (powerup && first_edge == 0) begin
+      $display("- no group dispatched");
+    end else if (powerup) begin
+      $display("- first group dispatched after clk edge %0d, valid ports 5 to 0 %06b %0d edges later",
+               first_edge, 6'(first_group_ports), ISSUE_CYCLES);
+    end
     $display("- unknown payload samples, not failing: %0d on invalid ports, %0d on valid ports",
              unknown_idle_word, unknown_payload);
     if (unknown_control > 0) begin
@@ -318,6 +441,8 @@ module xcheck_tb;
       $display("XCHECK FAIL: no X before reset, so the run is not four-state");
     end else if (dispatched == 0 || ring_samples == 0) begin
       $display("XCHECK FAIL: no credits returned or no ring_clk samples");
+    end else if (powerup && !first_group_ok) begin
+      $display("XCHECK FAIL: first group not issued on ports 0 to 3");
     end else begin
       $display("XCHECK PASS: %0d unknown control samples", unknown_control);
     end
