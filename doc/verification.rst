@@ -30,8 +30,11 @@ Check               Contents
 ``make xcheck``     The RTL elaborated by Yosys and run in Icarus with
                     four-state values: no control output (credit return, the
                     valid bit of every issue port, ``ring_so``, ``scan_out``)
-                    may be X or Z from the third edge after each reset. It
-                    fails on ``tests/faults/xcheck_missing_reset.patch``.
+                    may be X or Z from the third edge after each reset. Two
+                    of its three cases start with both resets low from time
+                    0 and the core released first, and check that the first
+                    group issues on ports 0 to 3. It fails on
+                    ``tests/faults/xcheck_missing_reset.patch``.
 ``make scan-sim``   The final netlist in Icarus with ``scan_en`` high: a
                     pattern is shifted through all 16 chains and checked at
                     ``scan_out`` against each chain's length and inversion.
@@ -70,6 +73,12 @@ Run              Contents
 ``reset_ring``   ring reset in mid-traffic with both synchroniser outcomes, then
                  a load from the fourth edge; a ring reset just after an
                  accepted load and one in the middle of a word
+``powerup``      both resets low from power-up, ``rst_n`` released after two
+                 edges and before the ring reset acts; first group in cycle
+                 17 and traffic at the default latencies. ``powerup_idle``
+                 releases ``rst_n`` after four edges and stops ``ring_clk``
+                 for the first 2,000 cycles, with traffic while it starts
+                 and while the ring reset acts.
 ``ring``         loads while the core is in reset, back-to-back loads, the busy
                  flag, and busy passed along a daisy chain
 ``window``       window full and credit exhaustion; stalls in S; the room
@@ -163,6 +172,35 @@ numbered from 0 at the first cycle record. The record stands before the cycle
 record of cycle ``first``, windows do not overlap, and ``name`` labels the
 window in the bench's report.
 
+3.5 Power-up record
+-------------------
+
+A run that starts from power-up has one power-up record ahead of its first
+cycle record. Such a run has no core reset ahead of the file. Its first
+record is applied after the first rising edge of ``clk``, with ``rst_n`` low
+from time 0 and ``ring_rst_n`` falling at 1 ps.
+
+::
+
+   P edges start held
+
+The fields are given in the table below.
+
+=========  ======  ============================================================
+Field      Digits  Meaning
+=========  ======  ============================================================
+edges      1       ``clk`` edges with ``rst_n`` low, at least 2. The first
+                   ``edges - 1`` cycle records have ``rst_n`` 0 and the next
+                   has 1.
+start      1 to 8  first rising edge of ``ring_clk``, in ps after the first
+                   rising edge of ``clk``
+held       1       ``ring_clk`` edges with ``ring_rst_n`` low, at least 2. It
+                   rises 2 ns after the last of them.
+=========  ======  ============================================================
+
+The first ring record may start from the fourth ``ring_clk`` edge after the
+release.
+
 4 Figures
 =========
 
@@ -248,8 +286,10 @@ Each reset is tested alone, in mid-traffic, and with an access in the first
 cycle that the Datasheet allows after it ends (sections 5, 14.2 and 14.3).
 For the core that is the first group that the returned credits allow, in
 cycle 17 after the reset ends, and for the ring the first shift at the fourth
-``ring_clk`` edge after ``ring_rst_n`` rises. The cases and the runs that
-hold them are listed below.
+``ring_clk`` edge after ``ring_rst_n`` rises. No order is set between the
+two releases (Integration, sections 6.1 and 6.2), so both resets are also
+held low together from power-up and the core is released first. The cases
+and the runs that hold them are listed below.
 
 =========================  ================  ==================================
 Case                       Run               Stimulus and check
@@ -291,14 +331,36 @@ ring reset                                   edge E4, after a release 1 ns
                                              before and 1 ns after edge E1 (the
                                              two synchroniser outcomes) and
                                              after the reset in mid-word
+Both resets from           ``powerup``       ``rst_n`` low for two ``clk``
+power-up                                     edges, the first ``ring_clk``
+                                             edge 9.7 ns after the first
+                                             ``clk`` edge, ``ring_rst_n`` low
+                                             for two edges; the first group,
+                                             in cycle 17, issues on ports 0
+                                             to 3 in cycle 23, and every later
+                                             output follows the default word
+Both resets from           ``powerup_idle``  ``rst_n`` low for four edges and
+power-up, ring clock                         ``ring_clk`` stopped for 2,000
+stopped                                      cycles, then ``ring_rst_n`` low
+                                             for five edges; traffic compared
+                                             while the ring clock starts and
+                                             the ring reset acts, then
+                                             ``ring_so`` checked low
 =========================  ================  ==================================
 
-The sign-off command's gate-level bench runs every bench run, all nine, on
-the synthesised netlist and on the final netlist, each from three random
-starts and from all ones, with no cell delays. Each case above therefore
-runs on both netlists. Run P25 passed all 72, with ``reset_core`` and
-``reset_ring`` as they stood before the resets in mid-traffic of the other
-domain were added. With those cases in, the gate-level bench alone
+The power-up runs depend on the state that the flops start from, so
+``make -f tb/bench.mk bench-powerup`` runs each from all ones and from eight
+random starts, and fails if any start fails. On the ring of commit 0135670,
+whose request was cleared only by the synchronised ring reset, each run
+failed from all ones and from 5 of the 8 random starts. The four-state
+check has power-up cases of its own, which fail on that ring as well.
+
+The sign-off command's gate-level bench runs every bench run on the
+synthesised netlist and on the final netlist, each from three random starts
+and from all ones, with no cell delays. Each case above therefore runs on
+both netlists. Run P25 passed all 72, with the nine runs of that time and
+with ``reset_core`` and ``reset_ring`` as they stood before the resets in
+mid-traffic of the other domain were added. With those cases in, the gate-level bench alone
 (``signoff run --only gatesim``) was run again on the netlists of P25, whose
 RTL is unchanged, and passed all 72.
 
