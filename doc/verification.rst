@@ -435,6 +435,6 @@ at the same rates.
 In the mixes more than six tags can fall due in one cycle. The excess goes
 out one or two cycles late, which delays about 2% of the tags of each mix.
 
-``make bench-streams-32`` in ``tb/bench.mk`` runs the 32-entry streams on a
+``make -f tb/bench.mk bench-streams-32`` runs the 32-entry streams on a
 bench built with ``WINDOW_ENTRIES`` at 32 (``streams_32``). It is not a run
 of ``design.json``, which holds the design's own size of 16.
