@@ -469,7 +469,7 @@ Placed timing of ``res_tag_*``    open      Design Review, row 14, asks for it
                                             after placement. On the routed
                                             block these paths are in the
                                             setup check.
-Independent streams              miss      Dispatch below 4.0 per cycle for
+Independent streams               miss      Dispatch below 4.0 per cycle for
                                             classes 4 to 6 at the default
                                             latencies (section 11, Design
                                             Review, row 15).
@@ -522,7 +522,12 @@ LVS                               The kit has no LVS deck. The metal and vias
 Equivalence                       Compared with ``scan_en`` at 0 only, and
                                   ``scan_out`` not compared.
 Crossings                         ``shift`` mode not searched, since it only
-                                  shifts the chains.
+                                  shifts the chains. The clear of the ring's
+                                  request and busy registers by
+                                  ``ring_rst_n`` is listed as scheme other,
+                                  which the command takes on its reason
+                                  alone. The bench's power-up runs and the
+                                  reset check test it.
 Bank timing and power             Estimates from typical-only views.
 Power                             Activity from a run without cell delays,
                                   so glitch power is left out.

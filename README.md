@@ -21,27 +21,23 @@ logic cells are drawn in the unit of the nearest named cell.
 
 ## Status
 
-The block is signed off. The quoted run is P30: one `make signoff
-NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=P30` on commit e55eaee, in a fresh
-clone with an empty build folder (runs/runs.rst, section 27). Its verdict is
-SIGNOFF PASS with 29 checks passed and frozen, antenna, rebuilt, levels and
-record not applicable (record, since the run renews runs/signoff.csv), and
-signoff/pending is gone. Every own check passes. The
-release run, `signoff run signoff/issue_scheduler.toml --release` on the same
-build, gave SIGNOFF PASS (section "Release 1.0"). The table quotes P30 unless
-it names another source. The figures in this README come from commit
-e55eaee.
+The block of this commit is not signed off. Its RTL differs from that of
+release 1.0 (run P30, commit e55eaee) in the ring reset: `ring_rst_n` now
+clears the ring's request and busy registers at once, so that the core never
+takes the random power-up word of a ring whose reset has not acted
+(runs/runs.rst, section 28). The bench's `powerup` runs, `make -f
+tb/bench.mk bench-powerup` and the four-state check's power-up cases hold
+this, and fail on the ring of release 1.0.
 
-Setup at SS, open since P25, closed in P30 at +7.3 ps. The last miss was one
-input path, `flush_id[1]` into the window's kill registers (-5.4 ps in P29),
-whose age compare the ECO stage's first repair had left in the low-Vt
-flavour. The ECO stage now ends with a second repair on the extraction of
-the block that it routed: threshold-voltage swaps only, to 10 ps, made on
-the block as read so that every wire stays (14 swaps in P30, +10.8 ps on the
-stage's extraction; runs/runs.rst, section 27). Setup at SS had missed in
-four routed passes before (P25 -13.5 ps, P27 -24.0 ps, P28 -7.7 ps, P29
--5.4 ps). What stays open below is in the project's own record; none of it
-is a sign-off check.
+Run P31 laid the block out again from an empty build folder on commit
+cfebf5a (the RTL and constraints of this commit; later commits change
+tests, documents and records only). Setup at SS misses: the routed block
+read -71.3 ps on 305 endpoints before the ECO stage, where P28 to P30 read
+-13.1 ps, and the ECO stage's first repair stopped at -58.0 ps on the path
+from `u_ready_time.r2_match_s_q[6]` to `u_steering.s_prefer_q[19]`, whose
+launch clock arrives 38.8 ps after its capture clock. @@SIGNOFF@@ The miss
+stands in signoff/pending. Release 1.0 stays the last signed-off release; it
+comes from the previous RTL and still has the power-up fault.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
