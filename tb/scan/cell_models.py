@@ -15,6 +15,7 @@ import re
 import sys
 
 MODULE = re.compile(r"^\s*module\s+(\w+)\b.*?^\s*endmodule\b", re.MULTILINE | re.DOTALL)
+PRIMITIVE = re.compile(r"^\s*primitive\s+(\w+)\b.*?^\s*endprimitive\b", re.MULTILINE | re.DOTALL)
 INSTANCE = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.MULTILINE | re.DOTALL)
 
 
@@ -31,9 +32,13 @@ def main():
         provided.update(re.findall(r"^`[A-Z_]+\((\w+)\)\s*$", text, re.MULTILINE))
 
     platform = {}
+    primitives = {}
     for path in sorted(glob.glob(os.path.join(stdcell_dir, "asap7sc7p5t_*.v"))):
-        for match in MODULE.finditer(open(path).read()):
+        text = open(path).read()
+        for match in MODULE.finditer(text):
             platform.setdefault(match.group(1), match.group(0))
+        for match in PRIMITIVE.finditer(text):
+            primitives.setdefault(match.group(1), match.group(0))
 
     masters = {}
     body = open(netlist).read()
@@ -44,6 +49,7 @@ def main():
 
     written = []
     missing = []
+    used = set()
     with open(output, "w") as out:
         out.write("`timescale 1ns/10ps\n\n")
         for master in sorted(masters):
@@ -52,6 +58,7 @@ def main():
             reference = re.sub(r"_ASAP7_75t_(L|SL|R)$", "_ASAP7_75t_R", master)
             if reference in platform:
                 text = platform[reference]
+                used.update(name for name in primitives if re.search(r"\b" + name + r"\b", text))
                 out.write(re.sub(r"\bmodule\s+" + reference + r"\b", f"module {master}", text, count=1) + "\n\n")
                 written.append(master)
             elif not masters[master]:
@@ -60,10 +67,15 @@ def main():
             else:
                 missing.append(master)
 
+        # User primitives that the copied models instantiate, such as the
+        # set and reset flops of DFFASRHQN
+        for name in sorted(used):
+            out.write(primitives[name] + "\n\n")
+
     if missing:
         sys.exit(f"cell_models: no model for {len(missing)} masters: {' '.join(missing[:8])}")
-    print(f"cell_models: {len(written)} platform models, {len(masters) - len(written)} from "
-          f"{len(sys.argv) - 4} model files, to {output}")
+    print(f"cell_models: {len(written)} platform models, {len(used)} primitives, "
+          f"{len(masters) - len(written)} from {len(sys.argv) - 4} model files, to {output}")
 
 
 if __name__ == "__main__":
