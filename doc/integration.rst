@@ -16,10 +16,11 @@ issues up to six ops per cycle to the execution ports. It runs on ``clk`` at
 900 MHz and is configured over a ring on its own 10 ns clock, ``ring_clk``,
 which the twelve instances of the client processor share as a daisy chain.
 
-The block is signed off: run P30 gave SIGNOFF PASS, and so did the release
-run on its build. Every figure below that comes from a layout run is taken
-from run P30, or from run P25 where section 13 says so, and is collected in
-section 13. The behaviour is specified in the Datasheet and the ports,
+The block of the present RTL is not signed off: run P31 misses setup at SS
+(section 12). Run P30, the layout of the previous RTL, gave SIGNOFF PASS, and
+so did the release run on its build. Every figure below that comes from a
+layout run is taken from run P31, or from run P25 where the text says so,
+and is collected in section 13 beside P30's. The behaviour is specified in the Datasheet and the ports,
 fields and register map in the Interface Specification. This document gives
 what the core needs to place, power, clock, reset and drive the block.
 
@@ -55,7 +56,8 @@ itself. ``make views-compare`` times each model against the routed netlist
 and SPEF at its own corner. The setup and hold checks at every data input
 match within 0.002 ps, and every clock-to-output arc lies within 3 ps of the
 block's own figure at a load of 4 fF (the model is early, since it leaves
-out the port wire). Other loads and input slews were not compared.
+out the port wire), except ``ring_so`` in P31, whose model is early by up to
+3.11 ps at SS and 3.12 ps at FF. Other loads and input slews were not compared.
 
 The models hold only the latest clock-to-output arc of each output, and
 OpenSTA uses it for hold as well. The earliest arrivals of the block are
@@ -158,7 +160,7 @@ the core's grid down to the bumps comes on top of the block's own.
 The specification gives the block a static drop of 2% of the supply on each
 rail, measured from these feed points. The core's budget for the rail must
 therefore leave the block its 2%, since the drops of the two levels add.
-The block meets this limit in runs P27 to P30 (section 13).
+The block meets this limit in runs P27 to P31 (section 13).
 
 5 Clocks, modes and port budgets
 ================================
@@ -458,13 +460,20 @@ Valid slots form a prefix                 Slot order is program order.
 12 Open and waived items
 ========================
 
-The block is signed off, and the sign-off has no pending list. The items
-below are open in the project's own record; none of them is a check of the
+The block of the present RTL is not signed off. Setup at SS misses in run
+P31 and stands in the sign-off's pending list. The other items below are
+open in the project's own record, and none of them is a check of the
 sign-off.
 
 ================================  ========  ==================================
 Item                              State     Reason
 ================================  ========  ==================================
+Setup at SS                       open      -54.0 ps on 14 endpoints of the
+                                            steering loop in P31 (Run
+                                            Record, section 28).
+Timing models against the block   miss      Within 3.11 ps at SS and 3.12 ps
+                                            at FF on ``ring_so`` in P31,
+                                            against an aim of 3 ps.
 Placed timing of ``res_tag_*``    open      Design Review, row 14, asks for it
                                             after placement. On the routed
                                             block these paths are in the
@@ -540,48 +549,45 @@ Flat timing across levels         Not applicable, since the block is one
 13 Run figures
 ==============
 
-The figures below come from run P30 (Run Record, section 27), from its
-``signoff run`` on the routed block and the project's own reports on it, with
-runs P25 (section 23) and P29 (section 26) beside them. P30's routed block
-before the ECO stage is P29's, so its clock trees are P29's. Figures that
-were not collected for a run are marked so.
+The figures below come from run P31 (Run Record, section 28), from its
+``signoff run`` on the routed block and the project's own reports on it,
+with run P30 (section 27), the signed-off layout of the previous RTL,
+beside them.
 
-==========================================  ===================  ===================  ===================
-Figure                                      P25                  P29                  P30
-==========================================  ===================  ===================  ===================
-Setup slack, ``func``, SS                   -13.5 ps, 10         -5.4 ps, 2           +7.3 ps
-                                            endpoints (open)     endpoints (open)
-Setup slack, ``func``, TT and FF            +98.3, +151.0 ps     +131.4, +198.1 ps    +135.9, +198.1 ps
-Hold slack, worst corner                    +12.5 ps at FF       +6.2 ps at FF        +6.2 ps at FF
-Static drop, VDD                            3.198% (22.4 mV)     1.858% (13.0 mV)     1.858% (13.0 mV)
-Static drop, VSS                            3.122% (21.9 mV)     1.709% (12.0 mV)     1.709% (12.0 mV)
-Power, sustained workload, TT               84.1 mW, 60.6 mW     85.2 mW, 60.6 mW     85.2 mW, 60.6 mW
-                                            in the banks         in the banks         in the banks
-``clk`` insertion at the flops, SS          303.0 to 381.2 ps,   292.5 to 387.9 ps,   292.5 to 387.9 ps,
-                                            mean 344.4 ps        mean 334.3 ps        mean 334.3 ps
-``clk`` insertion at the bank pins, SS      333.6 to 355.8 ps    333.9 to 346.1 ps    333.9 to 346.1 ps
-``clk`` skew over all sinks, SS             78.1 ps (6,516)      95.4 ps (6,752)      95.4 ps (6,752)
-``clk`` skew among the port registers       25.8 ps at SS        20.9 ps              20.9 ps
-Mean ``clk`` arrival at the registers,      321.8 ps (SS),       not collected        312.3 ps (SS),
-which the budgets assume                    236.6 ps (TT),                            229.5 ps (TT),
-                                            188.6 ps (FF)                             183.0 ps (FF)
-``ring_clk`` insertion at the flops, SS     105.8 to 115.0 ps,   112.6 to 121.8 ps,   112.6 to 121.8 ps,
-                                            mean 109.2 ps        mean 115.7 ps        mean 115.7 ps
-Mean ``ring_clk`` arrival at the            101.3 ps (SS),       not collected        107.3 ps (SS),
-registers, which the budgets assume         75.1 ps (TT),                             79.7 ps (TT),
-                                            60.6 ps (FF)                              64.1 ps (FF)
-``ring_shift`` to ``ring_so``, SS           0.27 ns, pin to pin  not collected        0.31 ns, pin to pin
-Scan chain lengths                          410 or 411 flops     425 or 426 flops     425 or 426 flops
-Cells                                       86,084 placed,       89,112 placed,       89,112 placed,
-                                            15.5% SLVT           16.6% SLVT           16.6% SLVT
-==========================================  ===================  ===================  ===================
+==========================================  ===================  ===================
+Figure                                      P30                  P31
+==========================================  ===================  ===================
+Setup slack, ``func``, SS                   +7.3 ps              -54.0 ps, 14
+                                                                 endpoints (open)
+Setup slack, ``func``, TT and FF            +135.9, +198.1 ps    +128.0, +188.5 ps
+Hold slack, worst corner                    +6.2 ps at FF        +6.1 ps at FF
+Static drop, VDD                            1.858% (13.0 mV)     1.731% (12.1 mV)
+Static drop, VSS                            1.709% (12.0 mV)     1.624% (11.4 mV)
+Power, sustained workload, TT               85.2 mW, 60.6 mW     85.4 mW, 60.6 mW
+                                            in the banks         in the banks
+``clk`` insertion at the flops, SS          292.5 to 387.9 ps,   318.9 to 392.9 ps,
+                                            mean 334.3 ps        mean 349.7 ps
+``clk`` insertion at the bank pins, SS      333.9 to 346.1 ps    334.1 to 360.7 ps
+``clk`` skew over all sinks, SS             95.4 ps (6,752)      73.9 ps (6,752)
+``clk`` skew among the port registers       20.9 ps              24.0 ps
+Mean ``clk`` arrival at the registers,      312.3 ps (SS),       326.8 ps (SS),
+which the budgets assume                    229.5 ps (TT),       240.9 ps (TT),
+                                            183.0 ps (FF)        192.5 ps (FF)
+``ring_clk`` insertion at the flops, SS     112.6 to 121.8 ps,   104.1 to 106.8 ps,
+                                            mean 115.7 ps        mean 105.6 ps
+Mean ``ring_clk`` arrival at the            107.3 ps (SS),       98.3 ps (SS),
+registers, which the budgets assume         79.7 ps (TT),        71.8 ps (TT),
+                                            64.1 ps (FF)         56.4 ps (FF)
+``ring_shift`` to ``ring_so``, SS           0.31 ns, pin to pin  0.28 ns, pin to pin
+Scan chain lengths                          425 or 426 flops     425 or 426 flops
+Cells                                       89,112 placed,       90,894 placed,
+                                            16.6% SLVT           15.9% SLVT
+==========================================  ===================  ===================
 
 Insertion delays and skew over all sinks are late arrivals with the derates,
 from the clock report (``make clock-report``). The mean arrivals are those of
-the sign-off run's timing at each corner, midway between early and late, for
-P25, and of ``make budget-report`` for P30, which reads the final netlist and
-the flow's SPEF at SS, TT and FF in a session a corner, leaves the banks'
-clock pins out and gives ``ring_shift`` to ``ring_so`` as the late path's
-delay from pin to pin. The
-drop is static, at TT with the power of the sustained workload, from the
+``make budget-report``, which reads the final netlist and the flow's SPEF at
+SS, TT and FF in a session a corner, leaves the banks' clock pins out and
+gives ``ring_shift`` to ``ring_so`` as the late path's delay from pin to pin.
+The drop is static, at TT with the power of the sustained workload, from the
 feed points of section 4.2.

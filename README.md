@@ -10,10 +10,10 @@ otherwise a window pick. Each queue holds 64 entries in two
 shape was withdrawn. The block is one flat level, `issue_scheduler`, on
 ASAP7 at 900 MHz.
 
-![Routed block of run P30, cells coloured by unit](doc/layout.png)
+![Routed block of run P31, cells coloured by unit](doc/layout.png)
 
-The picture shows the routed block of run P30 with the power straps hidden
-(`make picture-final PICTURE_RUN=P30`): the twelve banks in six pairs in the macro band,
+The picture shows the routed block of run P31 with the power straps hidden
+(`make picture-final PICTURE_RUN=P31`): the twelve banks in six pairs in the macro band,
 each pair above its issue port, the queue head logic in the channel between
 each pair, the cells coloured by unit, and the pins on the south and west
 edges. Only registers carry their unit's name in the flat netlist, so other
@@ -35,45 +35,57 @@ tests, documents and records only). Setup at SS misses: the routed block
 read -71.3 ps on 305 endpoints before the ECO stage, where P28 to P30 read
 -13.1 ps, and the ECO stage's first repair stopped at -58.0 ps on the path
 from `u_ready_time.r2_match_s_q[6]` to `u_steering.s_prefer_q[19]`, whose
-launch clock arrives 38.8 ps after its capture clock. @@SIGNOFF@@ The miss
-stands in signoff/pending. Release 1.0 stays the last signed-off release; it
-comes from the previous RTL and still has the power-up fault.
+launch clock arrives 38.8 ps after its capture clock. `make signoff
+NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=P31` on commit 4cba146, on that
+build, gave SIGNOFF OPEN: 28 checks passed, and slack is open with setup at
+SS at -54.0 ps on 14 endpoints (TNS -0.444 ns), TT +128.0 ps and FF
++188.5 ps. The miss stands in signoff/pending. Release 1.0 stays the last signed-off release; it
+comes from the previous RTL and still has the power-up fault. The table
+quotes P31 unless it names another source, and its figures come from commit
+4cba146.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench runs, cycle-exact to the model | 9 runs, 0 mismatches | 9 pass, 0 mismatches | P30 `signoff run` |
+| Bench runs, cycle-exact to the model | 12 runs, 0 mismatches | 12 pass, 0 mismatches | P31 `signoff run` |
 | Sustained workload | 20,000 cycles | 20,729 cycles | bench `workload` |
 | Dispatch rate, workload at class latencies 1, 1, 2, 2, 3, 3, 4, 5 | 4.0 per cycle | 4.0 | bench `workload` |
 | Dispatch rate, independent streams at the default latencies | 4.0 per cycle | miss: classes 0 to 3 4.0, class 4 3.5, class 5 3.0, class 6 2.783 (2.750 at 32 entries), mixes 3.54 to 3.68; limit about min(4, 2 + 6/L) | bench `streams` |
 | Issue peak | 6 per cycle | 6 | bench `workload` |
 | Dispatch-to-issue latency | at most 8 cycles | 6 | bench `workload` |
-| Line and branch coverage | sign-off bars | pass | P30 `signoff run` |
-| Mutants caught | 85% of all, 70% of control | pass, 3 control survivors in `steering.sv` | P30 `signoff run` |
-| Gate-level bench, equivalence | pass | pass | P30 `signoff run` |
-| Setup, slow corner, routed | 0 ps | pass, +7.3 ps (TT +135.9, FF +198.1) | P30 `signoff run` |
-| Hold, both modes | 0 ps | pass, +6.2 ps at FF | P30 `signoff run` |
-| Slew, clock pin slew | Liberty; 60 ps at TT | pass; 33.8 ps | P30 `signoff run` |
-| Static IR drop | 2% of the supply | 1.86% VDD, 1.71% VSS | P30 `signoff run` |
-| Static IR drop, banks at 0.5 mW | 2% of the supply | 1.21% VDD, 1.06% VSS | P30, `make check-ir-final` |
-| Router violations, DRC, LVS | none | 0, pass, pass | P30 `signoff run` |
-| Power, sustained workload | none set | 85.2 mW, 60.6 mW of it in the banks | P30 `signoff run` |
-| SLVT share | at most 28% of cells | 16.6% | P30, `make check-vt-final` |
-| Scan chains | 16, balanced within 10% | pass, 425 or 426 flops | P30, `make check-scan` |
-| Outline | 194.886 x 122.040 um, 1.59 to 1.61 | pass, aspect 1.597 | P30 `signoff run` (goals) |
-| End utilization | 40 to 60% | 59.2% | P30, `make check-floorplan-final` |
-| Four-state reset check | no unknown control output | pass, fails on its fault patch | `make xcheck` |
+| Line and branch coverage | sign-off bars | pass | P31 `signoff run` |
+| Mutants caught | 85% of all, 70% of control | pass, 3 control survivors in `steering.sv` | P31 `signoff run` |
+| Gate-level bench, equivalence | pass | pass | P31 `signoff run` |
+| Setup, slow corner, routed | 0 ps | miss, -54.0 ps on 14 endpoints (TT +128.0, FF +188.5); P30 +7.3 ps on the previous RTL | P31 `signoff run` |
+| Hold, both modes | 0 ps | pass, +6.1 ps at FF | P31 `signoff run` |
+| Slew, clock pin slew | Liberty; 60 ps at TT | pass; 28.8 ps | P31 `signoff run` |
+| Static IR drop | 2% of the supply | 1.73% VDD, 1.62% VSS | P31 `signoff run` |
+| Static IR drop, banks at 0.5 mW | 2% of the supply | 1.05% VDD, 0.97% VSS | P31, `make check-ir-final` |
+| Router violations, DRC, LVS | none | 0, pass, pass | P31 `signoff run` |
+| Power, sustained workload | none set | 85.4 mW, 60.6 mW of it in the banks | P31 `signoff run` |
+| SLVT share | at most 28% of cells | 15.9% | P31, `make check-vt-final` |
+| Scan chains | 16, balanced within 10% | pass, 425 or 426 flops; the ring's request and busy registers outside them | P31, `make check-scan` |
+| Outline | 194.886 x 122.040 um, 1.59 to 1.61 | pass, aspect 1.597 | P31 `signoff run` (goals) |
+| End utilization | 40 to 60% | 59.8% | P31, `make check-floorplan-final` |
+| Four-state reset check | no unknown control output | pass, three cases (two from power-up), fails on its fault patch | `make xcheck` |
 | Withdrawn 64x64 shape | build fails if present | fails on the fault patch | `make check-macros`, `[[fault]]` |
-| Timing models against the block | within 3 ps | -2.09 ps at SS, -2.64 ps at FF | P30, `make views-compare RUN=P30` |
-| Cells | about 79,000 planned at 16 window entries | 79,874 synthesised, 89,112 final | P30 `signoff run` |
+| Timing models against the block | within 3 ps | miss, -3.11 ps at SS and -3.12 ps at FF on `ring_so` (2 and 4 of 1,706 figures over 3 ps) | P31, `make views-compare RUN=P31` |
+| Cells | about 79,000 planned at 16 window entries | 79,810 synthesised, 90,894 final | P31 `signoff run` |
 
-The own checks of the routed block run as `make own-checks`. On P30 all
-seven passed: the SLVT check, the end utilization check, the drop check with
-the banks at 0.5 mW, the scan chain check, the scan shift run, the reset
-check and the clock report.
+The own checks of the routed block run as `make own-checks`. On P31's
+build at commit 5b51c04 all seven passed: the SLVT check, the end
+utilization check, the drop check with the banks at 0.5 mW, the scan chain
+check, the scan shift run, the reset check and the clock report. In `make
+signoff` on 4cba146 the scan shift run had failed to elaborate, because its
+cell models lacked the platform primitives of `DFFASRHQNx1`; 5b51c04 copies
+them (runs/runs.rst, section 28).
 
 ## Release 1.0
 
-Release 1.0 is signed off. It comes from run P30 on commit e55eaee.
+Release 1.0 is signed off. It comes from run P30 on commit e55eaee, whose
+RTL has the power-up fault that commit cfebf5a mends (runs/runs.rst,
+section 28); a core whose reset ends before its ring reset acts may start
+from a random configuration word. No release has yet been made of the
+present RTL, whose layout is not signed off.
 `signoff run signoff/issue_scheduler.toml --release -D
 work=/work/P30/build/flow -j 6 --out build/signoff/release`, run in P30's
 clone on its build beside the sign-off run of its `make signoff`,
@@ -86,7 +98,7 @@ views-compare RUN=P30` held the timing models to the routed block within
 3 ps at both corners (-2.09 ps at SS, -2.64 ps at FF, on `ring_so`).
 None of them is committed. doc/integration.rst is the integrator's
 datasheet. The items that stay open are listed below with their figures and
-causes; none of them is a sign-off check.
+causes.
 
 ## RTL freeze
 
@@ -103,11 +115,19 @@ against the requirements and the specification (Design Review, row 16).
 
 ## Open items
 
+* Setup at SS of the block of this RTL (P31): -54.0 ps on 14 endpoints in
+  the steering loop, `u_ready_time.r2_match_s_q[7]` to
+  `u_steering.s_prefer_q[23]` at sign-off. The netlist differs from P30's
+  only in the ring, but its placement does not: the routed block read
+  -71.3 ps before the ECO stage (P28 to P30: -13.1 ps), with 38.8 ps of
+  clock skew against the worst path, and the ECO stage's resizing and Vt
+  swaps reached only -54.9 ps (runs/runs.rst, section 28). It stands in
+  signoff/pending.
 * The ECO router of run E6 on P27's routed block stopped with DRT-1231 on a
   pin that the repair had not touched, because the route stage had left that
   pin's wire cut on a gcell line; the ECO stage now routes such nets again
-  (275 in P29 and P30), and the ECO routers of P28, e8, P29 and P30 ended at
-  0 violations.
+  (275 in P29 and P30, 274 in P31), and the ECO routers of P28, e8, P29,
+  P30 and P31 ended at 0 violations.
 * The resizer drops the wires of every resized cell's nets, even where the
   new master keeps the cell's shapes (a Vt swap). The ECO stage's first
   repair keeps such cells in place, but their nets are routed again as nets
@@ -116,7 +136,7 @@ against the requirements and the specification (Design Review, row 16).
   repair writes its swaps out and makes them in a session of its own, which
   fails if any net's wires change. The first repair's margin is 20 ps, from
   the loss to new wires in P28 and trial e8.
-* Static drop is closed at sign-off: 1.86% on VDD and 1.71% on VSS in P30,
+* Static drop is closed at sign-off: 1.73% on VDD and 1.62% on VSS in P31,
   from 3.2% and 3.1% in P25, about half of which lay in M8 and M9 and half in
   the grid over the banks. The grid since P27 has M8 and M9 at their widest
   (2.0 um) and M6 and M7 added over each bank. The sign-off command takes
@@ -128,7 +148,8 @@ against the requirements and the specification (Design Review, row 16).
   all to 20 ps; the 8 ps is derived from the change of SI hold slack between
   P27's tree stage and its extraction (runs/runs.rst, section 25). The tree
   stage of P28 to P30 inserted 3,293 hold buffers where P27's inserted
-  7,053, and the end utilization fell from 60.4% to 59.2%.
+  7,053, and the end utilization fell from 60.4% to 59.2%. P31's inserted
+  3,992 (59.8%).
 * The timing-driven placer's -444.4 ps is the slack that OpenSTA gives the
   16 `scan_in` ports while they are open: the chains are stitched after
   global placement, and an open port reads minus its 444.4 ps input delay
@@ -140,8 +161,8 @@ against the requirements and the specification (Design Review, row 16).
   so hold at the core's inputs must be timed on the netlist and SPEF
   (doc/integration.rst, section 2).
 * The ECO stage's router visits the whole die in each iteration even for a
-  few hundred changed nets: in P30 it took about an hour, and its log's
-  largest memory figure was 38.0 GB.
+  few hundred changed nets: in P30 and P31 it took about an hour, and its
+  log's largest memory figure was 38.0 GB in P30 and 38.6 GB in P31.
   `ECO_ROUTE = 0` lists the repair and keeps the routed block as it was.
 * The steering rework was not proved equivalent to the frozen RTL; the bench
   is its only check. Three mutants in its stall logic survive (`steering.sv`
@@ -152,12 +173,19 @@ against the requirements and the specification (Design Review, row 16).
   about min(4, 2 + 6/L) per cycle by the steering rule and the pick of two,
   at any window size. Class 4 reaches 3.5, class 5 3.0 and class 6 2.783
   (2.750 at 32 entries), and mixes of classes 3.54 to 3.68 (Design Review,
-  row 15; bench run `streams`; Verification Plan, section 7). The `workload` run loads shorter latencies and does not reach
-  this case.
-* CI time: `.ci/run` on a fresh clone of commit e55eaee with an empty HOME
-  passed in 24 min 9 s at the lowest priority beside P30's global routing,
-  and on 39ffcb1 in 15 min 48 s with no other run on the machine; the aim
+  row 15; bench run `streams`; Verification Plan, section 7). The
+  `workload` run loads shorter latencies and does not reach this case.
+* CI time: `.ci/run` on a fresh clone of commit 2e851c1 with an empty HOME
+  passed in 19 min 7 s at the lowest priority beside P31's global routing,
+  and on 0135670 in 16 min 39 s with no other run on the machine; the aim
   is 20 minutes, and nothing in CI holds it there.
+* `make -f tb/bench.mk bench-powerup` (the power-up runs from all ones and
+  eight random starts) runs outside CI; CI runs the power-up runs from the
+  bench's own start and the four-state check's power-up cases.
+* The ring's request and busy registers, with their clear from
+  `ring_rst_n`, are plain flops outside the scan chains, since no scan flop
+  of the kit has an asynchronous clear. The crossings check takes their
+  clear on its listed reason alone.
 * The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Test command
