@@ -30,8 +30,8 @@ tb/bench.mk bench-powerup` and the four-state check's power-up cases hold
 this, and fail on the ring of release 1.0.
 
 Run P31 laid the block out again from an empty build folder on commit
-cfebf5a (the RTL and constraints of this commit; later commits change
-tests, documents and records only). Setup at SS misses: the routed block
+cfebf5a (the RTL and constraints of this commit; no later commit changes
+an input of a flow stage). Setup at SS misses: the routed block
 read -71.3 ps on 305 endpoints before the ECO stage, where P28 to P30 read
 -13.1 ps, and the ECO stage's first repair stopped at -58.0 ps on the path
 from `u_ready_time.r2_match_s_q[6]` to `u_steering.s_prefer_q[19]`, whose
@@ -39,10 +39,10 @@ launch clock arrives 38.8 ps after its capture clock. `make signoff
 NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=P31` on commit 4cba146, on that
 build, gave SIGNOFF OPEN: 28 checks passed, and slack is open with setup at
 SS at -54.0 ps on 14 endpoints (TNS -0.444 ns), TT +128.0 ps and FF
-+188.5 ps. The miss stands in signoff/pending. Release 1.0 stays the last signed-off release; it
-comes from the previous RTL and still has the power-up fault. The table
-quotes P31 unless it names another source, and its figures come from commit
-4cba146.
++188.5 ps. The miss stands in signoff/pending. Release 1.0 stays the last
+signed-off release; it comes from the previous RTL and still has the
+power-up fault. The table quotes P31 unless it names another source, and
+its figures come from commit 4cba146, those of the own checks from 5b51c04.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
