@@ -507,8 +507,8 @@ ECO routing                       noted     The ECO stage's router needs
                                             ECO stage (Run Record, section
                                             22); the threshold-voltage swaps
                                             that follow need no router.
-CI time                           open      Aimed at 20 minutes, and nothing
-                                            in CI holds it there.
+CI time                           open      23 min 25 s on commit 7443223,
+                                            against an aim of 20 minutes.
 ================================  ========  ==================================
 
 No check is waived in the sign-off configuration. The sign-off run of P25
