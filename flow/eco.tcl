@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco.tcl   Slew and hold repair on the routed block
+# eco.tcl   Setup, slew and hold repair on the routed block
 # ----------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -29,6 +29,15 @@ set reports $::env(REPORTS_DIR)
 # set of rules. The file is read for each corner with -corner, since a
 # single read, as in the stock final report, can leave fast-corner hold off
 # sign-off's.
+# Nets that the repair below changes lose their extracted wires and are
+# timed on placement estimates from then on, with the kit's wire values
+# (the fitted values of layer_rc.tcl overestimate short nets, as noted in
+# post_cts.tcl). Without an estimate they were timed without wires, which
+# the routed result took back (P31: the repair read -58.0 ps, the routed
+# result -57.1 ps only after Vt swaps on unchanged nets). The estimate is
+# made first, so that the extracted wires replace it on every routed net.
+source $::env(PLATFORM_DIR)/setRC.tcl
+log_cmd estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     log_cmd read_spef -corner $corner $results/5_4_eco_before.spef
 }
@@ -97,13 +106,40 @@ log_cmd global_route -start_incremental
 set eco_slew_margin 5
 set eco_cap_margin  5
 set eco_hold_margin 6
+set eco_setup_margin 20
+
+source [file join [file dirname [file normalize [info script]]] eco_skew.tcl]
+source [file join [file dirname [file normalize [info script]]] eco_split.tcl]
+
+# Capture flops whose outputs have slack to give take their clock later
+# (eco_skew.tcl), where they are within 10 ps of a setup miss at the slow
+# corner: up to two BUFx2 after their leaf, about 17 ps each at the slow
+# corner (P31, trial t6: 33 ps for two), where the paths from their outputs
+# have 100 ps of setup slack and their inputs 45 ps of hold slack, so that
+# the hold repair has little to do. Each clock stays within 45 ps of the
+# mean arrival, counting 17 ps a stage, against sign-off's 55.5 ps (5% of
+# the period) for port registers. The bound of 10 ps, not 0: in trial t9 a
+# flop at +5.6 ps, which sizing could not lift above +8.1 ps, set the
+# repair's result once the misses had a later clock.
+eco_skew_late_capture slow 10 100 45 BUFx2_ASAP7_75t_L 2 17 45
+report_corners
+
+# Long nets on the worst setup paths get a buffer (eco_split.tcl), ahead of
+# the slew and setup repair, so that both see the new cells. Wire delay of
+# 15 ps or more to a load 20 um or more away: in P31 the two nets so found
+# on the worst path lost 45 and 27 ps on their wires, and the next largest
+# wire delay on that path was 9 ps.
+eco_split_long_nets slow $eco_setup_margin 15 20 BUFx6f_ASAP7_75t_SL 30
+report_corners
+
 log_cmd repair_design -verbose -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # Setup is repaired on the extracted wires, because the global-route
 # estimate misses the resistance of the routed trees of large nets (P24).
-# The repair only sizes cells and swaps their threshold voltage: no net is
-# split or joined, so the wires of every net stay usable and only the nets
-# on cells whose shapes changed are routed again. Pin swaps are left out, because the
+# The repair only sizes cells and swaps their threshold voltage: it splits
+# or joins no net, so the wires of every net stay usable and only the nets
+# on cells whose shapes changed are routed again (the splits above are
+# routed as new nets). Pin swaps are left out, because the
 # resizer drops the extracted wires of a swapped cell's nets and reads them
 # on the global-route estimate. In P25 that hid 26 ps on the BUFx24 net of
 # 56 loads, so the repair read +10.1 ps where the same wires gave -12.2 ps;
@@ -115,11 +151,18 @@ log_cmd repair_design -verbose -slew_margin $eco_slew_margin -cap_margin $eco_ca
 # extraction of the routed result read -5.5 ps in P28 and -5.1 ps in trial
 # e8, which kept the wires of Vt swaps: the rerouted nets and the
 # neighbours that the router moved took back 15.6 and 15.2 ps. The margin is
-# therefore 20 ps; on P28's routed wires the repair reached +20.0 ps with
-# 537 resizes, 342 of them Vt swaps (trial e8d, not routed).
-set eco_setup_margin 20
+# therefore 20 ps (eco_setup_margin, set above); on P28's routed wires the
+# repair reached +20.0 ps with 537 resizes, 342 of them Vt swaps (trial e8d,
+# not routed).
 log_cmd repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
+
+# A second round of splits on the paths that the sizing left below the
+# margin, and sizing again
+eco_split_long_nets slow $eco_setup_margin 15 20 BUFx6f_ASAP7_75t_SL 20
+log_cmd repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
+report_corners
 
 # No hold buffer may take a setup slack below zero, so that setup, which
 # misses at SS in the RTL, is not made worse by the repair.
