@@ -645,7 +645,10 @@ of the nearest flop of the same queue clock. Each bank is then clocked with
 its own head registers, and its 25 fF clock pin does not load a flop leaf,
 which on a shared leaf had slowed the clock edges past the 60 ps limit.
 Port budgets follow the mean arrival of the tree, so the constraints are read
-again once it is built and before any timing repair. Insertion delay and skew
+again once it is built and before any timing repair. The ECO stage then
+clocks a few flops later on purpose, behind one or two ``BUFx2`` after their
+leaf, where their inputs miss setup and their outputs have slack to give
+(section 19). Insertion delay and skew
 are reported over every sink, gated branches and banks included, by the
 flow's own clock report.
 
@@ -714,7 +717,8 @@ floorplan   ``2_floorplan.odb``     outline, pins, scan flops, banks, taps, grid
 place       ``3_place.odb``         window anchors, placement, scan chains, checks
 cts         ``4_cts.odb``           clock tree, bank clock buffers, repair
 route       ``5_route.odb``         global routing and repair, detailed routing
-eco         ``5_route.odb``         slew, setup and hold repair, then Vt swaps
+eco         ``5_route.odb``         later clocks, long-net buffers, slew, setup and
+                                    hold repair, then Vt swaps
 final       ``6_final.odb``, GDS    extraction, final report, GDS merge
 views       timing models, LEF      abstract and one timing model a corner
 ==========  ======================  ==============================================
@@ -743,11 +747,26 @@ written before the stage's last extraction. Slew and capacitance are then repair
 Liberty limits, against 20% after placement, after the tree and at global
 route, and hold to a margin of 6 ps against 20 ps, since the parasitics now
 come from the wires themselves; no hold buffer may take a setup slack below
-zero. Setup is repaired to 20 ps above the clock's edge on every violating
-endpoint, by sizing and threshold-voltage swaps only, so that no net is
-split or joined and only the nets on changed cells need new wires. The
-margin is meant for those new wires, which took back 15.6 ps in P28 and
-21.9 ps in P29 (Run record, sections 25 and 26). The resizer drops the wires
+zero. Setup is repaired in three steps, at SS on the extracted wires.
+First, a flop whose input is within 10 ps of a setup miss, whose output
+starts paths with 100 ps or more of setup slack and whose input has 45 ps
+or more of hold slack takes its clock later, behind one or two ``BUFx2``
+after its leaf net, placed among the flops that they clock (useful skew,
+about 17 ps a buffer at SS). The tree builder balances every leaf and
+ignores clock latencies set on pins, so this is the only step that turns
+skew to a path's favour. Each such clock stays within 45 ps of the mean
+arrival of ``clk``, from which the port budgets count, since sign-off holds
+the registers on port paths within 5% of the period of it. Second, on the
+paths below 20 ps, a net whose wire takes 15 ps or more to a load 20 um or
+more from its driver gets a ``BUFx6f`` for its far loads: beside a logic
+driver, which then drives only its near loads, and halfway to the far loads
+after a buffer driver. Third, cells are sized and their threshold voltage
+swapped to 20 ps above the clock's edge on every violating endpoint; a
+second round of long-net buffers and sizing follows. The margin is meant
+for the new wires, which took back 15.6 ps in P28 and 21.9 ps in P29 (Run
+record, sections 25 and 26). Nets that the repair changes lose their
+extracted wires and are timed on placement estimates with the kit's wire
+values until they are routed. The resizer drops the wires
 of every resized cell's nets, so a cell whose new master keeps its shapes
 stays in its place, but its nets are routed again too (Run record, section
 27).
