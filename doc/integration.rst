@@ -16,10 +16,10 @@ issues up to six ops per cycle to the execution ports. It runs on ``clk`` at
 900 MHz and is configured over a ring on its own 10 ns clock, ``ring_clk``,
 which the twelve instances of the client processor share as a daisy chain.
 
-The block of the present RTL is not signed off: run P31 misses setup at SS
-(section 12). Run P30, the layout of the previous RTL, gave SIGNOFF PASS, and
-so did the release run on its build. Every figure below that comes from a
-layout run is taken from run P31, or from run P25 where the text says so,
+The block of the present RTL is signed off by run P32, which gave SIGNOFF
+PASS with setup at SS passing by 0.34 ps. Run P30, the layout of the
+previous RTL, gave SIGNOFF PASS too. Every figure below that comes from a
+layout run is taken from run P32, or from run P25 where the text says so,
 and is collected in section 13 beside P30's. The behaviour is specified in the Datasheet and the ports,
 fields and register map in the Interface Specification. This document gives
 what the core needs to place, power, clock, reset and drive the block.
@@ -56,7 +56,7 @@ itself. ``make views-compare`` times each model against the routed netlist
 and SPEF at its own corner. The setup and hold checks at every data input
 match within 0.002 ps, and every clock-to-output arc lies within 3 ps of the
 block's own figure at a load of 4 fF (the model is early, since it leaves
-out the port wire), except ``ring_so`` in P31, whose model is early by up to
+out the port wire), except ``ring_so`` in P32, whose model is early by up to
 3.11 ps at SS and 3.12 ps at FF. Other loads and input slews were not compared.
 
 The models hold only the latest clock-to-output arc of each output, and
@@ -160,7 +160,7 @@ the core's grid down to the bumps comes on top of the block's own.
 The specification gives the block a static drop of 2% of the supply on each
 rail, measured from these feed points. The core's budget for the rail must
 therefore leave the block its 2%, since the drops of the two levels add.
-The block meets this limit in runs P27 to P31 (section 13).
+The block meets this limit in runs P27 to P32 (section 13).
 
 5 Clocks, modes and port budgets
 ================================
@@ -460,19 +460,21 @@ Valid slots form a prefix                 Slot order is program order.
 12 Open and waived items
 ========================
 
-The block of the present RTL is not signed off. Setup at SS misses in run
-P31 and stands in the sign-off's pending list. The other items below are
-open in the project's own record, and none of them is a check of the
-sign-off.
+The sign-off of run P32 passes every check and lists nothing as pending.
+The items below are open in the project's own record, and none of them is
+a check of the sign-off.
 
 ================================  ========  ==================================
 Item                              State     Reason
 ================================  ========  ==================================
-Setup at SS                       open      -54.0 ps on 14 endpoints of the
-                                            steering loop in P31 (Run
-                                            Record, section 28).
+Setup at SS                       noted     Passes by 0.34 ps in P32, after
+                                            the ECO stage gave 94 flops a
+                                            later clock; P31's placement of
+                                            this netlist read -71.3 ps before
+                                            the ECO stage (Run Record,
+                                            sections 28 and 29).
 Timing models against the block   miss      Within 3.11 ps at SS and 3.12 ps
-                                            at FF on ``ring_so`` in P31,
+                                            at FF on ``ring_so`` in P32,
                                             against an aim of 3 ps.
 Placed timing of ``res_tag_*``    open      Design Review, row 14, asks for it
                                             after placement. On the routed
@@ -549,41 +551,43 @@ Flat timing across levels         Not applicable, since the block is one
 13 Run figures
 ==============
 
-The figures below come from run P31 (Run Record, section 28), from its
+The figures below come from run P32 (Run Record, section 29), from its
 ``signoff run`` on the routed block and the project's own reports on it,
 with run P30 (section 27), the signed-off layout of the previous RTL,
 beside them.
 
 ==========================================  ===================  ===================
-Figure                                      P30                  P31
+Figure                                      P30                  P32
 ==========================================  ===================  ===================
-Setup slack, ``func``, SS                   +7.3 ps              -54.0 ps, 14
-                                                                 endpoints (open)
-Setup slack, ``func``, TT and FF            +135.9, +198.1 ps    +128.0, +188.5 ps
-Hold slack, worst corner                    +6.2 ps at FF        +6.1 ps at FF
+Setup slack, ``func``, SS                   +7.3 ps              +0.34 ps
+Setup slack, ``func``, TT and FF            +135.9, +198.1 ps    +137.3, +201.8 ps
+Hold slack, worst corner                    +6.2 ps at FF        +4.9 ps at FF
 Static drop, VDD                            1.858% (13.0 mV)     1.731% (12.1 mV)
 Static drop, VSS                            1.709% (12.0 mV)     1.624% (11.4 mV)
-Power, sustained workload, TT               85.2 mW, 60.6 mW     85.4 mW, 60.6 mW
+Power, sustained workload, TT               85.2 mW, 60.6 mW     85.5 mW, 60.6 mW
                                             in the banks         in the banks
-``clk`` insertion at the flops, SS          292.5 to 387.9 ps,   318.9 to 392.9 ps,
-                                            mean 334.3 ps        mean 349.7 ps
-``clk`` insertion at the bank pins, SS      333.9 to 346.1 ps    334.1 to 360.7 ps
-``clk`` skew over all sinks, SS             95.4 ps (6,752)      73.9 ps (6,752)
-``clk`` skew among the port registers       20.9 ps              24.0 ps
-Mean ``clk`` arrival at the registers,      312.3 ps (SS),       326.8 ps (SS),
-which the budgets assume                    229.5 ps (TT),       240.9 ps (TT),
-                                            183.0 ps (FF)        192.5 ps (FF)
+``clk`` insertion at the flops, SS          292.5 to 387.9 ps,   319.4 to 392.8 ps,
+                                            mean 334.3 ps        mean 350.1 ps
+``clk`` insertion at the bank pins, SS      333.9 to 346.1 ps    334.5 to 361.0 ps
+``clk`` skew over all sinks, SS             95.4 ps (6,752)      73.4 ps (6,752)
+``clk`` skew among the port registers       20.9 ps              24.9 ps
+Mean ``clk`` arrival at the registers,      312.3 ps (SS),       327.2 ps (SS),
+which the budgets assume                    229.5 ps (TT),       241.2 ps (TT),
+                                            183.0 ps (FF)        192.7 ps (FF)
 ``ring_clk`` insertion at the flops, SS     112.6 to 121.8 ps,   104.1 to 106.8 ps,
                                             mean 115.7 ps        mean 105.6 ps
-Mean ``ring_clk`` arrival at the            107.3 ps (SS),       98.3 ps (SS),
+Mean ``ring_clk`` arrival at the            107.3 ps (SS),       98.2 ps (SS),
 registers, which the budgets assume         79.7 ps (TT),        71.8 ps (TT),
                                             64.1 ps (FF)         56.4 ps (FF)
 ``ring_shift`` to ``ring_so``, SS           0.31 ns, pin to pin  0.28 ns, pin to pin
 Scan chain lengths                          425 or 426 flops     425 or 426 flops
-Cells                                       89,112 placed,       90,894 placed,
-                                            16.6% SLVT           15.9% SLVT
+Cells                                       89,112 placed,       91,020 placed,
+                                            16.6% SLVT           15.7% SLVT
 ==========================================  ===================  ===================
 
+The ECO stage of P32 gives 94 flops their clock one or two ``BUFx2`` after
+their leaf, about 17 ps a stage at SS (Datasheet, section 19), and they
+are included above.
 Insertion delays and skew over all sinks are late arrivals with the derates,
 from the clock report (``make clock-report``). The mean arrivals are those of
 ``make budget-report``, which reads the final netlist and the flow's SPEF at

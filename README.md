@@ -10,10 +10,10 @@ otherwise a window pick. Each queue holds 64 entries in two
 shape was withdrawn. The block is one flat level, `issue_scheduler`, on
 ASAP7 at 900 MHz.
 
-![Routed block of run P31, cells coloured by unit](doc/layout.png)
+![Routed block of run P32, cells coloured by unit](doc/layout.png)
 
-The picture shows the routed block of run P31 with the power straps hidden
-(`make picture-final PICTURE_RUN=P31`): the twelve banks in six pairs in the macro band,
+The picture shows the routed block of run P32 with the power straps hidden
+(`make picture-final PICTURE_RUN=P32`): the twelve banks in six pairs in the macro band,
 each pair above its issue port, the queue head logic in the channel between
 each pair, the cells coloured by unit, and the pins on the south and west
 edges. Only registers carry their unit's name in the flat netlist, so other
@@ -21,84 +21,83 @@ logic cells are drawn in the unit of the nearest named cell.
 
 ## Status
 
-The block of this commit is not signed off. Its RTL differs from that of
-release 1.0 (run P30, commit e55eaee) in the ring reset: `ring_rst_n` now
-clears the ring's request and busy registers at once, so that the core never
-takes the random power-up word of a ring whose reset has not acted
-(runs/runs.rst, section 28). The bench's `powerup` runs, `make -f
-tb/bench.mk bench-powerup` and the four-state check's power-up cases hold
-this, and fail on the ring of release 1.0.
+The block of this RTL is signed off by run P32: `make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record RUN=P32` on commit f7a6b7f gave `SIGNOFF PASS
+issue_scheduler: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, record`, and the seven own checks of that run passed. Setup at SS
+passes by 0.34 ps, so a change to any flow stage may lose it. The table
+quotes P32 unless it names another source.
+
+The RTL differs from that of release 1.0 (run P30, commit e55eaee) in the
+ring reset: `ring_rst_n` now clears the ring's request and busy registers
+at once, so that the core never takes the random power-up word of a ring
+whose reset has not acted (runs/runs.rst, section 28). The bench's
+`powerup` runs, `make -f tb/bench.mk bench-powerup` and the four-state
+check's power-up cases hold this, and fail on the ring of release 1.0.
 
 Run P31 laid the block out again from an empty build folder on commit
-cfebf5a (the RTL and constraints of this commit; no later commit changes
-an input of a flow stage). Setup at SS misses: the routed block
-read -71.3 ps on 305 endpoints before the ECO stage, where P28 to P30 read
--13.1 ps, and the ECO stage's first repair stopped at -58.0 ps on the path
-from `u_ready_time.r2_match_s_q[6]` to `u_steering.s_prefer_q[19]`, whose
-launch clock arrives 38.8 ps after its capture clock. `make signoff
-NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=P31` on commit 4cba146, on that
-build, gave SIGNOFF OPEN: 28 checks passed, and slack is open with setup at
-SS at -54.0 ps on 14 endpoints (TNS -0.444 ns), TT +128.0 ps and FF
-+188.5 ps. The miss stands in signoff/pending. Release 1.0 stays the last
-signed-off release; it comes from the previous RTL and still has the
-power-up fault. The table quotes P31 unless it names another source, and
-its figures come from commit 4cba146, those of the own checks from 5b51c04.
+cfebf5a, whose RTL and constraints are those of this commit, and missed
+setup at SS by 54.0 ps in the steering loop (runs/runs.rst, section 28).
+Commit d9cab14 adds to the ECO stage a later clock for flops within 10 ps of
+a setup miss whose outputs have slack to give (useful skew), a buffer on
+long nets of the worst paths, and placement estimates for the nets that the
+repair changes (Datasheet, section 19). Run P32 is the ECO stage and every
+later stage again on P31's routed block, in a fresh clone at P31's path with
+a copy of P31's build folder, so that the stages up to routing are P31's
+(runs/runs.rst, section 29). No later commit changes an input of a flow
+stage.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench runs, cycle-exact to the model | 12 runs, 0 mismatches | 12 pass, 0 mismatches | P31 `signoff run` |
+| Bench runs, cycle-exact to the model | 12 runs, 0 mismatches | 12 pass, 0 mismatches | P32 `signoff run` |
 | Sustained workload | 20,000 cycles | 20,729 cycles | bench `workload` |
 | Dispatch rate, workload at class latencies 1, 1, 2, 2, 3, 3, 4, 5 | 4.0 per cycle | 4.0 | bench `workload` |
 | Dispatch rate, independent streams at the default latencies | 4.0 per cycle | miss: classes 0 to 3 4.0, class 4 3.5, class 5 3.0, class 6 2.783 (2.750 at 32 entries), mixes 3.54 to 3.68; limit about min(4, 2 + 6/L) | bench `streams` |
 | Issue peak | 6 per cycle | 6 | bench `workload` |
 | Dispatch-to-issue latency | at most 8 cycles | 6 | bench `workload` |
-| Line and branch coverage | sign-off bars | pass | P31 `signoff run` |
-| Mutants caught | 85% of all, 70% of control | pass, 3 control survivors in `steering.sv` | P31 `signoff run` |
-| Gate-level bench, equivalence | pass | pass | P31 `signoff run` |
-| Setup, slow corner, routed | 0 ps | miss, -54.0 ps on 14 endpoints (TT +128.0, FF +188.5); P30 +7.3 ps on the previous RTL | P31 `signoff run` |
-| Hold, both modes | 0 ps | pass, +6.1 ps at FF | P31 `signoff run` |
-| Slew, clock pin slew | Liberty; 60 ps at TT | pass; 28.8 ps | P31 `signoff run` |
-| Static IR drop | 2% of the supply | 1.73% VDD, 1.62% VSS | P31 `signoff run` |
-| Static IR drop, banks at 0.5 mW | 2% of the supply | 1.05% VDD, 0.97% VSS | P31, `make check-ir-final` |
-| Router violations, DRC, LVS | none | 0, pass, pass | P31 `signoff run` |
-| Power, sustained workload | none set | 85.4 mW, 60.6 mW of it in the banks | P31 `signoff run` |
-| SLVT share | at most 28% of cells | 15.9% | P31, `make check-vt-final` |
-| Scan chains | 16, balanced within 10% | pass, 425 or 426 flops; the ring's request and busy registers outside them | P31, `make check-scan` |
-| Outline | 194.886 x 122.040 um, 1.59 to 1.61 | pass, aspect 1.597 | P31 `signoff run` (goals) |
-| End utilization | 40 to 60% | 59.8% | P31, `make check-floorplan-final` |
+| Line and branch coverage | sign-off bars | pass, 99.9% of lines, 99.2% of branches | P32 `signoff run` |
+| Mutants caught | 85% of all, 70% of control | pass, 3 control survivors in `steering.sv` | P32 `signoff run` |
+| Gate-level bench, equivalence | pass | pass | P32 `signoff run` |
+| Setup, slow corner, routed | 0 ps | pass, +0.34 ps (TT +137.3, FF +201.8); P31 -54.0 ps before the ECO stage's later clocks | P32 `signoff run` |
+| Hold, both modes | 0 ps | pass, +4.9 ps at FF | P32 `signoff run` |
+| Slew, clock pin slew | Liberty; 60 ps at TT | pass; 35.6 ps | P32 `signoff run` |
+| Static IR drop | 2% of the supply | 1.73% VDD, 1.62% VSS | P32 `signoff run` |
+| Static IR drop, banks at 0.5 mW | 2% of the supply | 1.05% VDD, 0.97% VSS | P32, `make check-ir-final` |
+| Router violations, DRC, LVS | none | 0, pass, pass | P32 `signoff run` |
+| Power, sustained workload | none set | 85.5 mW, 60.6 mW of it in the banks | P32 `signoff run` |
+| SLVT share | at most 28% of cells | 15.7% | P32, `make check-vt-final` |
+| Scan chains | 16, balanced within 10% | pass, 425 or 426 flops; the ring's request and busy registers outside them | P32, `make check-scan` |
+| Outline | 194.886 x 122.040 um, 1.59 to 1.61 | pass, aspect 1.597 | P32 `signoff run` (goals) |
+| End utilization | 40 to 60% | 59.9% | P32, `make check-floorplan-final` |
 | Four-state reset check | no unknown control output | pass, three cases (two from power-up), fails on its fault patch | `make xcheck` |
 | Withdrawn 64x64 shape | build fails if present | fails on the fault patch | `make check-macros`, `[[fault]]` |
-| Timing models against the block | within 3 ps | miss, -3.11 ps at SS and -3.12 ps at FF on `ring_so` (2 and 4 of 1,706 figures over 3 ps) | P31, `make views-compare RUN=P31` |
-| Cells | about 79,000 planned at 16 window entries | 79,810 synthesised, 90,894 final | P31 `signoff run` |
+| Timing models against the block | within 3 ps | miss, -3.11 ps at SS and -3.12 ps at FF on `ring_so` (2 and 4 of 1,706 figures over 3 ps) | P32, `make views-compare RUN=P32` |
+| Cells | about 79,000 planned at 16 window entries | 79,810 synthesised, 91,020 final | P32 `signoff run` |
 
-The own checks of the routed block run as `make own-checks`. On P31's
-build at commit 5b51c04 all seven passed: the SLVT check, the end
+The own checks of the routed block run as `make own-checks`. In P32's
+`make signoff` on commit f7a6b7f all seven passed: the SLVT check, the end
 utilization check, the drop check with the banks at 0.5 mW, the scan chain
-check, the scan shift run, the reset check and the clock report. In `make
-signoff` on 4cba146 the scan shift run had failed to elaborate, because its
-cell models lacked the platform primitives of `DFFASRHQNx1`; 5b51c04 copies
-them (runs/runs.rst, section 28).
+check, the scan shift run, the reset check and the clock report.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is signed off. It comes from run P30 on commit e55eaee, whose
-RTL has the power-up fault that commit cfebf5a mends (runs/runs.rst,
-section 28); a core whose reset ends before its ring reset acts may start
-from a random configuration word. No release has yet been made of the
-present RTL, whose layout is not signed off.
+Release 1.1 is signed off. It comes from run P32 on commit f7a6b7f, the RTL
+of this commit with the power-up mend of commit cfebf5a.
 `signoff run signoff/issue_scheduler.toml --release -D
-work=/work/P30/build/flow -j 6 --out build/signoff/release`, run in P30's
-clone on its build beside the sign-off run of its `make signoff`,
-gave `SIGNOFF PASS issue_scheduler: 30 passed; not applicable: frozen,
-antenna, rebuilt, levels`. `make views RUN=P30` (part of `make signoff`) wrote
-the GDS, abstract, timing models at SS and FF, netlist, SPEF, the
-stand-alone SDC of each mode, the pin order and a manifest of digests into
-`build/views` (manifest run P30, commit e55eaee, clean), and `make
-views-compare RUN=P30` held the timing models to the routed block within
-3 ps at both corners (-2.09 ps at SS, -2.64 ps at FF, on `ring_so`).
-None of them is committed. doc/integration.rst is the integrator's
-datasheet. The items that stay open are listed below with their figures and
-causes.
+work=/work/P31/build/flow -j 6 --out build/signoff/release`, run in P32's
+clone on its build after its `make signoff`, gave `SIGNOFF PASS
+issue_scheduler: 30 passed; not applicable: frozen, antenna, rebuilt,
+levels`. `make views RUN=P32` (part of `make signoff`) wrote the GDS,
+abstract, timing models at SS and FF, netlist, SPEF, the stand-alone SDC of
+each mode, the pin order and a manifest of digests into `build/views`, and
+`make views-compare RUN=P32` held the timing models to the routed block
+within 3 ps but on `ring_so` (-3.11 ps at SS, -3.12 ps at FF). None of them
+is committed. doc/integration.rst is the integrator's datasheet. The items
+that stay open are listed below with their figures and causes.
+
+Release 1.0 (run P30, commit e55eaee) is of the previous RTL, whose core
+may start from a random configuration word when its reset ends before its
+ring reset acts (runs/runs.rst, section 28).
 
 ## RTL freeze
 
@@ -115,19 +114,27 @@ against the requirements and the specification (Design Review, row 16).
 
 ## Open items
 
-* Setup at SS of the block of this RTL (P31): -54.0 ps on 14 endpoints in
-  the steering loop, `u_ready_time.r2_match_s_q[7]` to
-  `u_steering.s_prefer_q[23]` at sign-off. The netlist differs from P30's
-  only in the ring, but its placement does not: the routed block read
-  -71.3 ps before the ECO stage (P28 to P30: -13.1 ps), with 38.8 ps of
-  clock skew against the worst path, and the ECO stage's resizing and Vt
-  swaps reached only -54.9 ps (runs/runs.rst, section 28). It stands in
-  signoff/pending.
+* Setup at SS passes by 0.34 ps in P32, on `u_ready_time.r2_match_s_q[6]`
+  to `u_steering.s_prefer_q[21]`. P31's placement of the same netlist as
+  P28 to P30's, but for the ring, read -71.3 ps before the ECO stage, where
+  those read -13.1 ps (runs/runs.rst, section 28). The ECO stage's later
+  clocks (94 flops, one or two `BUFx2` after their leaf), long-net buffers
+  (31 nets) and sizing reached +12.5 ps in its own view, the new wires took
+  back 34.4 ps, and threshold-voltage swaps on the rerouted block gained
+  21.5 ps (runs/runs.rst, section 29). Another layout of this netlist may
+  come out either side of zero.
+* P32's stages up to routing are P31's, run from an empty build folder on
+  commit cfebf5a; the ECO stage of commit d9cab14 has not yet run from an
+  empty build folder.
+* The later clocks are held within 45 ps of the mean clock arrival at SS,
+  counting 17 ps a `BUFx2`, for every flop, since telling the port
+  registers apart by path searches took about 40 s a flop; the port
+  registers of P32 stay within 24.9 ps (limit 55.5 ps).
 * The ECO router of run E6 on P27's routed block stopped with DRT-1231 on a
   pin that the repair had not touched, because the route stage had left that
   pin's wire cut on a gcell line; the ECO stage now routes such nets again
-  (275 in P29 and P30, 274 in P31), and the ECO routers of P28, e8, P29,
-  P30 and P31 ended at 0 violations.
+  (275 in P29 and P30, 274 in P31, 273 in P32), and the ECO routers of
+  P28, e8, P29, P30, P31 and P32 ended at 0 violations.
 * The resizer drops the wires of every resized cell's nets, even where the
   new master keeps the cell's shapes (a Vt swap). The ECO stage's first
   repair keeps such cells in place, but their nets are routed again as nets
@@ -136,7 +143,7 @@ against the requirements and the specification (Design Review, row 16).
   repair writes its swaps out and makes them in a session of its own, which
   fails if any net's wires change. The first repair's margin is 20 ps, from
   the loss to new wires in P28 and trial e8.
-* Static drop is closed at sign-off: 1.73% on VDD and 1.62% on VSS in P31,
+* Static drop is closed at sign-off: 1.73% on VDD and 1.62% on VSS in P32,
   from 3.2% and 3.1% in P25, about half of which lay in M8 and M9 and half in
   the grid over the banks. The grid since P27 has M8 and M9 at their widest
   (2.0 um) and M6 and M7 added over each bank. The sign-off command takes
@@ -161,8 +168,9 @@ against the requirements and the specification (Design Review, row 16).
   so hold at the core's inputs must be timed on the netlist and SPEF
   (doc/integration.rst, section 2).
 * The ECO stage's router visits the whole die in each iteration even for a
-  few hundred changed nets: in P30 and P31 it took about an hour, and its
-  log's largest memory figure was 38.0 GB in P30 and 38.6 GB in P31.
+  few hundred changed nets: in P30 and P31 it took about an hour and in P32
+  80 minutes, and its log's largest memory figure was 38.0 GB in P30,
+  38.6 GB in P31 and 40.5 GB in P32.
   `ECO_ROUTE = 0` lists the repair and keeps the routed block as it was.
 * The steering rework was not proved equivalent to the frozen RTL; the bench
   is its only check. Three mutants in its stall logic survive (`steering.sv`
