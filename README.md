@@ -89,7 +89,9 @@ clone on its build after its `make signoff`, gave `SIGNOFF PASS
 issue_scheduler: 30 passed; not applicable: frozen, antenna, rebuilt,
 levels`. `make views RUN=P32` (part of `make signoff`) wrote the GDS,
 abstract, timing models at SS and FF, netlist, SPEF, the stand-alone SDC of
-each mode, the pin order and a manifest of digests into `build/views`, and
+each mode, the pin order and a manifest of digests into `build/views`
+(manifest rewritten by `make views RUN=P32` on commit 73b0d09 with every
+stage up to date: run P32, clean), and
 `make views-compare RUN=P32` held the timing models to the routed block
 within 3 ps but on `ring_so` (-3.11 ps at SS, -3.12 ps at FF). None of them
 is committed. doc/integration.rst is the integrator's datasheet. The items
