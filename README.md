@@ -81,8 +81,8 @@ check, the scan shift run, the reset check and the clock report.
 
 ## Release 1.1
 
-Release 1.1 is signed off. It comes from run P32 on commit f7a6b7f, the RTL
-of this commit with the power-up mend of commit cfebf5a.
+Release 1.1 is signed off. It comes from run P32 on commit f7a6b7f, whose
+RTL is that of commit cfebf5a, with the power-up mend.
 `signoff run signoff/issue_scheduler.toml --release -D
 work=/work/P31/build/flow -j 6 --out build/signoff/release`, run in P32's
 clone on its build after its `make signoff`, gave `SIGNOFF PASS
