@@ -509,7 +509,7 @@ ECO routing                       noted     The ECO stage's router needs
                                             ECO stage (Run Record, section
                                             22); the threshold-voltage swaps
                                             that follow need no router.
-CI time                           open      23 min 25 s on commit 7443223,
+CI time                           open      25 min 10 s on commit 6d24154,
                                             against an aim of 20 minutes.
 ================================  ========  ==================================
 

@@ -185,12 +185,11 @@ against the requirements and the specification (Design Review, row 16).
   (2.750 at 32 entries), and mixes of classes 3.54 to 3.68 (Design Review,
   row 15; bench run `streams`; Verification Plan, section 7). The
   `workload` run loads shorter latencies and does not reach this case.
-* CI time: `.ci/run` on a fresh clone of commit 7443223 with an empty HOME
-  passed in 23 min 25 s with no other run on the machine, over the aim of
-  20 minutes, after the bench grew from 9 to 12 runs and the four-state
-  check from one case to three (0135670: 16 min 39 s; 2e851c1: 19 min 7 s
-  at the lowest priority beside P31's global routing). Nothing in CI holds
-  it at 20 minutes.
+* CI time: `.ci/run` on a fresh clone of commit 6d24154 with an empty HOME
+  passed in 25 min 10 s with no other run on the machine, over the aim of
+  20 minutes (7443223: 23 min 25 s), after the bench grew from 9 to 12 runs
+  and the four-state check from one case to three (0135670: 16 min 39 s).
+  Nothing in CI holds it at 20 minutes.
 * `make -f tb/bench.mk bench-powerup` (the power-up runs from all ones and
   eight random starts) runs outside CI; CI runs the power-up runs from the
   bench's own start and the four-state check's power-up cases.
