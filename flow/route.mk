@@ -16,3 +16,11 @@ export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/pre_grt.tcl
 export SKIP_INCREMENTAL_REPAIR      = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 10
+
+# Global routing lays each net on the layers by its resistance, so that long
+# nets go up to M5 to M7 (-resistance_aware, in the first route and in each
+# incremental route of the stage). The ECO stage's incremental route with
+# the option halved what its router took back in trial Q1 (31.9 ps where
+# P35 lost 61.5 ps), and P35's route stage lost 58.8 ps between its global
+# route estimate (-43.1 ps) and its routed block (-101.9 ps).
+export ENABLE_RESISTANCE_AWARE      = 1
