@@ -91,6 +91,16 @@ export ANCHOR_STEP           = 4
 # netlist late in the placement, and it converged (HPWL 5.86e5 um at
 # overflow 0.10, the units in clusters).
 export GPL_REWEIGHT_OVERFLOW = 64 35
+
+# The worst net of a timing-driven iteration weighs 10 where the placer's
+# default gives 5. The weights scale from the worst slack, which is the
+# -444.4 ps of the open scan_in ports before the chains are stitched, so at
+# the default the worst real paths took about half of the maximum. On the
+# netlist of commit 19babc9 and at the overflows above, P36 (the default)
+# read reg2reg -203.7 ps (TNS -117.5 ns, final weighted congestion 1.1084)
+# after placement and trial T1 (10, at three threads) -151.4 ps (TNS
+# -57.3 ns, 1.0808).
+export GPL_NET_WEIGHT_MAX    = 10
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 

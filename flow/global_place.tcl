@@ -90,7 +90,8 @@ puts [format "global_place: %d registers of %s over (%.1f, %.1f) to (%.1f, %.1f)
 
 # GPL_KEEP_OVERFLOW: the timing-driven iterations keep their buffering in
 # the netlist only below this overflow. GPL_REWEIGHT_OVERFLOW: the overflows
-# (in percent) at which the timing-driven iterations run.
+# (in percent) at which the timing-driven iterations run. GPL_NET_WEIGHT_MAX:
+# the weight of the worst net in those iterations.
 set timing_args {}
 if {[info exists ::env(GPL_KEEP_OVERFLOW)] && $::env(GPL_KEEP_OVERFLOW) ne ""} {
     lappend timing_args -keep_resize_below_overflow $::env(GPL_KEEP_OVERFLOW)
@@ -99,6 +100,9 @@ if {[info exists ::env(GPL_REWEIGHT_OVERFLOW)] && $::env(GPL_REWEIGHT_OVERFLOW) 
     lappend timing_args -timing_driven_net_reweight_overflow $::env(GPL_REWEIGHT_OVERFLOW)
 }
 
+if {[info exists ::env(GPL_NET_WEIGHT_MAX)] && $::env(GPL_NET_WEIGHT_MAX) ne ""} {
+    lappend timing_args -timing_driven_net_weight_max $::env(GPL_NET_WEIGHT_MAX)
+}
 log_cmd global_placement -skip_initial_place -density $density \
     -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
     -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
