@@ -52,8 +52,14 @@ setup slack smaller sizes until the design area is 59.5% of the core. No
 layout of that commit from an empty build folder has run. Trial Q1 ran the
 stage without its area step on a copy of P35's routed block and read setup
 at SS -45.8 ps at sign-off (14 endpoints), hold passing; trial Q2, with the
-area step, was still running when these figures were written (runs/runs.rst,
-section 32).
+area step, ended in its router with the session that ran it and has no
+result (runs/runs.rst, section 32). Commit 5559228 lays the route stage's
+nets on the layers by resistance too, and commit 74dcb05 gives the worst
+nets of global placement twice the default weight, which took the placed
+block from -203.7 ps (P36, stopped after placement) to -151.4 ps (trial
+T1). Run P37, `make signoff` of commit 74dcb05 from an empty build folder,
+is the layout of these changes; it had not ended when this was written
+(runs/runs.rst, section 33).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -139,7 +145,8 @@ against the requirements and the specification (Design Review, row 16).
   and ended at -45.8 ps at sign-off (runs/runs.rst, section 32). Setup at SS
   therefore still needs a change to the placement or to the repair, and the
   end utilization the ECO stage's area step, which has not yet run with its
-  router; a full `make signoff` of the result follows.
+  router. Commits 5559228 and 74dcb05 make the changes to the route stage
+  and the placement that run P37 lays out (runs/runs.rst, section 33).
 * Setup at SS passes by 0.34 ps in P32, on `u_ready_time.r2_match_s_q[6]`
   to `u_steering.s_prefer_q[21]`. P31's placement of the same netlist as
   P28 to P30's, but for the ring, read -71.3 ps before the ECO stage, where
