@@ -58,8 +58,9 @@ nets on the layers by resistance too, and commit 74dcb05 gives the worst
 nets of global placement twice the default weight, which took the placed
 block from -203.7 ps (P36, stopped after placement) to -151.4 ps (trial
 T1). Run P37, `make signoff` of commit 74dcb05 from an empty build folder,
-is the layout of these changes; it had not ended when this was written
-(runs/runs.rst, section 33).
+is the layout of these changes. Its global-route stage ended its repair
+at -1.0 ps on the global-route estimates (P35: -43.1 ps); it had not ended
+when this was written (runs/runs.rst, section 33).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -221,7 +222,8 @@ against the requirements and the specification (Design Review, row 16).
   commit 2b5c2c7 in 19 min 28 s with no other run, on a new machine, and on
   commit c620b67 in 25 min 20 s beside four ECO trials of 4 threads each,
   and on commit ead2fa7 in 32 min 35 s beside the ECO router of trial Q2 at
-  12 threads. On the previous machine it took 29 min 19 s on d76a111 beside
+  12 threads, and on commit f56c533 in 21 min 46 s beside P37's tree and
+  global-route stages on a new machine. On the previous machine it took 29 min 19 s on d76a111 beside
   P34's router, 25 min 50 s on f6c3d8c beside P33, and 25 min 10 s on
   6d24154 with no other run, over the aim of 20 minutes. Nothing in CI
   holds it at 20 minutes.
