@@ -59,7 +59,9 @@ nets of global placement twice the default weight, which took the placed
 block from -203.7 ps (P36, stopped after placement) to -151.4 ps (trial
 T1). Run P37, `make signoff` of commit 74dcb05 from an empty build folder,
 is the layout of these changes. Its global-route stage ended its repair
-at -1.0 ps on the global-route estimates (P35: -43.1 ps); it had not ended
+at -1.0 ps on the global-route estimates (P35: -43.1 ps), its routed block
+read -50.6 ps at SS in the ECO stage's own extraction (P35: -101.9 ps), and
+that stage's repair reached -12.0 ps before its router; it had not ended
 when this was written (runs/runs.rst, section 33).
 
 | Target | Limit | Measured | Source |
