@@ -61,8 +61,10 @@ T1). Run P37, `make signoff` of commit 74dcb05 from an empty build folder,
 is the layout of these changes. Its global-route stage ended its repair
 at -1.0 ps on the global-route estimates (P35: -43.1 ps), its routed block
 read -50.6 ps at SS in the ECO stage's own extraction (P35: -101.9 ps), and
-that stage's repair reached -12.0 ps before its router; it had not ended
-when this was written (runs/runs.rst, section 33).
+that stage's repair reached -12.0 ps before its router, its router took
+back 30.4 ps (-42.4 ps), and its threshold-voltage swaps reached -14.8 ps
+in their own view. Its sign-off had not ended when this was written
+(runs/runs.rst, section 33).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
