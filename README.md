@@ -10,10 +10,10 @@ otherwise a window pick. Each queue holds 64 entries in two
 shape was withdrawn. The block is one flat level, `issue_scheduler`, on
 ASAP7 at 900 MHz.
 
-![Routed block of run P32, cells coloured by unit](doc/layout.png)
+![Routed block of run P37, cells coloured by unit](doc/layout.png)
 
-The picture shows the routed block of run P32 with the power straps hidden
-(`make picture-final PICTURE_RUN=P32`): the twelve banks in six pairs in the macro band,
+The picture shows the routed block of run P37 (commit 74dcb05, not signed
+off) with the power straps hidden (`make picture-final PICTURE_RUN=P37`): the twelve banks in six pairs in the macro band,
 each pair above its issue port, the queue head logic in the channel between
 each pair, the cells coloured by unit, and the pins on the south and west
 edges. Only registers carry their unit's name in the flat netlist, so other
@@ -63,8 +63,14 @@ at -1.0 ps on the global-route estimates (P35: -43.1 ps), its routed block
 read -50.6 ps at SS in the ECO stage's own extraction (P35: -101.9 ps), and
 that stage's repair reached -12.0 ps before its router, its router took
 back 30.4 ps (-42.4 ps), and its threshold-voltage swaps reached -14.8 ps
-in their own view. Its sign-off had not ended when this was written
-(runs/runs.rst, section 33).
+in their own view. Its sign-off gave `SIGNOFF FAIL issue_scheduler (not
+signed off): 27 passed; failed: slack, electrical`: setup at SS misses by
+13.6 ps on 5 endpoints (0.038 ns in all, worst
+`u_dispatch_buffer.row_select_q[2]` to `u_ready_time.r2_time_q[1]`), and
+13 pins exceed the 0.32 ns slew limit at SS (worst 0.339 ns); hold passes
+(+8.9 ps), static drop is 1.74%, and the sign-off's utilisation is 59.8%.
+`runs/signoff.csv` is now P37's record, and the table below still gives
+P35's figures where it names P35 (runs/runs.rst, section 33).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -136,7 +142,11 @@ against the requirements and the specification (Design Review, row 16).
 
 ## Open items
 
-* The layout of the present RTL is not signed off: P35 misses setup at SS
+* The layout of the present RTL is not signed off. P37 (commit 74dcb05)
+  misses setup at SS by 13.6 ps on the paths from
+  `u_dispatch_buffer.row_select_q` to `u_ready_time.r2_time_q`, and the
+  slew limit at SS on 13 pins after the ECO stage's new area step
+  (runs/runs.rst, section 33). Before it, P35 missed setup at SS
   by 75.6 ps, hold at FF by 0.8 ps and the end utilization by 0.4 points.
   Its placement (the settings of commit cb4cde7, as P34's) read -203.7 ps
   after placement, its routed block -101.9 ps before the ECO stage, and the
