@@ -68,7 +68,8 @@ signed off): 27 passed; failed: slack, electrical`: setup at SS misses by
 13.6 ps on 5 endpoints (0.038 ns in all, worst
 `u_dispatch_buffer.row_select_q[2]` to `u_ready_time.r2_time_q[1]`), and
 13 pins exceed the 0.32 ns slew limit at SS (worst 0.339 ns); hold passes
-(+8.9 ps), static drop is 1.74%, and the sign-off's utilisation is 59.8%.
+(+8.9 ps), static drop is 1.74%, and all seven own checks pass (end
+utilization 59.8%).
 `runs/signoff.csv` is now P37's record, and the table below still gives
 P35's figures where it names P35 (runs/runs.rst, section 33).
 
