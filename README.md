@@ -21,90 +21,63 @@ logic cells are drawn in the unit of the nearest named cell.
 
 ## Status
 
-The RTL of this commit is not signed off yet. It differs from the RTL of
-release 1.1 (run P32, commit f7a6b7f) in the ring: a load hold, which
-`ring_rst_n` sets at once and the synchronised ring reset clears, keeps the
-ring busy for loads from the fall of `ring_rst_n` until the ring reset has
-ended, so that a load while `ring_rst_n` is low is dropped whole and a core
-that has seen a request takes that request's word (Datasheet, sections 13
-and 14.3). The last case of the bench run `reset_ring` and the four-state
-check's case `reset_cross` hold this, and fail on the ring of commit
-7d9d2be (runs/runs.rst, section 30).
+The layout of this commit is not signed off. `make signoff` of this commit
+ends in `SIGNOFF OPEN`: three items fail, and `signoff/pending` lists each
+with its figure:
 
-Run P35 (`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=P35` in a
-fresh clone of commit 19babc9 with an empty build folder, every stage from
-synthesis to the ECO stage, the views and the sign-off in that run) laid
-the block out from this RTL and gave `SIGNOFF FAIL issue_scheduler (not
-signed off): 28 passed; failed: slack`. Setup at SS misses by 75.6 ps (50
-endpoints, 0.727 ns in all, worst `u_dispatch_buffer.row_select_q[15]` to
-`u_ready_time.r2_time_q[33]`) and hold at FF by 0.8 ps on one scan hop in
-`u_window`; of the own checks, the end utilization check fails at 60.4%
-(limit 60%). Every other check and own check passed (runs/runs.rst, section
-31). `runs/signoff.csv` is P35's record. The present RTL is therefore not
-signed off; release 1.1 below is of the previous RTL. The table gives P35's
-figures for the present RTL where it names P35, and P32's (the layout of
-the previous RTL) where it names P32.
+* setup at SS misses by 13.6 ps on 5 of 14,572 endpoints (0.038 ns in all),
+  worst `u_dispatch_buffer.row_select_q[2]` to `u_ready_time.r2_time_q[1]`;
+* the slew limit at SS (0.32 ns) is exceeded on 13 pins in the functional
+  mode and on the same 13 in the shift mode, worst `_132307_/A` 0.339 ns and
+  `place19493/A` 0.336 ns; the pins are over only on the wires that the ECO
+  stage's router laid again.
 
-Commit 0d9c82d changes the ECO stage: the nets it changes are laid on the
-layers by their resistance in its incremental global route, it splits up to
-100 and 40 long nets, repairs hold to 10 ps, and gives cells with 80 ps of
-setup slack smaller sizes until the design area is 59.5% of the core. No
-layout of that commit from an empty build folder has run. Trial Q1 ran the
-stage without its area step on a copy of P35's routed block and read setup
-at SS -45.8 ps at sign-off (14 endpoints), hold passing; trial Q2, with the
-area step, ended in its router with the session that ran it and has no
-result (runs/runs.rst, section 32). Commit 5559228 lays the route stage's
-nets on the layers by resistance too, and commit 74dcb05 gives the worst
-nets of global placement twice the default weight, which took the placed
-block from -203.7 ps (P36, stopped after placement) to -151.4 ps (trial
-T1). Run P37, `make signoff` of commit 74dcb05 from an empty build folder,
-is the layout of these changes. Its global-route stage ended its repair
-at -1.0 ps on the global-route estimates (P35: -43.1 ps), its routed block
-read -50.6 ps at SS in the ECO stage's own extraction (P35: -101.9 ps), and
-that stage's repair reached -12.0 ps before its router, its router took
-back 30.4 ps (-42.4 ps), and its threshold-voltage swaps reached -14.8 ps
-in their own view. Its sign-off gave `SIGNOFF FAIL issue_scheduler (not
-signed off): 27 passed; failed: slack, electrical`: setup at SS misses by
-13.6 ps on 5 endpoints (0.038 ns in all, worst
-`u_dispatch_buffer.row_select_q[2]` to `u_ready_time.r2_time_q[1]`), and
-13 pins exceed the 0.32 ns slew limit at SS (worst 0.339 ns); hold passes
-(+8.9 ps), static drop is 1.74%, and all seven own checks pass (end
-utilization 59.8%).
-`runs/signoff.csv` is now P37's record, and the table below still gives
-P35's figures where it names P35 (runs/runs.rst, section 33).
+Every other check passes, and all seven own checks pass. The figures are
+those of run P37, `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=P37`
+in a fresh clone of commit 74dcb05 with an empty build folder; this commit
+has the same RTL, constraints and flow (runs/runs.rst, section 33).
+`runs/signoff.csv` is P37's record. Release 1.1 below is of the previous
+RTL.
+
+The RTL differs from that of release 1.1 (run P32, commit f7a6b7f) in the
+ring: a load hold, which `ring_rst_n` sets at once and the synchronised ring
+reset clears, keeps the ring busy for loads from the fall of `ring_rst_n`
+until the ring reset has ended, so that a load while `ring_rst_n` is low is
+dropped whole and a core that has seen a request takes that request's word
+(Datasheet, sections 13 and 14.3). The last case of the bench run
+`reset_ring` and the four-state check's case `reset_cross` hold this.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench runs, cycle-exact to the model | 12 runs, 0 mismatches | 12 pass, 0 mismatches | P35 `signoff run` |
+| Bench runs, cycle-exact to the model | 12 runs, 0 mismatches | 12 pass, 0 mismatches | P37 `signoff run` |
 | Sustained workload | 20,000 cycles | 20,729 cycles | bench `workload` |
 | Dispatch rate, workload at class latencies 1, 1, 2, 2, 3, 3, 4, 5 | 4.0 per cycle | 4.0 | bench `workload` |
 | Dispatch rate, independent streams at the default latencies | 4.0 per cycle | miss: classes 0 to 3 4.0, class 4 3.5, class 5 3.0, class 6 2.783 (2.750 at 32 entries), mixes 3.54 to 3.68; limit about min(4, 2 + 6/L) | bench `streams` |
 | Issue peak | 6 per cycle | 6 | bench `workload` |
 | Dispatch-to-issue latency | at most 8 cycles | 6 | bench `workload` |
-| Line and branch coverage | sign-off bars | pass, 99.9% of lines, 99.3% of branches | P35 `signoff run` |
-| Mutants caught | 85% of all, 70% of control | pass, 3 control survivors in `steering.sv` | P35 `signoff run` |
-| Gate-level bench, equivalence | pass | pass | P35 `signoff run` |
-| Setup, slow corner, routed | 0 ps | miss, -75.6 ps (TT +120.3, FF +178.3), 50 endpoints; P32 +0.34 ps | P35 `signoff run` |
-| Hold, both modes | 0 ps | miss, -0.8 ps at FF on one scan hop; P32 +4.9 ps | P35 `signoff run` |
-| Slew, clock pin slew | Liberty; 60 ps at TT | pass; 35.5 ps | P35 `signoff run` |
-| Static IR drop | 2% of the supply | 1.99% (13.96 mV); P32 1.73% VDD, 1.62% VSS | P35 `signoff run` |
-| Static IR drop, banks at 0.5 mW | 2% of the supply | 1.35% VDD, 1.42% VSS | P35, `make check-ir-final` |
-| Router violations, DRC, LVS | none | 0, pass, pass | P35 `signoff run` |
-| Power, sustained workload | none set | 86.2 mW, 60.6 mW of it in the banks | P35 `signoff run` |
-| SLVT share | at most 28% of cells | 18.1% | P35, `make check-vt-final` |
-| Scan chains | 16, balanced within 10% | pass, 425 or 426 flops; the ring's request, busy and load hold registers outside them | P35, `make check-scan` |
-| Outline | 194.886 x 122.040 um, 1.59 to 1.61 | pass, aspect 1.597 | P35 `signoff run` (goals) |
-| End utilization | 40 to 60% | miss, 60.4%; P32 59.9% | P35, `make check-floorplan-final` |
-| Four-state reset check | no unknown control output | pass, four cases (two from power-up, one ring reset just after a core reset), fails on its fault patch | P35 `make signoff` (own checks); CI on 19babc9 |
+| Line and branch coverage | sign-off bars | pass, 99.9% of lines, 99.3% of branches | P37 `signoff run` |
+| Mutants caught | 85% of all, 70% of control | pass, 3 control survivors in `steering.sv` | P37 `signoff run` |
+| Gate-level bench, equivalence | pass | pass | P37 `signoff run` |
+| Setup, slow corner, routed | 0 ps | miss, -13.6 ps, 5 endpoints, TNS -0.038 ns (pending) | P37 `signoff run` |
+| Hold, both modes | 0 ps | pass, +8.9 ps at FF | P37 `signoff run` |
+| Slew at SS, clock pin slew | 0.32 ns (Liberty); 60 ps at TT | miss, 13 pins over, worst 0.339 ns, in both modes (pending); clock pin slew pass | P37 `signoff run` |
+| Static IR drop | 2% of the supply | 1.74% | P37 `signoff run` |
+| Static IR drop, banks at 0.5 mW | 2% of the supply | 1.14% VDD, 1.13% VSS | P37, `make check-ir-final` |
+| Router violations, DRC, LVS | none | 0, pass, pass | P37 `signoff run` |
+| Power, sustained workload | none set | 85.9 mW | P37 `signoff run` |
+| SLVT share | at most 28% of cells | 18.2% | P37, `make check-vt-final` |
+| Scan chains | 16, balanced within 10% | pass, 425 or 426 flops; the ring's request, busy and load hold registers outside them | P37, `make check-scan` |
+| Outline | 194.886 x 122.040 um, 1.59 to 1.61 | pass, aspect 1.597 | P37 `signoff run` (goals) |
+| End utilization | 40 to 60% | pass, 59.8% | P37, `make check-floorplan-final` |
+| Four-state reset check | no unknown control output | pass, four cases (two from power-up, one ring reset just after a core reset), fails on its fault patch | P37 `make signoff` (own checks); CI on 93f8bef |
 | Withdrawn 64x64 shape | build fails if present | fails on the fault patch | `make check-macros`, `[[fault]]` |
-| Timing models against the block | within 3 ps | miss, SS within 2.93 ps; FF -3.08 ps on `ring_so` (4 of 1,706 figures over 3 ps); P32 -3.11 and -3.12 ps | P35, `make views-compare RUN=P35` |
-| Cells | about 79,000 planned at 16 window entries | 79,990 synthesised, 91,146 final | P35 `signoff run` |
+| Timing models against the block | within 3 ps | pass, both corners, largest -2.80 ps on `ring_so` | P37, `make views-compare RUN=P37` |
+| Cells | about 79,000 planned at 16 window entries | 79,990 synthesised, 91,124 placed | P37 `signoff run` |
 
-The own checks of the routed block run as `make own-checks`. In P35's
-`make signoff` on commit 19babc9 six passed and the end utilization check
-failed (60.4%). In P32's `make signoff` on commit f7a6b7f all seven passed: the SLVT check, the end
-utilization check, the drop check with the banks at 0.5 mW, the scan chain
-check, the scan shift run, the reset check and the clock report.
+The own checks of the routed block run as `make own-checks`. In P37's
+`make signoff` all seven passed: the SLVT check, the end utilization check,
+the drop check with the banks at 0.5 mW, the scan chain check, the scan
+shift run, the reset check and the clock report.
 
 ## Release 1.1
 
@@ -143,26 +116,18 @@ against the requirements and the specification (Design Review, row 16).
 
 ## Open items
 
-* The layout of the present RTL is not signed off. P37 (commit 74dcb05)
-  misses setup at SS by 13.6 ps on the paths from
-  `u_dispatch_buffer.row_select_q` to `u_ready_time.r2_time_q`, and the
-  slew limit at SS on 13 pins after the ECO stage's new area step
-  (runs/runs.rst, section 33). Before it, P35 missed setup at SS
-  by 75.6 ps, hold at FF by 0.8 ps and the end utilization by 0.4 points.
-  Its placement (the settings of commit cb4cde7, as P34's) read -203.7 ps
-  after placement, its routed block -101.9 ps before the ECO stage, and the
-  ECO stage's repair reached -22.1 ps in its own view before its router took
-  back 61.5 ps (P32: 34.4 ps). On the worst path, from
-  `u_dispatch_buffer.row_select_q[15]` to `u_ready_time.r2_time_q[78]`,
-  one buffered net runs from x = 147.4 to x = 50.5 um and takes 103.1 ps
-  (runs/runs.rst, section 31). The ECO stage's router lost that much
-  because the nets it routed again went onto M2 and M3; with the layers set
-  by resistance (commit 0d9c82d) trial Q1 on P35's routed block lost 31.9 ps
-  and ended at -45.8 ps at sign-off (runs/runs.rst, section 32). Setup at SS
-  therefore still needs a change to the placement or to the repair, and the
-  end utilization the ECO stage's area step, which has not yet run with its
-  router. Commits 5559228 and 74dcb05 make the changes to the route stage
-  and the placement that run P37 lays out (runs/runs.rst, section 33).
+* Setup at SS (pending): -13.6 ps on 5 endpoints, all on the paths from
+  `u_dispatch_buffer.row_select_q` to `u_ready_time.r2_time_q`. In P37 the
+  routed block read -50.6 ps in the ECO stage's own extraction, the stage's
+  repair reached -12.0 ps in its own view before its router, its router
+  took back 30.4 ps, and the threshold-voltage swaps on the rerouted block
+  reached -14.8 ps in their own view (runs/runs.rst,
+  section 33).
+* Slew at SS (pending): 13 pins over the 0.32 ns limit, worst 0.339 ns, in
+  both modes. The ECO stage's view before its router lists none; its
+  extraction after its router lists the 13, so they come with the rerouted
+  wires. Whether their drivers are cells of the stage's area step has not
+  been traced.
 * Setup at SS passes by 0.34 ps in P32, on `u_ready_time.r2_match_s_q[6]`
   to `u_steering.s_prefer_q[21]`. P31's placement of the same netlist as
   P28 to P30's, but for the ring, read -71.3 ps before the ECO stage, where
@@ -288,6 +253,6 @@ Icarus Verilog, KLayout and Python 3.
 | `tests/faults/` | deliberate faults for the project's own checks |
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | ORFS settings, floorplan, pin order, grid, scan, clock tree hooks and checks |
-| `signoff/` | sign-off configuration, locked limits and bump feed points |
+| `signoff/` | sign-off configuration, locked limits, bump feed points and the pending list of open items |
 | `doc/` | datasheet, interface, integration datasheet, verification plan, design review, pictures |
 | `runs/` | run table and run records |
