@@ -136,7 +136,7 @@ ROUTE_BASE := $(RESULTS)/5_route_base
 ECO_ROUTE ?= 1
 
 eco: route
-	@$(STAGE) eco $(STAMPS) --inputs $(STAMPS)/route.sha256 flow/eco.tcl flow/eco_split.tcl flow/eco_skew.tcl flow/eco_shrink.tcl flow/eco_extract.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_shapes.tcl $(SETTINGS) flow/cts.mk flow/route.mk \
+	@$(STAGE) eco $(STAMPS) --inputs $(STAMPS)/route.sha256 flow/eco.tcl flow/eco_skew.tcl flow/eco_shrink.tcl flow/eco_extract.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_vt_slew.tcl flow/eco_shapes.tcl $(SETTINGS) flow/cts.mk flow/route.mk \
 	    --outputs $(RESULTS)/5_route.odb -- \
 	    bash -c 'set -e -o pipefail; \
 	        if ! cmp -s $(STAMPS)/route.sha256 $(ROUTE_BASE).sha256; then \

@@ -111,7 +111,6 @@ set eco_hold_margin 10
 set eco_setup_margin 20
 
 source [file join [file dirname [file normalize [info script]]] eco_skew.tcl]
-source [file join [file dirname [file normalize [info script]]] eco_split.tcl]
 source [file join [file dirname [file normalize [info script]]] eco_shrink.tcl]
 
 # Capture flops whose outputs have slack to give take their clock later
@@ -127,25 +126,16 @@ source [file join [file dirname [file normalize [info script]]] eco_shrink.tcl]
 eco_skew_late_capture slow 10 100 45 BUFx2_ASAP7_75t_L 2 17 45
 report_corners
 
-# Long nets on the worst setup paths get a buffer (eco_split.tcl), ahead of
-# the slew and setup repair, so that both see the new cells. Wire delay of
-# 15 ps or more to a load 20 um or more away: in P31 the two nets so found
-# on the worst path lost 45 and 27 ps on their wires, and the next largest
-# wire delay on that path was 9 ps. At most 100 nets: in P35 the first
-# round stopped at its limit of 30 nets on a path at -57.5 ps, with 834
-# endpoints below the margin and nets of 60 to 98 ps on their wires left
-# as they were.
-eco_split_long_nets slow $eco_setup_margin 15 20 BUFx6f_ASAP7_75t_SL 100
-report_corners
-
+# No net is split by a new buffer: on this block, whose nets are laid on
+# the layers by their resistance, such splits left the repair's own view
+# worse, not better (runs/runs.rst, section 33).
 log_cmd repair_design -verbose -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # Setup is repaired on the extracted wires, because the global-route
 # estimate misses the resistance of the routed trees of large nets (P24).
 # The repair only sizes cells and swaps their threshold voltage: it splits
 # or joins no net, so the wires of every net stay usable and only the nets
-# on cells whose shapes changed are routed again (the splits above are
-# routed as new nets). Pin swaps are left out, because the
+# on cells whose shapes changed are routed again. Pin swaps are left out, because the
 # resizer drops the extracted wires of a swapped cell's nets and reads them
 # on the global-route estimate. In P25 that hid 26 ps on the BUFx24 net of
 # 56 loads, so the repair read +10.1 ps where the same wires gave -12.2 ps;
@@ -163,11 +153,6 @@ log_cmd repair_design -verbose -slew_margin $eco_slew_margin -cap_margin $eco_ca
 log_cmd repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
 
-# A second round of splits on the paths that the sizing left below the
-# margin, and sizing again
-eco_split_long_nets slow $eco_setup_margin 15 20 BUFx6f_ASAP7_75t_SL 40
-log_cmd repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
 report_corners
 
 # Cells with 80 ps of setup slack or more take smaller sizes until the

@@ -5,7 +5,10 @@
 # Makes the swaps that eco_vt.tcl chose on the block as it was read, as a
 # change of master only, and fails when a net's wires change or a swap
 # changes a cell's shapes. The parasitics that eco_vt.tcl read then stay
-# the block's, and the timing is reported on them.
+# the block's, and the timing is reported on them. Pins near or over the
+# slew limit then have their drivers swapped to a faster flavour with the
+# same shapes (eco_vt_slew.tcl), and the swaps are written to
+# 5_5_eco_vt_slew.txt.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -81,6 +84,37 @@ puts "eco_vt_apply: $count cells swapped, the wires of all [dict size $before] n
 
 foreach corner $::env(CORNERS) {
     log_cmd read_spef -corner $corner $results/$::env(ECO_VT_SPEF)
+}
+report_corners
+
+# ----------------------------------------------------------------------
+# Slew repair by threshold-voltage swaps (eco_vt_slew.tcl)
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] eco_vt_slew.tcl]
+proc reload_parasitics {} {
+    foreach corner $::env(CORNERS) {
+        log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_VT_SPEF)
+    }
+}
+set slew_swaps [eco_vt_slew_repair 0.95 2 reload_parasitics]
+
+set after_slew [wires $block]
+dict for {name state} $before {
+    if {[dict get $after_slew $name] ne $state} {
+        error "eco_vt_apply: the slew swaps changed the wires of $name"
+    }
+}
+set stream [open $results/5_5_eco_vt_slew.txt w]
+foreach line $slew_swaps {
+    puts $stream $line
+}
+close $stream
+puts "eco_vt_apply: [llength $slew_swaps] drivers swapped for slew, the wires of all [dict size $before] nets kept"
+set left [eco_vt_slew_pins 1.0]
+puts "eco_vt_apply: [llength $left] pin checks above the slew limit after the swaps"
+foreach entry $left {
+    puts "eco_vt_apply: slew over the limit: $entry"
 }
 report_corners
 
