@@ -10,10 +10,10 @@ otherwise a window pick. Each queue holds 64 entries in two
 shape was withdrawn. The block is one flat level, `issue_scheduler`, on
 ASAP7 at 900 MHz.
 
-![Routed block of run P37, cells coloured by unit](doc/layout.png)
+![Routed block of run P38, cells coloured by unit](doc/layout.png)
 
-The picture shows the routed block of run P37 (commit 74dcb05, not signed
-off) with the power straps hidden (`make picture-final PICTURE_RUN=P37`): the twelve banks in six pairs in the macro band,
+The picture shows the routed block of run P38 (commit 78be84a, not signed
+off) with the power straps hidden (`make picture-final PICTURE_RUN=P38`): the twelve banks in six pairs in the macro band,
 each pair above its issue port, the queue head logic in the channel between
 each pair, the cells coloured by unit, and the pins on the south and west
 edges. Only registers carry their unit's name in the flat netlist, so other
@@ -22,22 +22,22 @@ logic cells are drawn in the unit of the nearest named cell.
 ## Status
 
 The layout of this commit is not signed off. `make signoff` of this commit
-ends in `SIGNOFF OPEN`: three items fail, and `signoff/pending` lists each
-with its figure:
+ends in `SIGNOFF OPEN`: one item fails, and `signoff/pending` lists it with
+its figure. Setup at SS misses by 8.95 ps on 1 of 14,572 endpoints,
+`u_dispatch_buffer.row_select_q[8]` to `u_ready_time.r2_time_q[80]`. The
+ECO stage's repair reached +16.3 ps before its router in its own view, its
+router took back 50.0 ps, and the threshold-voltage swaps on the rerouted
+block brought it to -10.4 ps. Every other check passes, the slew limit
+included; the own checks are listed below.
 
-* setup at SS misses by 13.6 ps on 5 of 14,572 endpoints (0.038 ns in all),
-  worst `u_dispatch_buffer.row_select_q[2]` to `u_ready_time.r2_time_q[1]`;
-* the slew limit at SS (0.32 ns) is exceeded on 13 pins in the functional
-  mode and on the same 13 in the shift mode, worst `_132307_/A` 0.339 ns and
-  `place19493/A` 0.336 ns; the pins are over only on the wires that the ECO
-  stage's router laid again.
-
-Every other check passes, and all seven own checks pass. The figures are
-those of run P37, `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=P37`
-in a fresh clone of commit 74dcb05 with an empty build folder; this commit
-has the same RTL, constraints and flow (runs/runs.rst, section 33).
-`runs/signoff.csv` is P37's record. Release 1.1 below is of the previous
-RTL.
+The figures are those of run P38, `make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record RUN=P38` in a fresh clone with an empty build
+folder: its stages up to the route stage ran first as `make route` on
+commit 670efd2, which has the same inputs for them, the ECO stage and the
+later ones on commit dcdbf4b, and the sign-off on commit 78be84a, which
+changes only the pending list (runs/runs.rst, section 34). This commit
+has the same RTL, constraints and flow as dcdbf4b. `runs/signoff.csv` is P38's record. Release 1.1 below is of
+the previous RTL.
 
 The RTL differs from that of release 1.1 (run P32, commit f7a6b7f) in the
 ring: a load hold, which `ring_rst_n` sets at once and the synchronised ring
@@ -49,30 +49,30 @@ dropped whole and a core that has seen a request takes that request's word
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench runs, cycle-exact to the model | 12 runs, 0 mismatches | 12 pass, 0 mismatches | P37 `signoff run` |
+| Bench runs, cycle-exact to the model | 12 runs, 0 mismatches | 12 pass, 0 mismatches | P38 `signoff run` |
 | Sustained workload | 20,000 cycles | 20,729 cycles | bench `workload` |
 | Dispatch rate, workload at class latencies 1, 1, 2, 2, 3, 3, 4, 5 | 4.0 per cycle | 4.0 | bench `workload` |
 | Dispatch rate, independent streams at the default latencies | 4.0 per cycle | miss: classes 0 to 3 4.0, class 4 3.5, class 5 3.0, class 6 2.783 (2.750 at 32 entries), mixes 3.54 to 3.68; limit about min(4, 2 + 6/L) | bench `streams` |
 | Issue peak | 6 per cycle | 6 | bench `workload` |
 | Dispatch-to-issue latency | at most 8 cycles | 6 | bench `workload` |
-| Line and branch coverage | sign-off bars | pass, 99.9% of lines, 99.3% of branches | P37 `signoff run` |
-| Mutants caught | 85% of all, 70% of control | pass, 3 control survivors in `steering.sv` | P37 `signoff run` |
-| Gate-level bench, equivalence | pass | pass | P37 `signoff run` |
-| Setup, slow corner, routed | 0 ps | miss, -13.6 ps, 5 endpoints, TNS -0.038 ns (pending) | P37 `signoff run` |
-| Hold, both modes | 0 ps | pass, +8.9 ps at FF | P37 `signoff run` |
-| Slew at SS, clock pin slew | 0.32 ns (Liberty); 60 ps at TT | miss, 13 pins over, worst 0.339 ns, in both modes (pending); clock pin slew pass | P37 `signoff run` |
-| Static IR drop | 2% of the supply | 1.74% | P37 `signoff run` |
+| Line and branch coverage | sign-off bars | pass, 99.9% of lines, 99.3% of branches | P38 `signoff run` |
+| Mutants caught | 85% of all, 70% of control | pass, 3 control survivors in `steering.sv` | P38 `signoff run` |
+| Gate-level bench, equivalence | pass | pass | P38 `signoff run` |
+| Setup, slow corner, routed | 0 ps | miss, -8.95 ps, 1 endpoint (pending); TT +131.3 ps, FF +199.5 ps | P38 `signoff run` |
+| Hold, both modes | 0 ps | pass, +8.3 ps at FF | P38 `signoff run` |
+| Slew at SS, clock pin slew | 0.32 ns (Liberty); 60 ps at TT | pass, both modes; clock pin slew 35.1 ps | P38 `signoff run` |
+| Static IR drop | 2% of the supply | 1.74% (12.19 mV) | P38 `signoff run` |
 | Static IR drop, banks at 0.5 mW | 2% of the supply | 1.14% VDD, 1.13% VSS | P37, `make check-ir-final` |
-| Router violations, DRC, LVS | none | 0, pass, pass | P37 `signoff run` |
-| Power, sustained workload | none set | 85.9 mW | P37 `signoff run` |
+| Router violations, DRC, LVS | none | 0, pass, pass | P38 `signoff run` |
+| Power, sustained workload | none set | 85.9 mW, 60.6 mW of it in the banks | P38 `signoff run` |
 | SLVT share | at most 28% of cells | 18.2% | P37, `make check-vt-final` |
 | Scan chains | 16, balanced within 10% | pass, 425 or 426 flops; the ring's request, busy and load hold registers outside them | P37, `make check-scan` |
-| Outline | 194.886 x 122.040 um, 1.59 to 1.61 | pass, aspect 1.597 | P37 `signoff run` (goals) |
+| Outline | 194.886 x 122.040 um, 1.59 to 1.61 | pass, aspect 1.597 | P38 `signoff run` (goals) |
 | End utilization | 40 to 60% | pass, 59.8% | P37, `make check-floorplan-final` |
 | Four-state reset check | no unknown control output | pass, four cases (two from power-up, one ring reset just after a core reset), fails on its fault patch | P37 `make signoff` (own checks); CI on 93f8bef |
 | Withdrawn 64x64 shape | build fails if present | fails on the fault patch | `make check-macros`, `[[fault]]` |
-| Timing models against the block | within 3 ps | pass, both corners, largest -2.80 ps on `ring_so` | P37, `make views-compare RUN=P37` |
-| Cells | about 79,000 planned at 16 window entries | 79,990 synthesised, 91,124 placed | P37 `signoff run` |
+| Timing models against the block | within 3 ps | pass, both corners, largest -2.80 ps on `ring_so` | P38, `make views-compare RUN=P38` |
+| Cells | about 79,000 planned at 16 window entries | 79,990 synthesised, 91,019 placed | P38 `signoff run` |
 
 The own checks of the routed block run as `make own-checks`. In P37's
 `make signoff` all seven passed: the SLVT check, the end utilization check,
@@ -116,18 +116,20 @@ against the requirements and the specification (Design Review, row 16).
 
 ## Open items
 
-* Setup at SS (pending): -13.6 ps on 5 endpoints, all on the paths from
-  `u_dispatch_buffer.row_select_q` to `u_ready_time.r2_time_q`. In P37 the
-  routed block read -50.6 ps in the ECO stage's own extraction, the stage's
-  repair reached -12.0 ps in its own view before its router, its router
-  took back 30.4 ps, and the threshold-voltage swaps on the rerouted block
-  reached -14.8 ps in their own view (runs/runs.rst,
-  section 33).
-* Slew at SS (pending): 13 pins over the 0.32 ns limit, worst 0.339 ns, in
-  both modes. The ECO stage's view before its router lists none; its
-  extraction after its router lists the 13, so they come with the rerouted
-  wires. Whether their drivers are cells of the stage's area step has not
-  been traced.
+* Setup at SS (pending): -8.95 ps on 1 endpoint in P38,
+  `u_dispatch_buffer.row_select_q[8]` to `u_ready_time.r2_time_q[80]`. The
+  routed block reads -50.6 ps in the ECO stage's own extraction; the stage's
+  later clocks and sizing reach its 20 ps margin and +16.3 ps after its area
+  step, its router takes back 50.0 ps (-33.7 ps), and the threshold-voltage
+  swaps on the rerouted block reach -10.4 ps in their own view
+  (runs/runs.rst, section 34). Where on the paths the router's loss lies
+  has not been traced in P38.
+* Slew at SS passes in P38. The ECO stage's router left 7 pins over the
+  0.32 ns limit in the stage's extraction (worst 327.3 ps); the slew repair
+  by threshold-voltage swaps on the rerouted block swapped 3 drivers to
+  SLVT and left no pin over the limit (worst 309.8 ps, on a pin whose
+  driver was already SLVT). A pin over the limit whose driver is already
+  SLVT is listed by the stage and left for sign-off to judge.
 * Setup at SS passes by 0.34 ps in P32, on `u_ready_time.r2_match_s_q[6]`
   to `u_steering.s_prefer_q[21]`. P31's placement of the same netlist as
   P28 to P30's, but for the ring, read -71.3 ps before the ECO stage, where
@@ -184,8 +186,8 @@ against the requirements and the specification (Design Review, row 16).
 * The ECO stage's router visits the whole die in each iteration even for a
   few hundred changed nets: in P30 and P31 it took about an hour and in P32
   80 minutes, and its log's largest memory figure was 38.0 GB in P30,
-  38.6 GB in P31 and 40.5 GB in P32.
-  `ECO_ROUTE = 0` lists the repair and keeps the routed block as it was.
+  38.6 GB in P31 and 40.5 GB in P32; in P38, with 6,153 changed nets, it
+  took 2 h 6 min and 40.7 GB. `ECO_ROUTE = 0` lists the repair and keeps the routed block as it was.
 * The steering rework was not proved equivalent to the frozen RTL; the bench
   is its only check. Three mutants in its stall logic survive (`steering.sv`
   lines 248 and 255); they need a group with a gap in its valid slots, which
