@@ -62,19 +62,19 @@ dropped whole and a core that has seen a request takes that request's word
 | Hold, both modes | 0 ps | pass, +8.3 ps at FF | P38 `signoff run` |
 | Slew at SS, clock pin slew | 0.32 ns (Liberty); 60 ps at TT | pass, both modes; clock pin slew 35.1 ps | P38 `signoff run` |
 | Static IR drop | 2% of the supply | 1.74% (12.19 mV) | P38 `signoff run` |
-| Static IR drop, banks at 0.5 mW | 2% of the supply | 1.14% VDD, 1.13% VSS | P37, `make check-ir-final` |
+| Static IR drop, banks at 0.5 mW | 2% of the supply | 1.14% VDD, 1.13% VSS | P38, `make check-ir-final` |
 | Router violations, DRC, LVS | none | 0, pass, pass | P38 `signoff run` |
 | Power, sustained workload | none set | 85.9 mW, 60.6 mW of it in the banks | P38 `signoff run` |
-| SLVT share | at most 28% of cells | 18.2% | P37, `make check-vt-final` |
-| Scan chains | 16, balanced within 10% | pass, 425 or 426 flops; the ring's request, busy and load hold registers outside them | P37, `make check-scan` |
+| SLVT share | at most 28% of cells | 17.8% | P38, `make check-vt-final` |
+| Scan chains | 16, balanced within 10% | pass, 425 or 426 flops; the ring's request, busy and load hold registers outside them | P38, `make check-scan` |
 | Outline | 194.886 x 122.040 um, 1.59 to 1.61 | pass, aspect 1.597 | P38 `signoff run` (goals) |
-| End utilization | 40 to 60% | pass, 59.8% | P37, `make check-floorplan-final` |
-| Four-state reset check | no unknown control output | pass, four cases (two from power-up, one ring reset just after a core reset), fails on its fault patch | P37 `make signoff` (own checks); CI on 93f8bef |
+| End utilization | 40 to 60% | pass, 59.7% | P38, `make check-floorplan-final` |
+| Four-state reset check | no unknown control output | pass, four cases (two from power-up, one ring reset just after a core reset), fails on its fault patch | P38 `make signoff` (own checks); CI on 6fca595 |
 | Withdrawn 64x64 shape | build fails if present | fails on the fault patch | `make check-macros`, `[[fault]]` |
 | Timing models against the block | within 3 ps | pass, both corners, largest -2.80 ps on `ring_so` | P38, `make views-compare RUN=P38` |
 | Cells | about 79,000 planned at 16 window entries | 79,990 synthesised, 91,019 placed | P38 `signoff run` |
 
-The own checks of the routed block run as `make own-checks`. In P37's
+The own checks of the routed block run as `make own-checks`. In P38's
 `make signoff` all seven passed: the SLVT check, the end utilization check,
 the drop check with the banks at 0.5 mW, the scan chain check, the scan
 shift run, the reset check and the clock report.
