@@ -724,8 +724,8 @@ floorplan   ``2_floorplan.odb``     outline, pins, scan flops, banks, taps, grid
 place       ``3_place.odb``         window anchors, placement, scan chains, checks
 cts         ``4_cts.odb``           clock tree, bank clock buffers, repair
 route       ``5_route.odb``         global routing and repair, detailed routing
-eco         ``5_route.odb``         later clocks, long-net buffers, slew, setup and
-                                    hold repair, then Vt swaps
+eco         ``5_route.odb``         later clocks, slew, setup and hold repair,
+                                    then Vt swaps for setup and slew
 final       ``6_final.odb``, GDS    extraction, final report, GDS merge
 views       timing models, LEF      abstract and one timing model a corner
 ==========  ======================  ==============================================
@@ -754,7 +754,7 @@ written before the stage's last extraction. Slew and capacitance are then repair
 Liberty limits, against 20% after placement, after the tree and at global
 route, and hold to a margin of 6 ps against 20 ps, since the parasitics now
 come from the wires themselves; no hold buffer may take a setup slack below
-zero. Setup is repaired in three steps, at SS on the extracted wires.
+zero. Setup is repaired in two steps, at SS on the extracted wires.
 First, a flop whose input is within 10 ps of a setup miss, whose output
 starts paths with 100 ps or more of setup slack and whose input has 45 ps
 or more of hold slack takes its clock later, behind one or two ``BUFx2``
@@ -763,13 +763,11 @@ about 17 ps a buffer at SS). The tree builder balances every leaf and
 ignores clock latencies set on pins, so this is the only step that turns
 skew to a path's favour. Each such clock stays within 45 ps of the mean
 arrival of ``clk``, from which the port budgets count, since sign-off holds
-the registers on port paths within 5% of the period of it. Second, on the
-paths below 20 ps, a net whose wire takes 15 ps or more to a load 20 um or
-more from its driver gets a ``BUFx6f`` for its far loads: beside a logic
-driver, which then drives only its near loads, and halfway to the far loads
-after a buffer driver. Third, cells are sized and their threshold voltage
-swapped to 20 ps above the clock's edge on every violating endpoint; a
-second round of long-net buffers and sizing follows. The margin is meant
+the registers on port paths within 5% of the period of it. Second, cells
+are sized and their threshold voltage swapped to 20 ps above the clock's
+edge on every violating endpoint. No net is split by a new buffer: on this
+block, whose nets are laid on the layers by their resistance, such splits
+left the repair's own view worse (Run record, section 33). The margin is meant
 for the new wires, which took back 15.6 ps in P28 and 21.9 ps in P29 (Run
 record, sections 25 and 26). Nets that the repair changes lose their
 extracted wires and are timed on placement estimates with the kit's wire
@@ -809,4 +807,8 @@ chooses the swaps, undoes any that take hold below its value before them or
 below 6 ps, and writes them out; a second one makes them on the block as it
 was read, as a change of master only, fails when a swap changes a cell's
 shapes or any net's wires change, and reports the timing on the same
-extraction (Run record, section 27).
+extraction (Run record, section 27). That session then repairs slew the
+same way: the driver of each pin above 95% of the 320 ps limit at either
+corner is swapped to the faster flavour with the same shapes (LVT to
+SLVT), in at most two rounds, with the parasitics read again after each,
+and a pin still over the limit is listed (Run record, section 34).

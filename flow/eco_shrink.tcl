@@ -7,7 +7,7 @@
 # The end utilization must stay within 60% of the core (the floorplan
 # check). P35's placement and tree stages left the block at 60.4%, with
 # the repair of placement and the tree stage sizing up many cells; the ECO
-# stage then adds its splits and hold buffers. This step gives cells whose
+# stage then adds its hold buffers. This step gives cells whose
 # outputs have at least eco_shrink_slack ps of setup slack at the slow
 # corner a smaller size of their own family and Vt flavour, largest saving
 # first, until the design area is at or below the target share of the core

@@ -36,7 +36,10 @@ folder: its stages up to the route stage ran first as `make route` on
 commit 670efd2, which has the same inputs for them, the ECO stage and the
 later ones on commit dcdbf4b, and the sign-off on commit 78be84a, which
 changes only the pending list (runs/runs.rst, section 34). This commit
-has the same RTL, constraints and flow as dcdbf4b. `runs/signoff.csv` is P38's record. Release 1.1 below is of
+has the same RTL, constraints and flow as dcdbf4b, but for a comment in
+`flow/eco_shrink.tcl`; since stages are stamped by content, a build folder
+of P38 reruns the ECO stage and the later ones for it, with the same
+result expected. `runs/signoff.csv` is P38's record. Release 1.1 below is of
 the previous RTL.
 
 The RTL differs from that of release 1.1 (run P32, commit f7a6b7f) in the
