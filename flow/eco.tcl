@@ -155,6 +155,43 @@ log_cmd repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
 
 report_corners
 
+# The resizer drops the extracted wires of every net on a cell that it
+# sizes and times those nets on estimates, which read the long nets of the
+# slow paths short. In P38 the repair read +20.0 ps, and its router took
+# the block to -33.7 ps. The same netlist, timed on the route stage's
+# extracted wires for every net that kept its name (estimates only for the
+# new nets), read -32.0 ps on the worst path, and the rerouted block's own
+# extraction -33.7 ps, within 0.5 ps on every stage's wire but three (2.5
+# to 3.2 ps): the loss lay in the repair's view, not in the new wires (Run
+# record, section 35). The extracted wires are therefore read again after
+# the repair, and the repair runs again on them, up to eco_setup_rounds
+# times, until the worst setup slack on the wires read again is within
+# 1 ps of the margin.
+set eco_setup_rounds 4
+proc eco_read_wires {} {
+    foreach corner $::env(CORNERS) {
+        log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+    }
+}
+proc eco_setup_on_wires {label margin rounds} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        eco_read_wires
+        set worst [worst_slack -max]
+        puts [format "eco: %s, round %d, worst setup on the extracted wires %.1f ps" $label $round $worst]
+        if {$worst >= $margin - 1.0} {
+            return $worst
+        }
+        log_cmd repair_timing -setup -setup_margin $margin -repair_tns 100 \
+            -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
+    }
+    eco_read_wires
+    set worst [worst_slack -max]
+    puts [format "eco: %s, after %d rounds, worst setup on the extracted wires %.1f ps" $label $rounds $worst]
+    return $worst
+}
+eco_setup_on_wires "setup repair" $eco_setup_margin $eco_setup_rounds
+report_corners
+
 # Cells with 80 ps of setup slack or more take smaller sizes until the
 # design area is at most 59.5% of the core (eco_shrink.tcl), and the slews
 # and loads are repaired again. On P35's routed block, after this stage's
@@ -164,6 +201,8 @@ report_corners
 # within the 320 ps limit of the repair.
 eco_shrink_area 80 250 59.5 $placed_master
 log_cmd repair_design -verbose -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+# The shrunk cells' nets are read on their extracted wires again too
+eco_setup_on_wires "after the area step" $eco_setup_margin $eco_setup_rounds
 report_corners
 
 # No hold buffer may take a setup slack below zero, so that setup, which

@@ -73,6 +73,55 @@ if {$setup_before >= $vt_setup_margin} {
 }
 
 log_cmd global_route -start_incremental
+
+# Flops at both ends of the paths below the margin are swapped first, from
+# LVT or RVT to the SLVT scan flop of the same drive (SDFHx1 at the slow
+# corner: about 10 ps less from the clock to QN and 3 ps less setup). The
+# flow's list of cells not to use holds SDF*, so the repair below never
+# touches a flop. Only scan flops (SDFH) change; synchroniser and cleared
+# flops keep their masters. The swaps are checked for shapes and undone for
+# hold with the others below.
+proc eco_vt_flop_master {name} {
+    if {[regexp {^(SDFHx[0-9]+)_ASAP7_75t_(L|R)$} $name -> base vt]} {
+        return ${base}_ASAP7_75t_SL
+    }
+    return ""
+}
+proc eco_vt_flops {margin} {
+    set block [ord::get_db_block]
+    set ends [find_timing_paths -path_delay max -sort_by_slack \
+                  -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]
+    # Instances first, since a swap leaves the path ends stale. A port has
+    # no instance in the block.
+    set flops [dict create]
+    foreach path_end $ends {
+        foreach pin [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+            set inst "NULL"
+            catch {set inst [sta::sta_to_db_inst [$pin instance]]}
+            if {$inst ne "NULL" && $inst ne ""} {
+                dict set flops [$inst getName] $inst
+            }
+        }
+    }
+    set count 0
+    foreach inst [dict values $flops] {
+        set to [eco_vt_flop_master [[$inst getMaster] getName]]
+        if {$to eq ""} {
+            continue
+        }
+        set master [[ord::get_db] findMaster $to]
+        if {$master eq "NULL"} {
+            error "eco_vt: no master $to"
+        }
+        $inst swapMaster $master
+        incr count
+    }
+    puts [format "eco_vt: %d path ends below %.1f ps, %d flops at their ends swapped to SLVT; worst setup %.1f ps, worst hold %.1f ps" \
+              [llength $ends] $margin $count [worst_setup] [worst_hold]]
+    return $count
+}
+eco_vt_flops $vt_setup_margin
+
 # ECO_VT_SEQUENCE is for the check's test only: a sequence with sizing must
 # fail the shape check below.
 set sequence vt_swap

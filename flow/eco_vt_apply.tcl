@@ -47,10 +47,13 @@ foreach line $swaps {
     if {$line eq ""} {
         continue
     }
-    if {[llength $line] != 3} {
+    # Fields split on blanks, not read as a Tcl list, which would drop the
+    # backslashes of a name such as a flop's u_unit.reg\[3\]$_DFF_P_
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 3} {
         error "eco_vt_apply: unparsed line: $line"
     }
-    lassign $line name from to
+    lassign $fields name from to
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "eco_vt_apply: no instance $name"
