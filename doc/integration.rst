@@ -17,9 +17,9 @@ issues up to six ops per cycle to the execution ports. It runs on ``clk`` at
 which the twelve instances of the client processor share as a daisy chain.
 
 The block of the present RTL, with the ring's load hold (section 6.2), is
-not signed off: its layout run, P35, misses setup at SS by 75.6 ps, hold at
-FF by 0.8 ps on one scan hop and the end utilization by 0.4 points (Run
-Record, section 31). Run P32, the layout of the previous RTL (release 1.1), gave
+not signed off, and no hand-off view of it comes from a signed-off run: its
+last layout run, P38, misses setup at SS by 8.95 ps on one endpoint and
+passes every other check (Run Record, section 34). Run P32, the layout of the previous RTL (release 1.1), gave
 SIGNOFF PASS with setup at SS passing by 0.34 ps, and so did run P30 before
 it. Every figure below that comes from a layout run is taken from run P32,
 or from run P25 where the text says so, and is collected in section 13
@@ -475,9 +475,11 @@ Valid slots form a prefix                 Slot order is program order.
 ========================
 
 The sign-off of run P32 passes every check and lists nothing as pending.
-The present RTL's layout, run P35, gave SIGNOFF FAIL on slack alone:
-setup at SS -75.6 ps on 50 endpoints and hold at FF -0.8 ps on one scan hop;
-its end utilization is 60.4%, over the 60% of the own check.
+The present RTL's last layout, run P38, gave SIGNOFF OPEN on slack alone:
+setup at SS -8.95 ps on 1 of 14,572 endpoints,
+``u_dispatch_buffer.row_select_q[8]`` to ``u_ready_time.r2_time_q[80]``,
+listed as pending; hold at FF passes by 8.3 ps and its end utilization is
+59.7%. The block of the present RTL is therefore not signed off.
 The items below are open in the project's own record, and none of them is
 a check of the sign-off.
 
@@ -572,7 +574,9 @@ Flat timing across levels         Not applicable, since the block is one
 The figures below come from run P32 (Run Record, section 29), from its
 ``signoff run`` on the routed block and the project's own reports on it,
 with run P30 (section 27), the signed-off layout of the previous RTL,
-beside them.
+beside them. Both are layouts of the previous RTL. The present RTL's last
+layout, run P38, is not signed off; its figures are in the Run Record,
+section 34.
 
 ==========================================  ===================  ===================
 Figure                                      P30                  P32

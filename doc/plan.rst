@@ -771,7 +771,13 @@ left the repair's own view worse (Run record, section 33). The margin is meant
 for the new wires, which took back 15.6 ps in P28 and 21.9 ps in P29 (Run
 record, sections 25 and 26). Nets that the repair changes lose their
 extracted wires and are timed on placement estimates with the kit's wire
-values until they are routed. The resizer drops the wires
+values, which read the long nets of the slow paths short: in P38 the
+repair's view read +20.0 ps where its netlist on the wires it kept read
+-15.1 ps (Run record, section 35). The extracted wires are therefore read
+again after the repair, and the repair runs again on them, up to four
+rounds, until the worst setup slack on them is within 1 ps of the margin;
+the same is done after the area step. Only the nets of new cells stay on
+estimates. The resizer drops the wires
 of every resized cell's nets, so a cell whose new master keeps its shapes
 stays in its place, but its nets are routed again too (Run record, section
 27).
@@ -801,7 +807,11 @@ The stage ends with a second repair on the extraction of the block that it
 routed (or of the routed block, when the first repair was not routed):
 threshold-voltage swaps only, to 10 ps above the clock's edge, since
 sign-off's own extraction of the final block read 3.5 ps less on the worst
-path of P29. A swap keeps the cell's outline and its pin and obstruction
+path of P29. The scan flops at both ends of the paths below that margin
+are swapped first, from LVT to the SLVT flop of the same drive and shapes
+(about 13 ps less from the clock to the output and setup together at SS),
+since the repair's list of cells not to use keeps it off every scan flop
+(Run record, section 35). A swap keeps the cell's outline and its pin and obstruction
 shapes on the routing and cut layers, so it needs no new wire. One session
 chooses the swaps, undoes any that take hold below its value before them or
 below 6 ps, and writes them out; a second one makes them on the block as it

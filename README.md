@@ -21,26 +21,35 @@ logic cells are drawn in the unit of the nearest named cell.
 
 ## Status
 
-The layout of this commit is not signed off. `make signoff` of this commit
-ends in `SIGNOFF OPEN`: one item fails, and `signoff/pending` lists it with
-its figure. Setup at SS misses by 8.95 ps on 1 of 14,572 endpoints,
-`u_dispatch_buffer.row_select_q[8]` to `u_ready_time.r2_time_q[80]`. The
-ECO stage's repair reached +16.3 ps before its router in its own view, its
-router took back 50.0 ps, and the threshold-voltage swaps on the rerouted
-block brought it to -10.4 ps. Every other check passes, the slew limit
-included; the own checks are listed below.
+The layout of this commit is not signed off, and `make signoff` of it has
+not run from an empty build folder. Commit 24626ae changed the ECO stage
+after run P38 (runs/runs.rst, section 35): P38's setup loss lay mostly in
+the repair's own view, which times the nets of the cells it sizes on
+placement estimates, so the stage now reads the extracted wires again and
+repairs again on them, and after its router it swaps the scan flops at both
+ends of the slow paths to SLVT before its other threshold-voltage swaps.
+Trial U1 (the ECO stage without its router on P38's routed block) and trial
+U2 (the new swaps on P38's rerouted block) are recorded there; a trial of
+the whole ECO stage on P38's routed block is named below once it has ended.
 
-The figures are those of run P38, `make signoff NUM_CORES=12
-SIGNOFF_FLAGS=--record RUN=P38` in a fresh clone with an empty build
-folder: its stages up to the route stage ran first as `make route` on
-commit 670efd2, which has the same inputs for them, the ECO stage and the
-later ones on commit dcdbf4b, and the sign-off on commit 78be84a, which
-changes only the pending list (runs/runs.rst, section 34). This commit
-has the same RTL, constraints and flow as dcdbf4b, but for a comment in
-`flow/eco_shrink.tcl`; since stages are stamped by content, a build folder
-of P38 reruns the ECO stage and the later ones for it, with the same
-result expected. `runs/signoff.csv` is P38's record. Release 1.1 below is of
-the previous RTL.
+The last full run, P38, ends in `SIGNOFF OPEN`: one item fails, and
+`signoff/pending` lists it with its figure. Setup at SS misses by 8.95 ps
+on 1 of 14,572 endpoints, `u_dispatch_buffer.row_select_q[8]` to
+`u_ready_time.r2_time_q[80]`. Every other check passes, the slew limit
+included; the own checks are listed below. The table's figures are P38's,
+`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=P38` in a fresh clone
+with an empty build folder: its stages up to the route stage ran first as
+`make route` on commit 670efd2, which has the same inputs for them, the ECO
+stage and the later ones on commit dcdbf4b, and the sign-off on commit
+78be84a, which changes only the pending list (runs/runs.rst, section 34).
+The stages up to the route stage of this commit have the same inputs as
+P38's. `runs/signoff.csv` is P38's record. Release 1.1 below is of the
+previous RTL, and the hand-off views of the present RTL come from no
+signed-off run.
+
+`flow/retired/eco_split.tcl`, the long-net split of the ECO stage up to run
+P37, is kept outside the build and CI; it runs with `flow/eco.tcl` at
+commit 13a85f1 and earlier.
 
 The RTL differs from that of release 1.1 (run P32, commit f7a6b7f) in the
 ring: a load hold, which `ring_rst_n` sets at once and the synchronised ring
@@ -125,8 +134,12 @@ against the requirements and the specification (Design Review, row 16).
   later clocks and sizing reach its 20 ps margin and +16.3 ps after its area
   step, its router takes back 50.0 ps (-33.7 ps), and the threshold-voltage
   swaps on the rerouted block reach -10.4 ps in their own view
-  (runs/runs.rst, section 34). Where on the paths the router's loss lies
-  has not been traced in P38.
+  (runs/runs.rst, section 34). Traced on P38's build: the same ECO netlist
+  on the wires it kept read -32.0 ps on the worst path and -33.7 ps after
+  the router, so the loss lay mostly in the repair's view of the nets it
+  had sized; commit 24626ae mends that (runs/runs.rst, section 35). The
+  route stage's own loss from its global-route estimate (-1.0 ps) to its
+  routed block (-50.6 ps) has not been traced.
 * Slew at SS passes in P38. The ECO stage's router left 7 pins over the
   0.32 ns limit in the stage's extraction (worst 327.3 ps); the slew repair
   by threshold-voltage swaps on the rerouted block swapped 3 drivers to
