@@ -225,7 +225,8 @@ against the requirements and the specification (Design Review, row 16).
   4 s beside P37's own checks, and on commit 6fca595 in 18 min 39 s beside
   P38's placement and tree stages, and on commit 79e883d in 19 min 8 s
   beside P38's own checks, and on commit 8fb26b7 in 20 min 49 s with no
-  other run. On the previous machine it took 29 min 19 s on d76a111 beside
+  other run, and on commit 24626ae in 18 min 51 s beside trial U3's ECO
+  stage. On the previous machine it took 29 min 19 s on d76a111 beside
   P34's router, 25 min 50 s on f6c3d8c beside P33, and 25 min 10 s on
   6d24154 with no other run, over the aim of 20 minutes. Nothing in CI
   holds it at 20 minutes.
