@@ -135,6 +135,11 @@ ROUTE_BASE := $(RESULTS)/5_route_base
 # that changes nothing passes the routed block on either way.
 ECO_ROUTE ?= 1
 
+# Threads of the ECO stage's detailed router, at most NUM_CORES. At twelve
+# threads it passed 46 GB and was killed on a machine of 47 GB (runs,
+# section 35). Like NUM_CORES it is left out of the stage's stamp.
+ECO_ROUTE_NUM_CORES ?= 6
+
 eco: route
 	@$(STAGE) eco $(STAMPS) --inputs $(STAMPS)/route.sha256 flow/eco.tcl flow/eco_skew.tcl flow/eco_shrink.tcl flow/eco_extract.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_vt_slew.tcl flow/eco_shapes.tcl $(SETTINGS) flow/cts.mk flow/route.mk \
 	    --outputs $(RESULTS)/5_route.odb -- \
@@ -148,7 +153,7 @@ eco: route
 	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	            ECO_INPUT_ODB=5_route_base.odb; \
 	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT_ODB=5_route_base.odb \
-	            ECO_ROUTE=$(ECO_ROUTE); \
+	            ECO_ROUTE=$(ECO_ROUTE) ECO_ROUTE_NUM_CORES=$(ECO_ROUTE_NUM_CORES); \
 	        rm -f $(RESULTS)/5_4_eco_vt.odb; \
 	        if grep -q "^eco: repair not routed\|^eco: no change, the routed block is kept" $(LOGS)/5_4_eco.log; then \
 	            vt_input=5_route_base.odb; vt_spef=5_4_eco_before.spef; \
