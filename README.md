@@ -21,16 +21,19 @@ logic cells are drawn in the unit of the nearest named cell.
 
 ## Status
 
-The layout of this commit is not signed off, and `make signoff` of it has
-not run from an empty build folder. Commit 24626ae changed the ECO stage
+The layout of this commit is not signed off, and no `make signoff` of it
+from an empty build folder has ended. Commit 24626ae changed the ECO stage
 after run P38 (runs/runs.rst, section 35): P38's setup loss lay mostly in
 the repair's own view, which times the nets of the cells it sizes on
 placement estimates, so the stage now reads the extracted wires again and
 repairs again on them, and after its router it swaps the scan flops at both
 ends of the slow paths to SLVT before its other threshold-voltage swaps.
 Trial U1 (the ECO stage without its router on P38's routed block) and trial
-U2 (the new swaps on P38's rerouted block) are recorded there; a trial of
-the whole ECO stage on P38's routed block is named below once it has ended.
+U2 (the new swaps on P38's rerouted block) are recorded there. Trial U3,
+the whole ECO stage on P38's routed block, was killed for memory in its
+router at twelve threads (46.1 GB in its first iteration, on a 47 GB
+machine), so commit 9454acf caps the ECO stage's router at
+`ECO_ROUTE_NUM_CORES` threads, 6 by default.
 
 The last full run, P38, ends in `SIGNOFF OPEN`: one item fails, and
 `signoff/pending` lists it with its figure. Setup at SS misses by 8.95 ps
