@@ -29,7 +29,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 # Settings read by every stage; cts.mk and route.mk are inputs of their own stages
 SETTINGS    := flow/config.mk flow/layer_rc.tcl
 
-.PHONY: all kit synth floorplan place cts route eco final views views-compare clock-report budget-report check-floorplan clean-flow
+.PHONY: all kit synth floorplan place cts grt route eco final views views-compare clock-report budget-report check-floorplan clean-flow
 
 all: place
 
@@ -112,9 +112,16 @@ cts: place
 	@$(STAGE) cts $(STAMPS) --inputs $(STAMPS)/place.sha256 flow/pre_cts.tcl flow/post_cts.tcl $(CONSTRAINTS) $(SETTINGS) flow/cts.mk \
 	    --outputs $(RESULTS)/4_cts.odb -- $(ORFS) do-cts
 
-route: cts
-	@$(STAGE) route $(STAMPS) --inputs $(STAMPS)/cts.sha256 flow/pre_grt.tcl $(SETTINGS) flow/route.mk \
-	    --outputs $(RESULTS)/5_route.odb -- $(ORFS) do-route
+# Global routing with its repair, and detailed routing, are stamped apart,
+# so that a run stopped in the detailed router (2 h 24 min of P38's 3 h
+# 41 min route stage) starts again from the global routes.
+grt: cts
+	@$(STAGE) grt $(STAMPS) --inputs $(STAMPS)/cts.sha256 flow/pre_grt.tcl $(SETTINGS) flow/route.mk \
+	    --outputs $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(RESULTS)/route.guide -- $(ORFS) do-5_1_grt
+
+route: grt
+	@$(STAGE) route $(STAMPS) --inputs $(STAMPS)/grt.sha256 $(SETTINGS) flow/route.mk \
+	    --outputs $(RESULTS)/5_route.odb -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ----------------------------------------------------------------------
 # Slew and hold repair on the routed block
@@ -135,10 +142,13 @@ ROUTE_BASE := $(RESULTS)/5_route_base
 # that changes nothing passes the routed block on either way.
 ECO_ROUTE ?= 1
 
-# Threads of the ECO stage's detailed router, at most NUM_CORES. At twelve
-# threads it passed 46 GB and was killed on a machine of 47 GB (runs,
-# section 35). Like NUM_CORES it is left out of the stage's stamp.
-ECO_ROUTE_NUM_CORES ?= 6
+# Threads of the ECO stage's detailed router, at most NUM_CORES; empty
+# gives NUM_CORES. Like NUM_CORES it is left out of the stage's stamp. The
+# threads change the router's memory little: on P38's routed block with the
+# ECO of commit 24626ae its first iteration read 39.5 GB at 20% at twelve
+# threads and 38.4 GB at eight, and at twelve it passed 46 GB and was
+# killed on a machine of 47 GB without swap space (runs, section 35).
+ECO_ROUTE_NUM_CORES ?=
 
 eco: route
 	@$(STAGE) eco $(STAMPS) --inputs $(STAMPS)/route.sha256 flow/eco.tcl flow/eco_skew.tcl flow/eco_shrink.tcl flow/eco_extract.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_vt_slew.tcl flow/eco_shapes.tcl $(SETTINGS) flow/cts.mk flow/route.mk \

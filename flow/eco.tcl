@@ -589,12 +589,12 @@ if {$change == 0} {
         exit 0
     }
 } else {
-    # The router's memory grows with its threads and with the changes it
-    # routes: on P38's routed block with the changes of commit 24626ae it
-    # passed 46 GB at twelve threads within its first iteration and was
-    # killed on a machine of 47 GB (Run record, section 35), where P38's
-    # own router peaked at 40.7 GB. ECO_ROUTE_NUM_CORES caps its threads;
-    # the rest of the stage keeps NUM_CORES.
+    # ECO_ROUTE_NUM_CORES, where set, caps the router's threads; the rest
+    # of the stage keeps NUM_CORES. On P38's routed block with the changes
+    # of commit 24626ae the router passed 46 GB at twelve threads within its
+    # first iteration and was killed on a machine of 47 GB without swap
+    # space, where P38's own router peaked at 40.7 GB; eight threads took
+    # about 1 GB less (Run record, section 35).
     if {[info exists ::env(ECO_ROUTE_NUM_CORES)] && $::env(ECO_ROUTE_NUM_CORES) ne ""} {
         set_thread_count [expr {min([ord::thread_count], $::env(ECO_ROUTE_NUM_CORES))}]
     }

@@ -35,8 +35,11 @@ router at twelve threads (46.1 GB in its first iteration, on a 47 GB
 machine), so commit 9454acf caps the ECO stage's router at
 `ECO_ROUTE_NUM_CORES` threads, 6 by default.
 
-The last full run, P38, ends in `SIGNOFF OPEN`: one item fails, and
-`signoff/pending` lists it with its figure. Setup at SS misses by 8.95 ps
+The last full run, P38, ends in `SIGNOFF OPEN`: one item failed, and
+`signoff/pending` listed it with its figure. The pending list of this
+commit is empty, since the sign-off fails a row under which nothing fails,
+so `make signoff` of this commit ends in `SIGNOFF FAIL` if setup at SS
+still misses. Setup at SS misses by 8.95 ps
 on 1 of 14,572 endpoints, `u_dispatch_buffer.row_select_q[8]` to
 `u_ready_time.r2_time_q[80]`. Every other check passes, the slew limit
 included; the own checks are listed below. The table's figures are P38's,
@@ -73,7 +76,7 @@ dropped whole and a core that has seen a request takes that request's word
 | Line and branch coverage | sign-off bars | pass, 99.9% of lines, 99.3% of branches | P38 `signoff run` |
 | Mutants caught | 85% of all, 70% of control | pass, 3 control survivors in `steering.sv` | P38 `signoff run` |
 | Gate-level bench, equivalence | pass | pass | P38 `signoff run` |
-| Setup, slow corner, routed | 0 ps | miss, -8.95 ps, 1 endpoint (pending); TT +131.3 ps, FF +199.5 ps | P38 `signoff run` |
+| Setup, slow corner, routed | 0 ps | miss, -8.95 ps, 1 endpoint (pending in P38); TT +131.3 ps, FF +199.5 ps | P38 `signoff run` |
 | Hold, both modes | 0 ps | pass, +8.3 ps at FF | P38 `signoff run` |
 | Slew at SS, clock pin slew | 0.32 ns (Liberty); 60 ps at TT | pass, both modes; clock pin slew 35.1 ps | P38 `signoff run` |
 | Static IR drop | 2% of the supply | 1.74% (12.19 mV) | P38 `signoff run` |
