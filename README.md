@@ -22,7 +22,10 @@ logic cells are drawn in the unit of the nearest named cell.
 ## Status
 
 The layout of this commit is not signed off, and no `make signoff` of it
-from an empty build folder has ended. Commit 24626ae changed the ECO stage
+from an empty build folder has ended. Run P40, `make signoff NUM_CORES=14
+SIGNOFF_FLAGS=--record RUN=P40` in a fresh clone of commit 7b9e20a with an
+empty build folder, began at 03:28 on 29 December; the later commits change
+only records and documents (runs/runs.rst, section 35). Commit 24626ae changed the ECO stage
 after run P38 (runs/runs.rst, section 35): P38's setup loss lay mostly in
 the repair's own view, which times the nets of the cells it sizes on
 placement estimates, so the stage now reads the extracted wires again and
@@ -32,8 +35,9 @@ Trial U1 (the ECO stage without its router on P38's routed block) and trial
 U2 (the new swaps on P38's rerouted block) are recorded there. Trial U3,
 the whole ECO stage on P38's routed block, was killed for memory in its
 router at twelve threads (46.1 GB in its first iteration, on a 47 GB
-machine), so commit 9454acf caps the ECO stage's router at
-`ECO_ROUTE_NUM_CORES` threads, 6 by default.
+machine; eight threads took about 1 GB less). `ECO_ROUTE_NUM_CORES` can
+cap the router's threads and is empty by default. On a 47 GB machine the
+ECO stage's router needs swap space.
 
 The last full run, P38, ends in `SIGNOFF OPEN`: one item failed, and
 `signoff/pending` listed it with its figure. The pending list of this
@@ -232,7 +236,7 @@ against the requirements and the specification (Design Review, row 16).
   P38's placement and tree stages, and on commit 79e883d in 19 min 8 s
   beside P38's own checks, and on commit 8fb26b7 in 20 min 49 s with no
   other run, and on commit 24626ae in 18 min 51 s beside trial U3's ECO
-  stage. On the previous machine it took 29 min 19 s on d76a111 beside
+  stage, and on commit 9454acf in 19 min 11 s beside P39's first stages. On the previous machine it took 29 min 19 s on d76a111 beside
   P34's router, 25 min 50 s on f6c3d8c beside P33, and 25 min 10 s on
   6d24154 with no other run, over the aim of 20 minutes. Nothing in CI
   holds it at 20 minutes.
