@@ -149,7 +149,8 @@ against the requirements and the specification (Design Review, row 16).
   the router, so the loss lay mostly in the repair's view of the nets it
   had sized; commit 24626ae mends that (runs/runs.rst, section 35). The
   route stage's own loss from its global-route estimate (-1.0 ps) to its
-  routed block (-50.6 ps) has not been traced.
+  routed block (-50.6 ps) was compared on a second global route only; it
+  is spread over the paths' wires and cells and is not mended.
 * Slew at SS passes in P38. The ECO stage's router left 7 pins over the
   0.32 ns limit in the stage's extraction (worst 327.3 ps); the slew repair
   by threshold-voltage swaps on the rerouted block swapped 3 drivers to
@@ -236,7 +237,8 @@ against the requirements and the specification (Design Review, row 16).
   P38's placement and tree stages, and on commit 79e883d in 19 min 8 s
   beside P38's own checks, and on commit 8fb26b7 in 20 min 49 s with no
   other run, and on commit 24626ae in 18 min 51 s beside trial U3's ECO
-  stage, and on commit 9454acf in 19 min 11 s beside P39's first stages. On the previous machine it took 29 min 19 s on d76a111 beside
+  stage, and on commit 9454acf in 19 min 11 s beside P39's first stages,
+  and on commit 7b9e20a in 22 min 54 s beside P40's first stages. On the previous machine it took 29 min 19 s on d76a111 beside
   P34's router, 25 min 50 s on f6c3d8c beside P33, and 25 min 10 s on
   6d24154 with no other run, over the aim of 20 minutes. Nothing in CI
   holds it at 20 minutes.
