@@ -24,8 +24,10 @@ logic cells are drawn in the unit of the nearest named cell.
 The layout of this commit is not signed off, and no `make signoff` of it
 from an empty build folder has ended. Run P40, `make signoff NUM_CORES=14
 SIGNOFF_FLAGS=--record RUN=P40` in a fresh clone of commit 7b9e20a with an
-empty build folder, began at 03:28 on 29 December; the later commits change
-only records and documents (runs/runs.rst, section 35). Commit 24626ae changed the ECO stage
+empty build folder, began at 03:28 on 29 December and reached detailed
+routing, its stages up to global routing stamped in its build folder; the
+route stage and the later ones have not run to their end. The later
+commits change only records and documents (runs/runs.rst, section 35). Commit 24626ae changed the ECO stage
 after run P38 (runs/runs.rst, section 35): P38's setup loss lay mostly in
 the repair's own view, which times the nets of the cells it sizes on
 placement estimates, so the stage now reads the extracted wires again and
